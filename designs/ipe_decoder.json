@@ -1,0 +1,60 @@
+{
+  "top": "ipe_decoder",
+  "files": [
+    "rtl/common/ipe_pkg.sv",
+    "rtl/common/ipe_ram_256x64.sv",
+    "rtl/decoder/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0667,
+      "target_ns": 1.0667
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ipe_top_tb",
+    "files": [
+      "rtl/common/ipe_ram_128x64.sv",
+      "rtl/common/ipe_regfile_128x64.sv",
+      "rtl/bank/*.sv",
+      "rtl/common/ipe_sync.sv",
+      "rtl/common/ipe_reset_sync.sv",
+      "rtl/top/*.sv",
+      "tb/ipe_model_pkg.sv",
+      "tb/ipe_top_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_decoder",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/ipe_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ipe_decoder/setup.tcl",
+    "sdc": [
+      "constraints/ipe_decoder.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_result_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,39 @@
+include = "signoff/ipe_top.limits.toml"
+design = "designs/ipe_top.json"
+
+[files]
+synth = "build/ipe_top/1_synth.v"
+odb = "build/ipe_top/6_final.odb"
+gds = "build/ipe_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ipe_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ipe_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "ipe_decoder"
+lef = "build/ipe_decoder/ipe_decoder.lef"
+gds = "build/ipe_decoder/6_final.gds"
+lib = { slow = "build/ipe_decoder/ipe_decoder_slow.lib", fast = "build/ipe_decoder/ipe_decoder_fast.lib", typical = "build/ipe_decoder/ipe_decoder_typical.lib" }
+
+[[macro]]
+name = "ipe_bank"
+lef = "build/ipe_bank/ipe_bank.lef"
+gds = "build/ipe_bank/6_final.gds"
+lib = { slow = "build/ipe_bank/ipe_bank_slow.lib", fast = "build/ipe_bank/ipe_bank_fast.lib", typical = "build/ipe_bank/ipe_bank_typical.lib" }
