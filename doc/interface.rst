@@ -297,7 +297,8 @@ Without contention, the first result of an entry is valid at ``res_valid``
 never more than 22. The decoder takes 6 of them, the top's distributor 1, the
 bank 10 and the top's merge and result register 2. The merge takes one entry
 per cycle, and each bank's update pipeline one update per cycle. Each of a
-bank's two implied lanes retires one recompute per cycle while the bank's
+bank's implied lanes (``LANES`` of them, 2 in this revision) retires one
+recompute per cycle while the bank's
 result FIFO of eight entries has room.
 
 Registers
@@ -372,19 +373,19 @@ Bank b has base 0x2000 + 0x800*b, offsets below. A record word holds the price
 in bits 39:0 and the quantity in bits 63:40, so half 0 is price bits 31:0 and
 half 1 is the quantity above price bits 39:32.
 
-===============  ==========  ======  ===========================================================
-Offset           Name        Access  Use
-===============  ==========  ======  ===========================================================
-0x000 to 0x0FF   DEFINITION  RW      definition word of index i at offset i*2 + h, half h
-0x100 to 0x1FF   QUOTE_BID   RO      bid record of index i at offset 0x100 + i*2 + h
-0x200 to 0x2FF   QUOTE_ASK   RO      ask record, likewise
-0x300 to 0x3FF   IMPLIED_BID RO      last implied bid published for index i, likewise
-0x400 to 0x4FF   IMPLIED_ASK RO      last implied ask published for index i, likewise
-0x500 + i        VALID       RW      read: bit 0 bid valid, bit 1 ask valid; write: clear index i
-0x580            UPDATES     RO      updates applied
-0x581            RESULTS     RO      results published by the bank
-0x582            OVERFLOWS   RO      implied prices out of range, not published
-===============  ==========  ======  ===========================================================
+===============  ===========  ======  ===========================================================
+Offset           Name         Access  Use
+===============  ===========  ======  ===========================================================
+0x000 to 0x0FF   DEFINITION   RW      definition word of index i at offset i*2 + h, half h
+0x100 to 0x1FF   QUOTE_BID    RO      bid record of index i at offset 0x100 + i*2 + h
+0x200 to 0x2FF   QUOTE_ASK    RO      ask record, likewise
+0x300 to 0x3FF   IMPLIED_BID  RO      last implied bid published for index i, likewise
+0x400 to 0x4FF   IMPLIED_ASK  RO      last implied ask published for index i, likewise
+0x500 + i        VALID        RW      read: bit 0 bid valid, bit 1 ask valid; write: clear index i
+0x580            UPDATES      RO      updates applied
+0x581            RESULTS      RO      results published by the bank
+0x582            OVERFLOWS    RO      implied prices out of range, not published
+===============  ===========  ======  ===========================================================
 
 DEFINITION uses the same staging as the hash table. A definition write takes
 effect for updates that enter the bank's pipeline after its acknowledge.
@@ -409,16 +410,19 @@ Core reset
 
 During core reset and until the tables are cleared, ``chanN_tready`` and
 ``res_valid`` are low, the engine time, counters and sequence number are 0,
-and every book record, definition and hash word is cleared. Clearing takes 256
+and every book record, implied store word, definition and hash word is
+cleared. Clearing takes 256
 cycles in the decoder and 128 in each bank, counted from the release of the
 reset inside the partition. A register access to a table that is still
 clearing waits, and STATUS.READY reads 0 until clearing ends.
 
 A register access in flight when core reset asserts is executed again once the
 reset ends. ``reg_ack`` does not rise while the core side is in reset. If
-``reg_ack`` had already risen before the reset, it falls during the reset and
-rises again when the access is executed again, and the read data of the first
-execution, already taken or not, is correct for it.
+``reg_ack`` had already risen and the requester still holds ``reg_req``,
+``reg_ack`` falls during the reset and rises again when the access is executed
+again. If the requester had already dropped ``reg_req``, the access is complete
+and nothing is repeated. Read data taken with an acknowledge is always correct
+for its access.
 
 Register reset
 ~~~~~~~~~~~~~~
