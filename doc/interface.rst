@@ -34,8 +34,8 @@ reg_wdata          in    32     write data
 reg_ack            out   1      access done
 reg_rdata          out   32     read data, valid while reg_ack is high after a read
 scan_en            in    1      scan shift enable, 0 in functional mode
-scan_in            in    34     scan chain inputs
-scan_out           out   34     scan chain outputs
+scan_in            in    36     scan chain inputs
+scan_out           out   36     scan chain outputs
 =================  ====  =====  ==========================================================
 
 The channel ports are timed against core_clk with 427 ps outside each way, the
@@ -297,7 +297,7 @@ Without contention, the first result of an entry is valid at ``res_valid``
 never more than 22. The decoder takes 6 of them, the top's distributor 1, the
 bank 10 and the top's merge and result register 2. The merge takes one entry
 per cycle, and each bank's update pipeline one update per cycle. Each of a
-bank's implied lanes (``LANES`` of them, 2 in this revision) retires one
+bank's implied lanes (``LANES`` of them, 1 in this revision) retires one
 recompute per cycle while the bank's
 result FIFO of eight entries has room.
 
@@ -391,11 +391,13 @@ DEFINITION uses the same staging as the hash table. A definition write takes
 effect for updates that enter the bank's pipeline after its acknowledge.
 Software changes a definition only while no entry for its instruments or
 spreads is on the way. A write to VALID, with any data, clears both records of
-index i. It is ordered with the update pipeline, so every update that is
-applied after it sees both records invalid, and a recompute still queued for
+index i. It takes its place in the update pipeline ahead of any entry still
+waiting in the bank's input FIFO, so every update that is applied after it
+sees both records invalid, and a recompute still queued for
 that index publishes nothing. Software clears an index before it gives it to a
 new instrument. The implied store is not cleared. QUOTE and IMPLIED reads
-return the stored word, whatever its valid bit.
+return the stored word, whatever its valid bit, and a clear leaves the stored
+price and quantity as they were.
 
 Resets
 ------
@@ -487,8 +489,8 @@ cfg_ack           out   1      one-cycle pulse when the access is done
 cfg_rdata         out   32     read data, valid with cfg_ack
 cfg_ready         out   1      hash table cleared after reset
 scan_en           in    1      scan shift enable
-scan_in           in    4      scan chain inputs
-scan_out          out   4      scan chain outputs
+scan_in           in    5      scan chain inputs
+scan_out          out   5      scan chain outputs
 ================  ====  =====  ==============================================
 
 ipe_bank

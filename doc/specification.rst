@@ -404,8 +404,9 @@ Macro                    Organisation    Size (um)        Area um2   Bank     De
 =======================  ==============  ===============  =========  =======  ========  =====================================
 
 A bank holds 2 (``LANES`` + 1) quote macros, two implied-store macros and one
-definition macro, 9 at ``LANES`` = 2. With the decoder's 4 the engine has 40
-(32 at one lane, 48 at three). Every macro sits behind a wrapper, one per
+definition macro. The plan counted 9 a bank and 40 in the engine at
+``LANES`` = 2. The trial synthesis set ``LANES`` to 1 (see Sizing parameter),
+so a bank holds 7 and the engine 32. Every macro sits behind a wrapper, one per
 macro type, and its read data is registered before any logic uses it. With
 the 10% derate the typical-only views give about 240 ps from clock to read
 data and 55 ps of setup, which is why nothing computes on raw read data. No
@@ -589,10 +590,10 @@ long net to a port. The partitions' scan ports are declared in the RTL.
 ===============  ======  =================================================
 Level            Chains  Notes
 ===============  ======  =================================================
-``ipe_top``      2       one of core_clk flops, one of reg_clk flops
-``ipe_decoder``  4
+``ipe_top``      3       two of core_clk flops, one of reg_clk flops
+``ipe_decoder``  5
 ``ipe_bank``     7       each of the four instances
-total            34      ``scan_in`` and ``scan_out`` of ``ipe_top``
+total            36      ``scan_in`` and ``scan_out`` of ``ipe_top``
 ===============  ======  =================================================
 
 The top's reg_clk chain is much shorter than the others, because only the
@@ -638,8 +639,24 @@ Sizing parameter
 size more than anything else. After the trial synthesis it is set to the value
 whose total comes nearest 122,000 cells, against the planned split of 23,000
 per bank, 19,000 in the decoder and 11,000 of the top's own. The trial
-synthesis also sets the final sizes of the floorplan above. Its figures are
-kept in the run records.
+synthesis also sets the final sizes of the floorplan above.
+
+The trial synthesis of the first full RTL gave these counts (the run record
+of the trial synthesis has the details).
+
+=========  =============  =========  ========  ===========
+``LANES``  ``ipe_bank``   Decoder    Top       Engine
+=========  =============  =========  ========  ===========
+1          27,939         26,309     5,864     143,929
+2          37,903         26,309     5,864     183,785
+3          48,149         26,309     5,864     224,769
+=========  =============  =========  ========  ===========
+
+One lane comes nearest, 18% over the plan, so ``LANES`` is 1. A bank then
+holds 7 macros and the engine 32. One lane still retires one recompute per
+cycle, and the result port, not the lanes, sets the sustained result rate.
+A bank now needs two cycles for the two recomputes of a spread update, so a
+run of spread updates into one bank is held to one every two cycles.
 
 Known risks
 -----------
@@ -650,7 +667,7 @@ Known risks
    cycle.
 2. Latency. The pipeline uses 19 of the 22 cycles. Any stage added for timing
    comes out of the 3 left.
-3. The write broadcast. Writes go to six quote macros under a reduced M6 and
+3. The write broadcast. Writes go to the quote macros under a reduced M6 and
    crowd the banks' macro channels. The west-end register and its mid-column
    repeat keep each net to three macros, and a column's pin channel carries
    only the pins of its macros.

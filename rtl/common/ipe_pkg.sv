@@ -1,7 +1,7 @@
 package ipe_pkg;
 
   // engine sizes
-  localparam int LANES = 2;
+  localparam int LANES = 1;
   localparam int BANKS = 4;
   localparam int CHANNELS = 4;
 
@@ -33,8 +33,8 @@ package ipe_pkg;
 
   // scan chains per level
   localparam int BANK_SCAN_CHAINS = 7;
-  localparam int DECODER_SCAN_CHAINS = 4;
-  localparam int TOP_OWN_SCAN_CHAINS = 2;
+  localparam int DECODER_SCAN_CHAINS = 5;
+  localparam int TOP_OWN_SCAN_CHAINS = 3;
   localparam int TOP_SCAN_CHAINS = TOP_OWN_SCAN_CHAINS + DECODER_SCAN_CHAINS + BANKS * BANK_SCAN_CHAINS;
 
   // result word fields
