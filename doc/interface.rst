@@ -71,6 +71,7 @@ Offset         Size    Message field
 10             BL      root block (not used)
 10 + BL        2       group entry length EL (book refresh only)
 12 + BL        1       group entry count (book refresh only)
+13 + BL        2       padding (not used)
 15 + BL        EL      first entry, then the others back to back
 =============  ======  ==================================================
 
