@@ -27,14 +27,25 @@
       "rtl/common/ipe_sync.sv",
       "rtl/common/ipe_reset_sync.sv",
       "rtl/top/*.sv",
+      "tb/ipe_bench_if.sv",
       "tb/ipe_model_pkg.sv",
+      "tb/ipe_tb_env_pkg.sv",
+      "tb/ipe_tb_tests_pkg.sv",
       "tb/ipe_top_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_decoder",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=lanes",
+      "+test=backpressure",
+      "+test=mixed",
+      "+test=messages",
+      "+test=registers",
+      "+test=resets",
+      "+test=updates"
     ]
   },
   "spec": "doc/specification.rst",

@@ -39,13 +39,24 @@
   "bench": {
     "top": "ipe_top_tb",
     "files": [
+      "tb/ipe_bench_if.sv",
       "tb/ipe_model_pkg.sv",
+      "tb/ipe_tb_env_pkg.sv",
+      "tb/ipe_tb_tests_pkg.sv",
       "tb/ipe_top_tb.sv"
     ],
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=lanes",
+      "+test=backpressure",
+      "+test=mixed",
+      "+test=messages",
+      "+test=registers",
+      "+test=resets",
+      "+test=updates"
     ]
   },
   "spec": "doc/specification.rst",

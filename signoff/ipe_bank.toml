@@ -21,3 +21,40 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
+
+# Port budgets, derived from the top floorplan in the specification
+
+[[timing.port]]
+name = ["ent_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0

@@ -17,3 +17,40 @@ sdc = ["constraints/ipe_decoder.shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
+
+# Port budgets, derived from the top floorplan in the specification
+
+[[timing.port]]
+name = ["chan*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.487]
+output_ns = [0.0, 0.487]
+
+[[timing.port]]
+name = ["ent_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.767]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
