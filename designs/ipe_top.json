@@ -55,9 +55,10 @@
       "+test=mixed",
       "+test=messages",
       "+test=registers",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
       "+test=updates"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/ipe_model_pkg.sv",

@@ -411,8 +411,8 @@ through a two-flop synchronizer in its own domain. The minimum lengths are
 Core reset
 ~~~~~~~~~~
 
-During core reset and until the tables are cleared, ``chanN_tready`` and
-``res_valid`` are low, the engine time, counters and sequence number are 0,
+From the second core_clk edge after ``core_rst_n`` falls until the tables are
+cleared, ``chanN_tready`` and ``res_valid`` are low, the engine time, counters and sequence number are 0,
 and every book record, implied store word, definition and hash word is
 cleared. Clearing takes 256
 cycles in the decoder and 128 in each bank, counted from the release of the

@@ -22,6 +22,12 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
 
+
+# The top's bench holds the other partitions too, so it needs their macros' models.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
 # Port budgets, derived from the top floorplan in the specification
 
 [[timing.port]]

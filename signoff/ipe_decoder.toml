@@ -18,6 +18,16 @@ sdc = ["constraints/ipe_decoder.shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
+
+# The top's bench holds the banks too, so it needs their macros' models.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
 # Port budgets, derived from the top floorplan in the specification
 
 [[timing.port]]

@@ -34,6 +34,7 @@ module ipe_top_result_merge
   logic [BANK_W-1:0]               grant_bank;
   logic [BANK_W-1:0]               last_bank;
   logic                            any_valid;
+  logic                            result_valid;
   logic                            load;
   logic [PAYLOAD_W-1:0]            picked;
   logic [SEQ_W-1:0]                sequence_next;
@@ -87,16 +88,16 @@ module ipe_top_result_merge
   end
 
   assign any_valid = |head_valid;
-  assign load = res_ready || !res_valid;
-  assign sequence_next = result_count + SEQ_W'(res_valid);
+  assign load = res_ready || !result_valid;
+  assign sequence_next = result_count + SEQ_W'(result_valid);
 
   // result register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      res_valid <= 1'b0;
+      result_valid <= 1'b0;
       last_bank <= BANK_W'(BANKS - 1);
     end else if (load) begin
-      res_valid <= any_valid;
+      result_valid <= any_valid;
       if (any_valid) begin
         last_bank <= grant_bank;
       end
@@ -110,6 +111,10 @@ module ipe_top_result_merge
       result_sequence <= sequence_next;
     end
   end
+
+  // The reset reaches this register one edge after the partitions' port
+  // gating, so the valid is gated here too to drop it in the same cycle.
+  assign res_valid = result_valid && rst_n;
 
   // words sent
   always_ff @(posedge clk) begin

@@ -1,0 +1,1728 @@
+// Test cases of the engine testbench, one task per run
+package ipe_tb_tests_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ipe_pkg::*;
+  import ipe_model_pkg::*;
+  import ipe_tb_env_pkg::*;
+
+  typedef struct {
+    int bank;
+    int leg_a;
+    int leg_b;
+    int spread;
+  } family_t;
+
+  typedef struct {
+    int offset;
+    int channel;
+    book_entry_t entry;
+  } timed_entry_t;
+
+  class Tests;
+    Env env;
+    real core_period;
+    real reg_period;
+    int unsigned security_id[4][128];
+    bit placed[4][128];
+    bit id_taken[int unsigned];
+    logic [63:0] plan[4][128];
+    longint level[4][128][2];
+    realtime core_reset_time;
+    bit traffic_on;
+    bit traffic_pause;
+    int traffic_batch;
+
+    function new(Env environment, real core_clock_period, real reg_clock_period);
+      env = environment;
+      core_period = core_clock_period;
+      reg_period = reg_clock_period;
+      forget_layout();
+      traffic_on = 0;
+      traffic_pause = 0;
+      traffic_batch = 8;
+    endfunction
+
+    function void forget_layout();
+      for (int b = 0; b < 4; b++)
+        for (int i = 0; i < 128; i++) begin
+          placed[b][i] = 0;
+          plan[b][i] = '0;
+          security_id[b][i] = 0;
+        end
+      id_taken.delete();
+    endfunction
+
+    task run(string name);
+      case (name)
+        "workload": test_workload();
+        "latency": test_latency();
+        "lanes": test_lanes();
+        "backpressure": test_backpressure();
+        "mixed": test_mixed();
+        "messages": test_messages();
+        "registers": test_registers();
+        "resets": test_resets();
+        "updates": test_updates();
+        default: env.error({"unknown test ", name});
+      endcase
+    endtask
+
+    // resets and start-up
+
+    task power_up();
+      env.vif.core_reset_request = 1'b0;
+      env.vif.reg_reset_request = 1'b0;
+      env.wait_cycles(40);
+      fork
+        set_reg_reset(1);
+        set_core_reset(1, core_reset_time);
+      join
+      wait_ready();
+    endtask
+
+    // The level goes to the engine at a random point of a cycle, which the
+    // task waits for. It returns the time at which the engine saw it.
+    task set_core_reset(bit level, output realtime applied);
+      real phase;
+      @(negedge env.vif.core_clk);
+      phase = $urandom_range(0, 90) * (core_period - 0.3) / 90.0;
+      env.vif.core_reset_phase = phase;
+      env.vif.core_reset_request = level;
+      applied = $realtime + 0.1 + phase;
+      #(0.15 + phase);
+    endtask
+
+    task set_reg_reset(bit level);
+      real phase;
+      @(negedge env.vif.reg_clk);
+      phase = $urandom_range(0, 90) * (reg_period - 0.3) / 90.0;
+      env.vif.reg_reset_phase = phase;
+      env.vif.reg_reset_request = level;
+      #(0.15 + phase);
+    endtask
+
+    // core reset of the minimum length
+    task pulse_core_reset(int cycles = 8);
+      set_core_reset(0, core_reset_time);
+      env.wait_cycles(cycles - 1);
+      @(negedge env.vif.core_clk);
+      env.vif.core_reset_request = 1'b1;
+      #(0.15 + env.vif.core_reset_phase);
+    endtask
+
+    task pulse_reg_reset(int cycles = 4);
+      set_reg_reset(0);
+      repeat (cycles - 1)
+        @(negedge env.vif.reg_clk);
+      @(negedge env.vif.reg_clk);
+      env.vif.reg_reset_request = 1'b1;
+      #(0.15 + env.vif.reg_reset_phase);
+    endtask
+
+    task wait_ready(int limit = 2000);
+      logic [31:0] status;
+      for (int i = 0; i < limit; i++) begin
+        env.reg_read(REG_STATUS, status);
+        if (status[STATUS_READY])
+          return;
+      end
+      env.error("STATUS.READY never rose");
+    endtask
+
+    // placement of instruments
+
+    function int unsigned fresh_id();
+      int unsigned id;
+      id = $urandom;
+      while (id == 0 || id_taken.exists(id) || env.model.free_way(id) < 0)
+        id = $urandom;
+      id_taken[id] = 1;
+      return id;
+    endfunction
+
+    task place(int bank, int index);
+      int unsigned placed_id;
+      int way;
+      placed_id = fresh_id();
+      way = env.model.free_way(placed_id);
+      env.write_hash(way, hash_set(placed_id, way), hash_word(placed_id, bank, index));
+      security_id[bank][index] = placed_id;
+      placed[bank][index] = 1;
+    endtask
+
+    // take an ID out of the table
+    task unplace(int bank, int index);
+      int unsigned id;
+      id = security_id[bank][index];
+      for (int way = 0; way < 4; way++) begin
+        logic [63:0] word;
+        word = env.model.hash[way][hash_set(id, way)];
+        if (word[0] && word[32:1] == id)
+          env.write_hash(way, hash_set(id, way), '0);
+      end
+      placed[bank][index] = 0;
+    endtask
+
+    function family_t plan_spread(int bank, int spread, int leg_a, int leg_b, int ratio_a, int ratio_b);
+      family_t family;
+      plan[bank][spread] = spread_definition(leg_a, leg_b, ratio_a, ratio_b);
+      plan[bank][leg_a] = outright_add_slot(plan[bank][leg_a], spread, leg_b, 0);
+      plan[bank][leg_b] = outright_add_slot(plan[bank][leg_b], spread, leg_a, 1);
+      family.bank = bank;
+      family.leg_a = leg_a;
+      family.leg_b = leg_b;
+      family.spread = spread;
+      return family;
+    endfunction
+
+    // place every planned or listed index and write the definitions that differ
+    task commit(int extra_bank[$] = {}, int extra_index[$] = {});
+      for (int b = 0; b < 4; b++)
+        for (int i = 0; i < 128; i++)
+          if (plan[b][i] != '0 && !placed[b][i])
+            place(b, i);
+      foreach (extra_bank[k])
+        if (!placed[extra_bank[k]][extra_index[k]])
+          place(extra_bank[k], extra_index[k]);
+      for (int b = 0; b < 4; b++)
+        for (int i = 0; i < 128; i++)
+          if (plan[b][i] != env.model.definition[b][i])
+            env.write_definition(b, i, plan[b][i]);
+    endtask
+
+    // entries
+
+    function logic [63:0] random_outright();
+      logic [63:0] word;
+      int count;
+      word = '0;
+      count = $urandom_range(0, 4);
+      for (int k = 0; k < count; k++)
+        word = outright_add_slot(word, $urandom_range(0, 127), $urandom_range(0, 127), 1'($urandom));
+      return word;
+    endfunction
+
+    function book_entry_t quote(int bank, int index, int side, int action, longint price, longint qty);
+      return make_entry(security_id[bank][index], side, action, price, qty);
+    endfunction
+
+    function bit is_spread(int bank, int index);
+      return plan[bank][index][63];
+    endfunction
+
+    function void set_level(int bank, int index);
+      longint middle;
+      if (is_spread(bank, index))
+        middle = longint'($urandom_range(0, 20000)) - 10000;
+      else
+        middle = 1000000 + longint'($urandom_range(0, 200000));
+      level[bank][index][SIDE_BID] = middle - longint'($urandom_range(1, 20));
+      level[bank][index][SIDE_ASK] = middle + longint'($urandom_range(1, 20));
+    endfunction
+
+    function book_entry_t random_update(int bank, int index, int action = 1);
+      int side;
+      longint price;
+      side = $urandom_range(0, 1);
+      price = level[bank][index][side] + longint'($urandom_range(0, 100)) - 50;
+      return quote(bank, index, side, action, price, longint'($urandom_range(1, 60000)));
+    endfunction
+
+    function Packet entry_packet(book_entry_t entries[$], int per_message = 20, int block_length = 0);
+      Packet packet;
+      book_entry_t group[$];
+      packet = new();
+      packet.header();
+      foreach (entries[i]) begin
+        group.push_back(entries[i]);
+        if (group.size() == per_message || i == entries.size() - 1) begin
+          packet.book_refresh(group, block_length);
+          group.delete();
+        end
+      end
+      return packet;
+    endfunction
+
+    // entries of one channel in packets of a few messages
+    function void send_entries(int channel, book_entry_t entries[$], int per_packet = 40, int per_message = 20);
+      book_entry_t group[$];
+      foreach (entries[i]) begin
+        group.push_back(entries[i]);
+        if (group.size() == per_packet || i == entries.size() - 1) begin
+          env.send(channel, entry_packet(group, per_message));
+          group.delete();
+        end
+      end
+    endfunction
+
+    // New quotes on both sides of each index, from the given channel.
+    function void seed_quotes(int channel, int bank, int indexes[$]);
+      book_entry_t entries[$];
+      foreach (indexes[i]) begin
+        set_level(bank, indexes[i]);
+        for (int side = 0; side < 2; side++)
+          entries.push_back(quote(bank, indexes[i], side, 0, level[bank][indexes[i]][side],
+                                  longint'($urandom_range(100, 60000))));
+      end
+      send_entries(channel, entries);
+    endfunction
+
+    // Pick a channel for each entry that has none, keeping one channel's
+    // entries at least three cycles apart. Offsets must be in order.
+    function void assign_channels(ref timed_entry_t items[$]);
+      int last[4];
+      for (int c = 0; c < 4; c++)
+        last[c] = -100;
+      foreach (items[i]) begin
+        if (items[i].channel < 0) begin
+          for (int k = 0; k < 4; k++) begin
+            int c;
+            c = (items[i].offset + k) % 4;
+            if (items[i].offset - last[c] >= 3) begin
+              items[i].channel = c;
+              break;
+            end
+          end
+          if (items[i].channel < 0)
+            env.error("bench: no channel free for a timed entry");
+        end
+        if (items[i].offset - last[items[i].channel] < 3)
+          env.error("bench: timed entries of one channel closer than three cycles");
+        last[items[i].channel] = items[i].offset;
+      end
+    endfunction
+
+    // Each entry's last beat is accepted exactly at start + offset while the
+    // channels are not held off. Every channel gets one packet whose entries
+    // all end at the same byte of a beat, so they take the same path.
+    function void send_timed(timed_entry_t items[$], longint start);
+      assign_channels(items);
+      for (int c = 0; c < 4; c++) begin
+        Packet packet;
+        book_entry_t entries[$];
+        int offsets[$];
+        int previous_end;
+        foreach (items[i])
+          if (items[i].channel == c) begin
+            entries.push_back(items[i].entry);
+            offsets.push_back(items[i].offset);
+          end
+        if (entries.size() == 0)
+          continue;
+        packet = new();
+        packet.header();
+        packet.book_refresh(entries);
+        previous_end = -1;
+        foreach (entries[k]) begin
+          int end_beat;
+          end_beat = (PACKET_HEADER_BYTES + MESSAGE_HEADER_BYTES + GROUP_HEADER_BYTES + ENTRY_BYTES * (k + 1) - 1) / 8;
+          for (int j = previous_end + 1; j <= end_beat; j++)
+            packet.beat_not_before.push_back(int'(start) + offsets[k] - (end_beat - j));
+          previous_end = end_beat;
+        end
+        env.send(c, packet);
+      end
+    endfunction
+
+    function timed_entry_t timed(int offset, book_entry_t entry, int channel = -1);
+      timed_entry_t item;
+      item.offset = offset;
+      item.entry = entry;
+      item.channel = channel;
+      return item;
+    endfunction
+
+    task settle(string phase);
+      env.wait_quiet();
+      env.check_drained(phase);
+      if (env.verbose) begin
+        logic [31:0] values[8];
+        env.reg_read(REG_ENTRY_COUNT, values[0]);
+        env.reg_read(REG_RESULT_COUNT, values[1]);
+        env.reg_read(env.decoder_address(DECODER_MISSES), values[2]);
+        for (int b = 0; b < 4; b++)
+          env.reg_read(env.bank_address(b, BANK_UPDATES), values[3 + b]);
+        env.reg_read(REG_STATUS, values[7]);
+        for (int c = 0; c < 4; c++) begin
+          logic [31:0] counts[3];
+          env.reg_read(env.decoder_address(DECODER_ENTRIES + c), counts[0]);
+          env.reg_read(env.decoder_address(DECODER_DROPS + c), counts[1]);
+          env.reg_read(env.decoder_address(DECODER_MALFORMED + c), counts[2]);
+          env.note($sformatf("channel %0d: entries %0d drops %0d malformed %0d, model %0d %0d %0d", c, counts[0],
+                             counts[1], counts[2], env.model.entries[c], env.model.drops[c], env.model.malformed[c]));
+        end
+        env.note($sformatf("%s settled: entries %0d results %0d misses %0d updates %0d %0d %0d %0d status %0h",
+                           phase, values[0], values[1], values[2], values[3], values[4], values[5], values[6],
+                           values[7]));
+      end
+    endtask
+
+    // results published for one index, side and price while logging
+    function int count_logged(int bank, int index, int side, longint price);
+      int count;
+      count = 0;
+      foreach (env.result_log[i])
+        if (env.result_log[i].value.bank == bank && env.result_log[i].value.index == index &&
+            env.result_log[i].value.side == side && env.result_log[i].value.price == price)
+          count++;
+      return count;
+    endfunction
+
+    // Scheduled entries that published must show the scheduled spacing in
+    // their timestamps, or the case did not test what it meant to.
+    function void check_spacing(string phase);
+      longint difference;
+      bit first;
+      first = 1;
+      foreach (env.entry_log[i]) begin
+        EntryRecord record;
+        record = env.entry_log[i];
+        if (!record.scheduled || !record.timestamp_known)
+          continue;
+        if (first) begin
+          difference = record.timestamp - record.schedule_offset;
+          first = 0;
+        end else if (record.timestamp - record.schedule_offset != difference) begin
+          env.error($sformatf("%s: entry %0d reached its bank %0d cycles off its schedule", phase, record.id,
+                              record.timestamp - record.schedule_offset - difference));
+        end
+      end
+      env.entry_log.delete();
+    endfunction
+
+    // workload families: one group per channel and bank
+
+    function void plan_groups();
+      int ratios[4][2] = '{'{0, 0}, '{1, 0}, '{0, 1}, '{1, 1}};
+      for (int c = 0; c < 4; c++)
+        for (int b = 0; b < 4; b++) begin
+          int base;
+          family_t family;
+          base = c * 8;
+          family = plan_spread(b, base + 2, base, base + 1, ratios[(c + b) % 4][0], ratios[(c + b) % 4][1]);
+        end
+    endfunction
+
+    task setup_groups();
+      int extra_bank[$];
+      int extra_index[$];
+      plan_groups();
+      for (int c = 0; c < 4; c++)
+        for (int b = 0; b < 4; b++) begin
+          extra_bank.push_back(b);
+          extra_index.push_back(c * 8 + 3);
+        end
+      commit(extra_bank, extra_index);
+      for (int c = 0; c < 4; c++)
+        for (int b = 0; b < 4; b++)
+          seed_quotes(c, b, '{c * 8, c * 8 + 1, c * 8 + 2, c * 8 + 3});
+      settle("seed");
+    endtask
+
+    // Blocks of four entries of one group, one for each member, so every
+    // block publishes four results: one for each leg, two for the spread,
+    // none for the lone outright.
+    function void group_traffic(int c, int blocks, ref book_entry_t entries[$]);
+      for (int k = 0; k < blocks; k++) begin
+        int b;
+        int order[4];
+        b = $urandom_range(0, 3);
+        order = '{0, 1, 2, 3};
+        for (int i = 3; i > 0; i--) begin
+          int j;
+          int swap;
+          j = $urandom_range(0, i);
+          swap = order[i];
+          order[i] = order[j];
+          order[j] = swap;
+        end
+        for (int i = 0; i < 4; i++)
+          entries.push_back(random_update(b, c * 8 + order[i], ($urandom_range(0, 19) == 0) ? 0 : 1));
+      end
+    endfunction
+
+    // run: workload
+
+    task test_workload();
+      book_entry_t entries[$];
+      longint start;
+      longint window;
+      env.note("CASE workload: four channels, one result per entry, res_ready high");
+      power_up();
+      setup_groups();
+
+      window = 2400;
+      start = env.cycle;
+      env.open_window(start + 400, start + 400 + window);
+      for (int c = 0; c < 4; c++) begin
+        entries.delete();
+        group_traffic(c, 200, entries);
+        send_entries(c, entries);
+      end
+      settle("workload");
+
+      $display("FIGURE entry_rate %0.4f", real'(env.window_entries) / real'(window));
+      $display("FIGURE result_rate %0.4f", real'(env.window_results) / real'(window));
+      $display("FIGURE window_start_ns %0.1f", env.window_start_time);
+      $display("FIGURE window_end_ns %0.1f", env.window_end_time);
+      env.check_counters("workload");
+    endtask
+
+    // run: latency
+
+    task test_latency();
+      longint worst;
+      env.note("CASE R10 latency: one entry at a time to each bank");
+      power_up();
+      for (int b = 0; b < 4; b++)
+        void'(plan_spread(b, 2, 0, 1, 0, 0));
+      commit();
+      for (int b = 0; b < 4; b++)
+        seed_quotes(b, b, '{0, 1, 2});
+      settle("seed");
+
+      worst = 0;
+      env.log_entries = 1;
+      for (int b = 0; b < 4; b++)
+        for (int c = 0; c < 4; c++)
+          for (int side = 0; side < 2; side++)
+            for (int shift = 0; shift < 8; shift += 3) begin
+              book_entry_t entries[$];
+              EntryRecord record;
+              longint latency;
+              entries.push_back(quote(b, 0, side, 1, level[b][0][side] + longint'($urandom_range(0, 9)),
+                                      longint'($urandom_range(1, 999))));
+              env.entry_log.delete();
+              env.send(c, entry_packet(entries, 20, shift));
+              env.wait_quiet(30, 0);
+              if (env.entry_log.size() != 1) begin
+                env.error("latency entry not seen");
+                continue;
+              end
+              record = env.entry_log[0];
+              if (record.results_seen == 0) begin
+                env.error($sformatf("no result for latency entry to bank %0d (results %0d, pending %0d)", b, env.results_taken, env.pending_recomputes()));
+                continue;
+              end
+              // The beat's handshake cycle is the one before the edge that takes it.
+              latency = record.first_result_cycle - record.accept_cycle + 1;
+              if (latency > worst)
+                worst = latency;
+              if (latency > 22)
+                env.error($sformatf("latency %0d cycles to bank %0d from channel %0d", latency, b, c));
+            end
+      env.log_entries = 0;
+      env.check_drained("latency");
+      $display("FIGURE latency_cycles %0d", worst);
+      env.check_counters("latency");
+    endtask
+
+    // run: lanes
+
+    task test_lanes();
+      book_entry_t entries[$];
+      int spread;
+      longint start;
+      longint window;
+      int results_before;
+      timed_entry_t burst[$];
+
+      env.note("CASE R3 lanes: outrights of four spreads with idle partners");
+      power_up();
+
+      // every pair of five outrights is a spread, so each outright has four
+      spread = 10;
+      for (int i = 0; i < 5; i++)
+        for (int j = i + 1; j < 5; j++) begin
+          void'(plan_spread(0, spread, i, j, (i + j) % 3, (i * j) % 3));
+          spread++;
+        end
+      for (int k = 0; k < 4; k++)
+        void'(plan_spread(1, 10 + k, k, k + 1, k % 3, (k + 1) % 3));
+      commit();
+      seed_quotes(0, 0, '{0, 1, 2, 3, 4, 10});
+      seed_quotes(1, 1, '{0, 1, 2, 3, 4});
+      settle("seed");
+
+      window = 2000;
+      start = env.cycle;
+      env.open_window(start + 300, start + 300 + window);
+      // Only channel 0 updates the two outrights whose spread is quoted,
+      // because the order of different channels' entries is the merge's.
+      for (int c = 0; c < 4; c++) begin
+        entries.delete();
+        for (int k = 0; k < 320; k++) begin
+          int index;
+          index = (c == 0) ? $urandom_range(0, 4) : $urandom_range(2, 4);
+          entries.push_back(random_update(0, index));
+        end
+        send_entries(c, entries);
+      end
+      settle("lanes");
+      $display("FIGURE lane_rate %0.4f", 4.0 * real'(env.window_bank_entries[0]) / real'(LANES * window));
+
+      env.note("CASE R3 burst: four spread updates in one bank with res_ready low");
+      env.ready_mode = READY_LOW;
+      results_before = int'(env.results_taken);
+      for (int k = 0; k < 4; k++) begin
+        set_level(1, 10 + k);
+        burst.push_back(timed(k, random_update(1, 10 + k, 0)));
+      end
+      send_timed(burst, env.cycle + 20);
+      env.wait_cycles(200);
+      if (env.results_taken != results_before)
+        env.error("results taken while res_ready was low");
+      env.ready_mode = READY_HIGH;
+      settle("burst");
+      if (env.results_taken - results_before != 8)
+        env.error($sformatf("burst gave %0d results, expected 8", env.results_taken - results_before));
+      env.check_counters("lanes");
+    endtask
+
+    // run: backpressure
+
+    task test_backpressure();
+      book_entry_t entries[$];
+      env.note("CASE R6 backpressure: random res_ready and long low stretches");
+      power_up();
+      setup_groups();
+
+      env.ready_mode = READY_RANDOM;
+      env.ready_percent = 50;
+      for (int c = 0; c < 4; c++) begin
+        entries.delete();
+        group_traffic(c, 60, entries);
+        send_entries(c, entries);
+      end
+      settle("random ready");
+
+      env.ready_mode = READY_STRETCHES;
+      for (int c = 0; c < 4; c++) begin
+        entries.delete();
+        group_traffic(c, 30, entries);
+        send_entries(c, entries);
+      end
+      settle("ready stretches");
+
+      env.ready_mode = READY_RANDOM;
+      env.ready_percent = 90;
+      for (int c = 0; c < 4; c++) begin
+        entries.delete();
+        group_traffic(c, 40, entries);
+        send_entries(c, entries);
+      end
+      settle("mostly ready");
+      env.ready_mode = READY_HIGH;
+      env.check_counters("backpressure");
+    endtask
+
+    // run: mixed
+
+    // any action on a member of a channel's own group, deletes mostly of the standing price
+    function book_entry_t mixed_update(int c);
+      int bank;
+      int index;
+      int side;
+      int action;
+      longint price;
+      bank = $urandom_range(0, 3);
+      index = c * 8 + $urandom_range(0, 3);
+      side = $urandom_range(0, 1);
+      action = $urandom_range(0, 9) < 2 ? 2 : ($urandom_range(0, 3) == 0 ? 0 : 1);
+      price = level[bank][index][side] + longint'($urandom_range(0, 20)) - 10;
+      if (action == 2 && $urandom_range(0, 9) < 7)
+        price = env.model.book[bank][index][side].price;
+      return quote(bank, index, side, action, price, longint'($urandom_range(0, 70000)));
+    endfunction
+
+    task test_mixed();
+      env.note("CASE mixed: every action, any layout, random res_ready, reads in traffic");
+      power_up();
+      setup_groups();
+      env.ready_mode = READY_STRETCHES;
+      for (int round = 0; round < 6; round++) begin
+        for (int c = 0; c < 4; c++)
+          for (int p = 0; p < 3; p++) begin
+            Packet packet;
+            book_entry_t entries[$];
+            int messages;
+            packet = new();
+            packet.header();
+            messages = $urandom_range(1, 3);
+            for (int m = 0; m < messages; m++) begin
+              int count;
+              entries.delete();
+              count = $urandom_range(0, 12);
+              for (int k = 0; k < count; k++)
+                entries.push_back(mixed_update(c));
+              if ($urandom_range(0, 3) == 0)
+                packet.other_message(TEMPLATE_BOOK_REFRESH + $urandom_range(1, 50), $urandom_range(10, 40));
+              packet.book_refresh(entries, $urandom_range(0, 7), ENTRY_BYTES + 8 * $urandom_range(0, 1));
+            end
+            env.send(c, packet);
+          end
+        for (int k = 0; k < 6; k++) begin
+          logic [31:0] data;
+          env.reg_read(env.bank_address(k % 4, BANK_QUOTE_BID + $urandom_range(0, 255)), data);
+          env.reg_read(REG_TIME_LO, data);
+        end
+        env.ready_mode = (round % 2) ? READY_STRETCHES : READY_RANDOM;
+        env.ready_percent = 30 + 20 * round;
+        settle($sformatf("mixed round %0d", round));
+      end
+      env.ready_mode = READY_HIGH;
+      for (int b = 0; b < 4; b++)
+        for (int i = 0; i < 32; i++)
+          if (placed[b][i] && i % 8 < 4 && $urandom_range(0, 3) == 0)
+            env.check_quotes(b, i, "mixed");
+      env.check_counters("mixed");
+    endtask
+
+    // run: messages
+
+    // echo group of a channel in a bank: the spread sits at zero with the
+    // largest quantity, so an update of leg B publishes its own price and
+    // quantity as leg A's implied price
+    function int echo_index(int channel);
+      return channel * 4 + 1;
+    endfunction
+
+    function book_entry_t echo(int channel, int bank, int side, int action, longint price, longint qty);
+      return quote(bank, echo_index(channel), side, action, price, qty);
+    endfunction
+
+    function book_entry_t echo_random(int channel);
+      int bank;
+      bank = (channel + $urandom_range(0, 1)) % 4;
+      return echo(channel, bank, $urandom_range(0, 1), $urandom_range(0, 1),
+                  longint'($urandom_range(0, 1 << 30)) - (1 << 29), longint'($urandom_range(0, 1 << 20)));
+    endfunction
+
+    function void echo_entries(int channel, int count, ref book_entry_t entries[$]);
+      entries.delete();
+      for (int i = 0; i < count; i++)
+        entries.push_back(echo_random(channel));
+    endfunction
+
+    // A frame that ends after all used bytes of an entry but before its
+    // last byte is left out, because whether such an entry is given is
+    // not settled.
+    function bit cut_in_entry_tail(Packet packet, int length);
+      parse_frame(packet);
+      foreach (packet.events[i])
+        if (packet.events[i].kind != EVENT_MALFORMED && packet.events[i].offset == length)
+          return 1;
+      return 0;
+    endfunction
+
+    task test_messages();
+      Packet packet;
+      book_entry_t entries[$];
+      book_entry_t more[$];
+      longint prices[$];
+      longint quantities[$];
+
+      env.note("CASE messages: malformed and boundary messages");
+      power_up();
+      for (int c = 0; c < 4; c++)
+        for (int k = 0; k < 2; k++)
+          void'(plan_spread((c + k) % 4, c * 4 + 2, c * 4, c * 4 + 1, 0, 0));
+      commit();
+      for (int c = 0; c < 4; c++)
+        for (int k = 0; k < 2; k++) begin
+          int bank;
+          bank = (c + k) % 4;
+          entries.delete();
+          for (int side = 0; side < 2; side++) begin
+            entries.push_back(quote(bank, c * 4 + 2, side, 0, 0, QTY_MAX));
+            entries.push_back(quote(bank, c * 4, side, 0, 1000 + side, 100));
+          end
+          send_entries(c, entries);
+        end
+      settle("seed");
+
+      // every byte offset of a beat, behind another template
+      for (int c = 0; c < 4; c++)
+        for (int shift = 0; shift < 8; shift++) begin
+          packet = new();
+          packet.header();
+          packet.other_message(60 + shift, MESSAGE_HEADER_BYTES + shift);
+          echo_entries(c, 1 + shift % 3, entries);
+          packet.book_refresh(entries, (shift * 3) % 8);
+          echo_entries(c, 2, entries);
+          packet.book_refresh(entries, shift);
+          env.send(c, packet);
+        end
+      settle("offsets");
+
+      // other templates and long entries
+      for (int c = 0; c < 4; c++) begin
+        int templates[5] = '{0, 1, 45, 47, 16'hFFFF};
+        packet = new();
+        packet.header();
+        foreach (templates[t]) begin
+          packet.other_message(templates[t], $urandom_range(10, 60));
+          echo_entries(c, 1, entries);
+          packet.book_refresh(entries, $urandom_range(0, 9), 24 + t * 7 + c);
+        end
+        env.send(c, packet);
+      end
+      settle("templates");
+
+      // filtered entries are ignored without a count
+      for (int c = 0; c < 4; c++) begin
+        book_entry_t entry;
+        entries.delete();
+        entry = echo_random(c);
+        entry.level = 0;
+        entries.push_back(entry);
+        entry = echo_random(c);
+        entry.level = 2;
+        entry.price = PRICE_MAX + 1;
+        entries.push_back(entry);
+        entry = echo_random(c);
+        entry.level = 8'hFF;
+        entries.push_back(entry);
+        entry = echo_random(c);
+        entry.entry_type = 8'h32;
+        entries.push_back(entry);
+        entry = echo_random(c);
+        entry.entry_type = 8'h2F;
+        entry.action = 7;
+        entries.push_back(entry);
+        entry = echo_random(c);
+        entry.entry_type = 8'h00;
+        entries.push_back(entry);
+        entries.push_back(echo_random(c));
+        entries.shuffle();
+        env.send(c, entry_packet(entries, 7, c));
+      end
+      settle("filters");
+
+      // prices and quantities at the ends of their ranges
+      prices = '{PRICE_MIN, PRICE_MIN + 1, -1, 0, 1, PRICE_MAX - 1, PRICE_MAX, PRICE_MIN - 1, PRICE_MAX + 1,
+                 64'sh4000_0000_0000_0000, 64'sh8000_0000_0000_0000, 64'sh7FFF_FFFF_FFFF_FFFF};
+      quantities = '{0, 1, QTY_MAX - 1, QTY_MAX, QTY_MAX + 1, 64'hFFFF_FFFF, 64'h8000_0000};
+      for (int c = 0; c < 4; c++) begin
+        entries.delete();
+        foreach (prices[p])
+          entries.push_back(echo(c, c, p % 2, 1, prices[p], longint'($urandom_range(1, 1000))));
+        foreach (quantities[q])
+          entries.push_back(echo(c, (c + 1) % 4, q % 2, 0, longint'($urandom_range(0, 5000)), quantities[q]));
+        for (int action = 0; action < 6; action++) begin
+          book_entry_t entry;
+          entry = echo(c, c, SIDE_ASK, 0, 777, 55);
+          entries.push_back(entry);
+          entry.action = (action < 3) ? 8'(action) : 8'(action == 3 ? 3 : (action == 4 ? 4 : 255));
+          entries.push_back(entry);
+        end
+        env.send(c, entry_packet(entries, 9, c + 1));
+      end
+      settle("ranges");
+
+      // deletes that match and that do not
+      for (int c = 0; c < 4; c++) begin
+        entries.delete();
+        entries.push_back(echo(c, c, SIDE_BID, 1, 5000, 10));
+        entries.push_back(echo(c, c, SIDE_BID, 2, 5001, 10));
+        entries.push_back(echo(c, c, SIDE_BID, 2, 5000, 11));
+        entries.push_back(echo(c, c, SIDE_BID, 2, 5000, 10));
+        entries.push_back(echo(c, c, SIDE_BID, 0, 6000, 12));
+        env.send(c, entry_packet(entries));
+      end
+      settle("deletes");
+
+      // message sizes below ten end the frame
+      for (int c = 0; c < 4; c++) begin
+        int sizes[3] = '{0, 9, 5};
+        packet = new();
+        packet.header();
+        echo_entries(c, 1, entries);
+        packet.book_refresh(entries);
+        packet.put(sizes[c % 3], 2);
+        packet.put(0, 2);
+        packet.put(TEMPLATE_BOOK_REFRESH, 2);
+        packet.put(0, 4);
+        echo_entries(c, 2, entries);
+        packet.book_refresh(entries);
+        env.send(c, packet);
+      end
+      settle("short size");
+
+      // entries that do not fit, short and long entry lengths, tails, empty groups
+      for (int c = 0; c < 4; c++) begin
+        packet = new();
+        packet.header();
+        echo_entries(c, 2, entries);
+        packet.book_refresh(entries, c, ENTRY_BYTES, 0, -1, 3);
+        echo_entries(c, 1, more);
+        packet.book_refresh(more, 0, 23);
+        more.delete();
+        packet.book_refresh(more, 1, 0, 0, -1, 1);
+        echo_entries(c, 2, entries);
+        packet.book_refresh(entries, 2, ENTRY_BYTES, 3 + c);
+        entries.delete();
+        packet.book_refresh(entries, 3);
+
+        // book refreshes too short for their group header or root block
+        packet.put(MESSAGE_HEADER_BYTES + 1 + 2, 2);
+        packet.put(1, 2);
+        packet.put(TEMPLATE_BOOK_REFRESH, 2);
+        packet.put($urandom, 4);
+        packet.put($urandom, 1);
+        packet.put(ENTRY_BYTES, 2);
+        packet.put(MESSAGE_HEADER_BYTES + 2, 2);
+        packet.put(5 + c, 2);
+        packet.put(TEMPLATE_BOOK_REFRESH, 2);
+        packet.put($urandom, 4);
+        packet.put($urandom, 2);
+        echo_entries(c, 1, entries);
+        packet.book_refresh(entries, 0, 31);
+        env.send(c, packet);
+      end
+      settle("sizes");
+
+      // frames cut everywhere, the packet header included
+      for (int length = 1; length <= 100; length++) begin
+        int c;
+        c = length % 4;
+        packet = new();
+        packet.header();
+        echo_entries(c, 2, entries);
+        packet.book_refresh(entries, length % 3);
+        echo_entries(c, 1, entries);
+        packet.book_refresh(entries);
+        if (cut_in_entry_tail(packet, length))
+          continue;
+        if (length < packet.bytes.size())
+          packet.truncate(length);
+        env.send(c, packet);
+        if (length % 10 == 0) begin
+          packet = new();
+          packet.header();
+          echo_entries(c, 1, entries);
+          packet.book_refresh(entries);
+          env.send(c, packet);
+        end
+      end
+      settle("cut frames");
+
+      // IDs that are not placed
+      for (int c = 0; c < 4; c++) begin
+        entries.delete();
+        for (int k = 0; k < 3; k++)
+          entries.push_back(make_entry(fresh_id(), k % 2, 1, 100, 100));
+        entries.push_back(echo_random(c));
+        env.send(c, entry_packet(entries));
+      end
+      settle("misses");
+
+      env.check_counters("messages");
+    endtask
+
+    // run: registers
+
+    task test_registers();
+      logic [31:0] data;
+      logic [31:0] low;
+      logic [31:0] high;
+      int unused[$];
+      family_t families[4];
+      family_t reuse;
+      family_t filler;
+      book_entry_t entries[$];
+      int touched_way[$];
+      int touched_set[$];
+
+      env.note("CASE registers: top, table and bank registers");
+      power_up();
+      env.expect_read(REG_ID, ID_VALUE, "ID");
+      env.expect_read(REG_STATUS, 32'h4, "STATUS after start");
+      env.expect_read(REG_RESULT_COUNT, 0, "RESULT_COUNT after start");
+      env.expect_read(REG_ENTRY_COUNT, 0, "ENTRY_COUNT after start");
+
+      // unused addresses read 0 and ignore writes
+      unused = '{'h0007, 'h0008, 'h00FF, 'h0800, 'h0FFF, 'h180D, 'h1810, 'h1FFF, 'h2583, 'h2600, 'h27FF,
+                 'h2D83, 'h3583, 'h3FFF, 'h4000, 'h8001, 'hFFFF};
+      foreach (unused[i])
+        env.reg_write(16'(unused[i]), 32'($urandom));
+      env.reg_write(REG_ID, 32'($urandom));
+      env.reg_write(REG_RESULT_COUNT, 32'($urandom));
+      env.reg_write(REG_ENTRY_COUNT, 32'($urandom));
+      foreach (unused[i])
+        env.expect_read(16'(unused[i]), 0, "unused address");
+      env.expect_read(REG_ID, ID_VALUE, "ID after write");
+      env.expect_read(REG_RESULT_COUNT, 0, "RESULT_COUNT after write");
+      env.expect_read(REG_ENTRY_COUNT, 0, "ENTRY_COUNT after write");
+
+      // scratch
+      begin
+        logic [31:0] patterns[6];
+        patterns = '{32'h0000_0000, 32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, $urandom, $urandom};
+        foreach (patterns[i]) begin
+          env.reg_write(REG_SCRATCH, patterns[i]);
+          env.expect_read(REG_SCRATCH, patterns[i], "SCRATCH");
+        end
+      end
+
+      // hash words, every way, first and last sets
+      for (int k = 0; k < 12; k++) begin
+        int way;
+        int set;
+        logic [63:0] word;
+        way = k % 4;
+        set = (k < 4) ? 0 : ((k < 8) ? 255 : $urandom_range(1, 254));
+        word = {22'd0, 42'({$urandom, $urandom})};
+        env.write_hash(way, set, word);
+        touched_way.push_back(way);
+        touched_set.push_back(set);
+      end
+      foreach (touched_way[k]) begin
+        logic [63:0] word;
+        logic [15:0] address;
+        word = env.model.hash[touched_way[k]][touched_set[k]];
+        address = env.decoder_address(touched_way[k] * 512 + touched_set[k] * 2);
+        env.expect_read(address, word[31:0], "HASH half 0");
+        env.expect_read(address + 1, word[63:32], "HASH half 1");
+      end
+      foreach (touched_way[k])
+        env.write_hash(touched_way[k], touched_set[k], '0);
+      env.expect_read(env.decoder_address(0), 0, "HASH cleared");
+
+      // definition words
+      for (int b = 0; b < 4; b++) begin
+        int indexes[3];
+        indexes = '{0, 127, $urandom_range(1, 126)};
+        foreach (indexes[i]) begin
+          logic [63:0] word;
+          if (i == 1)
+            word = spread_definition($urandom_range(0, 127), $urandom_range(0, 127), $urandom_range(0, 2),
+                                     $urandom_range(0, 2));
+          else
+            word = random_outright();
+          env.write_definition(b, indexes[i], word);
+          env.expect_read(env.bank_address(b, indexes[i] * 2), word[31:0], "DEFINITION half 0");
+          env.expect_read(env.bank_address(b, indexes[i] * 2 + 1), word[63:32], "DEFINITION half 1");
+          env.write_definition(b, indexes[i], '0);
+        end
+      end
+
+      // families and traffic
+      for (int b = 0; b < 4; b++)
+        families[b] = plan_spread(b, 12, 10, 11, b % 3, (b + 1) % 3);
+      reuse = plan_spread(2, 22, 20, 21, 0, 0);
+      filler = plan_spread(2, 32, 30, 31, 0, 0);
+      commit();
+      for (int b = 0; b < 4; b++)
+        seed_quotes(b, b, '{10, 11, 12});
+      seed_quotes(2, 2, '{20, 21, 22, 30, 31, 32});
+      settle("seed");
+      for (int c = 0; c < 4; c++) begin
+        entries.delete();
+        for (int k = 0; k < 30; k++)
+          entries.push_back(random_update(c, 10 + $urandom_range(0, 2)));
+        send_entries(c, entries, 10, 5);
+      end
+      settle("traffic");
+      for (int b = 0; b < 4; b++) begin
+        for (int i = 10; i <= 12; i++) begin
+          env.check_quotes(b, i, "quotes");
+          env.check_implied(b, i, "implied");
+        end
+        env.check_quotes(b, 100, "quotes never written");
+        env.check_implied(b, 100, "implied never published");
+      end
+      env.check_counters("registers");
+
+      // engine time load, with the low half about to wrap
+      begin
+        RegisterAccess load;
+        longint value;
+        longint read_value;
+        longint read_first;
+        longint read_last;
+        value = {32'($urandom_range(1, 1000)), 32'hFFFF_FF00};
+        env.reg_write(REG_TIME_LO, value[31:0]);
+        load = new(1, REG_TIME_HI, value[63:32]);
+        env.post(load);
+        env.finish_access(load);
+        env.time_loaded(value, load.request_cycle, load.done_cycle);
+        read_first = env.cycle;
+        env.reg_read(REG_TIME_LO, low);
+        env.reg_read(REG_TIME_HI, high);
+        read_last = env.cycle;
+        read_value = {high, low};
+        if (read_value < read_first - env.base_high || read_value > read_last - env.base_low)
+          env.error($sformatf("TIME reads %016h, expected %016h to %016h", read_value, read_first - env.base_high,
+                              read_last - env.base_low));
+        env.wait_cycles(300);
+        read_first = env.cycle;
+        env.reg_read(REG_TIME_LO, low);
+        env.reg_read(REG_TIME_HI, high);
+        read_last = env.cycle;
+        read_value = {high, low};
+        if (read_value < read_first - env.base_high || read_value > read_last - env.base_low)
+          env.error($sformatf("TIME after wrap reads %016h, expected %016h to %016h", read_value,
+                              read_first - env.base_high, read_last - env.base_low));
+        for (int c = 0; c < 4; c++) begin
+          entries.delete();
+          entries.push_back(random_update(c, 10));
+          send_entries(c, entries);
+        end
+        settle("time load");
+      end
+
+      // credit stall, sticky and cleared by writing one
+      env.note("CASE credit stall: STATUS write-one-to-clear");
+      env.reg_write(REG_STATUS, 32'h1);
+      env.expect_read(REG_STATUS, 32'h4, "STATUS before stall");
+      env.ready_mode = READY_LOW;
+      entries.delete();
+      for (int k = 0; k < 60; k++)
+        entries.push_back(random_update(2, 32));
+      send_entries(0, entries);
+      env.wait_cycles(400);
+      env.expect_read(REG_STATUS, 32'h5, "STATUS in stall");
+      env.reg_write(REG_STATUS, 32'h1);
+      env.expect_read(REG_STATUS, 32'h5, "STATUS cleared in stall");
+      env.ready_mode = READY_HIGH;
+      settle("stall");
+      env.expect_read(REG_STATUS, 32'h5, "STATUS after stall");
+      env.reg_write(REG_STATUS, 32'h0);
+      env.expect_read(REG_STATUS, 32'h5, "STATUS after writing zero");
+      env.reg_write(REG_STATUS, 32'hFFFF_FFFE);
+      env.expect_read(REG_STATUS, 32'h5, "STATUS after writing other bits");
+      env.reg_write(REG_STATUS, 32'h1);
+      env.expect_read(REG_STATUS, 32'h4, "STATUS after clear");
+
+      test_valid_clear(reuse, filler);
+      test_register_races();
+      for (int b = 0; b < 4; b++)
+        env.check_quotes(b, 11, "final quotes");
+      env.check_counters("registers end");
+    endtask
+
+    // An index given to a new instrument publishes nothing until it has a quote.
+    task test_valid_clear(family_t reuse, family_t filler);
+      book_entry_t entries[$];
+      int unsigned old_id;
+      int results_before;
+
+      env.note("CASE S3 index reuse: VALID clear of an index before it is given to a new instrument");
+      env.check_quotes(2, reuse.leg_b, "before clear");
+      env.clear_index(2, reuse.leg_b);
+      env.check_quotes(2, reuse.leg_b, "after clear");
+      old_id = security_id[2][reuse.leg_b];
+      unplace(2, reuse.leg_b);
+      place(2, reuse.leg_b);
+
+      // spread update: leg A needs the cleared record, leg B does not
+      env.log_results = 1;
+      env.result_log.delete();
+      entries.push_back(random_update(2, reuse.spread));
+      entries.push_back(random_update(2, reuse.leg_a));
+      send_entries(1, entries);
+      settle("after reuse");
+      foreach (env.result_log[i])
+        if (env.result_log[i].value.index == reuse.leg_a && env.result_log[i].value.spread_index == reuse.spread)
+          env.error("result published from a cleared record");
+
+      // the old ID misses, a quote of the new one publishes again
+      entries.delete();
+      entries.push_back(make_entry(old_id, SIDE_BID, 1, 5, 5));
+      set_level(2, reuse.leg_b);
+      entries.push_back(quote(2, reuse.leg_b, SIDE_BID, 0, level[2][reuse.leg_b][SIDE_BID], 300));
+      send_entries(1, entries);
+      settle("new quote");
+      env.check_quotes(2, reuse.leg_b, "new quote");
+
+      // A clear of an index that queued recomputes read. No entry of the
+      // cleared index is on the way, because entries still waiting ahead
+      // of the bank may enter its pipeline after the clear.
+      env.note("CASE S3 index reuse queued: clear while recomputes that read the index wait");
+      env.ready_mode = READY_LOW;
+      entries.delete();
+      for (int k = 0; k < 24; k++)
+        entries.push_back(random_update(2, filler.spread));
+      entries.push_back(random_update(2, reuse.spread));
+      send_entries(1, entries);
+      env.wait_cycles(300);
+      fork
+        env.clear_index(2, reuse.leg_b);
+        begin
+          env.wait_cycles(100);
+          env.ready_mode = READY_HIGH;
+        end
+      join
+      settle("queued clear");
+      env.check_quotes(2, reuse.leg_b, "queued clear");
+      env.log_results = 0;
+    endtask
+
+    // register accesses while entries stream
+    task test_register_races();
+      book_entry_t entries[$];
+      int free_way[$];
+      int free_set[$];
+      logic [31:0] low;
+      logic [31:0] high;
+
+      env.note("CASE register races: table writes and reads racing lookups and updates");
+      for (int c = 0; c < 4; c++) begin
+        entries.delete();
+        for (int k = 0; k < 200; k++)
+          entries.push_back(random_update(c, 10 + $urandom_range(0, 2)));
+        send_entries(c, entries);
+      end
+
+      // hash writes to sets no placed ID uses
+      while (free_way.size() < 6) begin
+        int way;
+        int set;
+        way = $urandom_range(0, 3);
+        set = $urandom_range(0, 255);
+        if (!env.model.hash[way][set][0]) begin
+          free_way.push_back(way);
+          free_set.push_back(set);
+        end
+      end
+      foreach (free_way[k]) begin
+        logic [63:0] word;
+        logic [15:0] address;
+        word = hash_word(32'($urandom) | 32'h1, 3, 127);
+        word[0] = 1'b0;
+        env.write_hash(free_way[k], free_set[k], word);
+        address = env.decoder_address(free_way[k] * 512 + free_set[k] * 2);
+        env.expect_read(address, word[31:0], "HASH in traffic");
+        env.expect_read(address + 1, word[63:32], "HASH in traffic");
+      end
+
+      // definitions read back while their instruments update
+      for (int b = 0; b < 4; b++)
+        for (int i = 10; i <= 12; i++) begin
+          env.expect_read(env.bank_address(b, i * 2), env.model.definition[b][i][31:0], "DEFINITION in traffic");
+          env.expect_read(env.bank_address(b, i * 2 + 1), env.model.definition[b][i][63:32], "DEFINITION in traffic");
+        end
+
+      // a quote read returns the record before or after each update
+      for (int k = 0; k < 8; k++) begin
+        RegisterAccess first_half;
+        RegisterAccess second_half;
+        int bank;
+        int index;
+        int side;
+        bit found;
+        RecordHistory history;
+        bank = k % 4;
+        index = 10 + k % 3;
+        side = k % 2;
+        first_half = new(0, env.bank_address(bank, (side ? BANK_QUOTE_ASK : BANK_QUOTE_BID) + index * 2), '0);
+        env.post(first_half);
+        env.finish_access(first_half);
+        history = env.model.history_of(Engine::key(bank, index, side));
+        found = 0;
+        foreach (history.value[h])
+          if (history.value[h].valid && history.cycle[h] <= first_half.ack_cycle &&
+              (h == history.value.size() - 1 || history.cycle[h + 1] >= first_half.request_cycle - 40) &&
+              history.value[h].price[31:0] == first_half.read_data)
+            found = 1;
+        if (!found)
+          env.error($sformatf("QUOTE read in traffic returned %08h, not a recent price of bank %0d index %0d",
+                              first_half.read_data, bank, index));
+      end
+
+      // an instrument placed while others stream
+      place(3, 40);
+      settle("races");
+      entries.delete();
+      entries.push_back(quote(3, 40, SIDE_ASK, 0, 4242, 42));
+      send_entries(3, entries);
+      settle("placed in traffic");
+      env.check_quotes(3, 40, "placed in traffic");
+    endtask
+
+    // run: resets
+
+    // random updates of a channel's own groups while traffic_on
+    task traffic();
+      while (traffic_on) begin
+        for (int c = 0; c < 4; c++)
+          if (env.pending[c].size() < 2 && env.vif.core_rst_n && !traffic_pause) begin
+            book_entry_t entries[$];
+            for (int k = 0; k < traffic_batch; k++)
+              entries.push_back(random_update(c, 10 + $urandom_range(0, 2)));
+            send_entries(c, entries, traffic_batch, traffic_batch);
+          end
+        env.wait_cycles(20);
+      end
+    endtask
+
+    // Traffic stops while definitions are written, because a definition
+    // may change only while no entry of its instruments is on the way.
+    task setup_reset_groups();
+      traffic_pause = 1;
+      env.wait_quiet(40);
+      forget_layout();
+      for (int b = 0; b < 4; b++)
+        void'(plan_spread(b, 12, 10, 11, 0, b % 3));
+      commit();
+      for (int b = 0; b < 4; b++)
+        seed_quotes(b, b, '{10, 11, 12});
+      settle("seed");
+      traffic_pause = 0;
+    endtask
+
+    task expect_ready_low(RegisterAccess access, string phase);
+      if (access.abandoned)
+        env.error({phase, ": first access abandoned"});
+      else if (access.read_data[STATUS_READY] && access.ack_cycle - env.release_cycle < CLEAR_CYCLES)
+        env.error({phase, ": STATUS.READY set while tables clear"});
+    endtask
+
+    task test_resets();
+      RegisterAccess first;
+      logic [31:0] data;
+      longint plain_length;
+      logic [31:0] scratch;
+
+      env.note("CASE resets: both resets from a random state at their minimum lengths");
+      env.drive_off = 1;
+      for (int k = 0; k < 40; k++) begin
+        env.vif.chan_tvalid = 4'($urandom);
+        env.vif.chan_tdata = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+        env.vif.chan_tkeep = $urandom;
+        env.vif.chan_tlast = 4'($urandom);
+        env.vif.res_ready = 1'($urandom);
+        @(negedge env.vif.core_clk);
+      end
+      env.vif.chan_tvalid = '0;
+      env.drive_off = 0;
+      first = new(0, REG_STATUS, '0);
+      fork
+        pulse_core_reset();
+        pulse_reg_reset();
+      join
+      env.post(first);
+      env.finish_access(first);
+      expect_ready_low(first, "first access after both resets");
+      wait_ready();
+      env.expect_read(REG_ID, ID_VALUE, "ID after start");
+
+      setup_reset_groups();
+      traffic_on = 1;
+      fork
+        traffic();
+      join_none
+
+      // core reset alone in traffic, with a word held at the result port, then an access at once
+      env.note("CASE core reset in traffic");
+      env.wait_cycles(400);
+      env.ready_mode = READY_LOW;
+      env.wait_cycles(40);
+      first = new(0, REG_RESULT_COUNT, '0);
+      pulse_core_reset();
+      env.ready_mode = READY_HIGH;
+      env.post(first);
+      env.finish_access(first);
+      if (first.read_data != 0)
+        env.error($sformatf("RESULT_COUNT %0d after core reset", first.read_data));
+      env.expect_read(REG_ENTRY_COUNT, 0, "ENTRY_COUNT after core reset");
+      wait_ready();
+      for (int b = 0; b < 4; b++) begin
+        env.check_implied(b, 10, "implied store after core reset");
+        env.check_quotes(b, 11, "quotes after core reset");
+      end
+      setup_reset_groups();
+      env.wait_cycles(400);
+
+      // register reset alone in traffic, during an access
+      env.note("CASE register reset in traffic");
+      begin
+        RegisterAccess hit;
+        hit = new(0, REG_SCRATCH, '0);
+        env.post(hit);
+        env.wait_cycles(20);
+        first = new(0, REG_ID, '0);
+        pulse_reg_reset();
+        env.post(first);
+        env.finish_access(first);
+        if (first.abandoned || first.read_data != ID_VALUE)
+          env.error($sformatf("first access after register reset read %08h", first.read_data));
+      end
+      env.wait_cycles(300);
+
+      // both in traffic
+      env.note("CASE both resets in traffic");
+      first = new(0, REG_STATUS, '0);
+      env.ready_mode = READY_RANDOM;
+      fork
+        pulse_core_reset();
+        pulse_reg_reset();
+      join
+      env.ready_mode = READY_HIGH;
+      env.post(first);
+      env.finish_access(first);
+      expect_ready_low(first, "first access after both resets in traffic");
+      wait_ready();
+      setup_reset_groups();
+      env.wait_cycles(300);
+      traffic_on = 0;
+      settle("traffic");
+      env.check_counters("resets traffic");
+
+      // length of an undisturbed access, in core cycles
+      begin
+        RegisterAccess probe;
+        probe = new(0, REG_ID, '0);
+        env.post(probe);
+        env.finish_access(probe);
+        plain_length = probe.done_cycle - probe.request_cycle + 8;
+      end
+
+      // core reset in each cycle of a read and of a write
+      env.note("CASE R7 core reset sweep: core reset in each cycle of a register access");
+      for (int k = 0; k <= plain_length; k++)
+        for (int write = 0; write < 2; write++) begin
+          RegisterAccess hit;
+          logic [31:0] value;
+          bit complete;
+          value = $urandom;
+          hit = new(write, write ? REG_SCRATCH : REG_ID, value);
+          env.post(hit);
+          while (!hit.started)
+            @(negedge env.vif.core_clk);
+          env.wait_cycles(k);
+          pulse_core_reset();
+          env.finish_access(hit);
+
+          // A write acknowledged before the reset ended is complete and is
+          // not repeated, so a register that the reset clears may read 0.
+          complete = hit.ack_rises > 0 && hit.drop_time < core_reset_time + 8 * core_period;
+          if (hit.abandoned)
+            env.error($sformatf("access abandoned by a core reset %0d cycles in", k));
+          if (!write && hit.read_data != ID_VALUE)
+            env.error($sformatf("ID read hit by a core reset %0d cycles in returned %08h", k, hit.read_data));
+          if (write) begin
+            env.reg_read(REG_SCRATCH, data);
+            if (data != value && !(complete && data == 0))
+              env.error($sformatf("SCRATCH write hit by a core reset %0d cycles in reads %08h, wrote %08h",
+                                  k, data, value));
+          end
+        end
+
+      // register reset in each cycle of an access, then at once an access of its own
+      env.note("CASE R7 reg reset sweep: register reset in each cycle of a register access");
+      scratch = 32'h1357_9BDF;
+      env.reg_write(REG_SCRATCH, scratch);
+      for (int k = 0; k <= plain_length; k++)
+        for (int write = 0; write < 2; write++) begin
+          RegisterAccess hit;
+          RegisterAccess next;
+          logic [31:0] value;
+          value = write ? $urandom : scratch;
+          hit = new(write, write ? REG_SCRATCH : REG_ID, value);
+          next = new(0, REG_SCRATCH, '0);
+          env.post(hit);
+          while (!hit.started)
+            @(negedge env.vif.core_clk);
+          env.wait_cycles(k);
+          pulse_reg_reset();
+          env.post(next);
+          env.finish_access(hit);
+          env.finish_access(next);
+          if (next.abandoned || (next.read_data != value && next.read_data != scratch))
+            env.error($sformatf("access after a register reset %0d cycles in read %08h, expected %08h",
+                                k, next.read_data, value));
+          if (!hit.abandoned && !write && hit.read_data != ID_VALUE)
+            env.error($sformatf("ID read finished across a register reset returned %08h", hit.read_data));
+          scratch = next.read_data;
+        end
+
+      // register reset while an access waits for a clearing table
+      env.note("CASE S2 reg reset while waiting: register reset while an access waits for a clearing table");
+      for (int write = 0; write < 2; write++) begin
+        RegisterAccess waiting;
+        RegisterAccess next;
+        logic [63:0] word;
+        logic [15:0] address;
+        address = env.decoder_address(3 * 512 + 77 * 2);
+        word = {32'h0000_0155, 32'($urandom)};
+        if (write)
+          env.reg_write(address, word[31:0]);
+        pulse_core_reset();
+        env.reg_write(REG_SCRATCH, scratch);
+        waiting = new(write, write ? address + 1 : address, word[63:32]);
+        next = new(0, REG_SCRATCH, '0);
+        env.post(waiting);
+        while (!waiting.started)
+          @(negedge env.vif.core_clk);
+        repeat (5)
+          @(negedge env.vif.reg_clk);
+        if (waiting.done)
+          env.error("table access did not wait for the clear");
+        pulse_reg_reset();
+        if (!waiting.abandoned)
+          env.error("access in flight not abandoned by the register reset");
+        env.post(next);
+        env.finish_access(next);
+        if (next.abandoned || next.read_data != scratch)
+          env.error($sformatf("access after an abandoned table access read %08h, expected %08h",
+                              next.read_data, scratch));
+        wait_ready();
+
+        // the write lands in full; its low half is whatever the staging held
+        if (write) begin
+          logic [31:0] data_low;
+          env.expect_read(address + 1, word[63:32], "abandoned HASH write, half 1");
+          env.reg_read(address, data_low);
+          if (data_low != word[31:0] && data_low != 0)
+            env.error($sformatf("abandoned HASH write, half 0 reads %08h", data_low));
+        end
+      end
+    endtask
+
+    // run: updates
+
+    task test_updates();
+      family_t target;
+      family_t legs[4];
+      family_t adjacent;
+      family_t adjacent_other;
+      family_t extremes[9];
+      family_t queued;
+      family_t filler;
+      int ratios[4][2] = '{'{0, 1}, '{2, 0}, '{1, 2}, '{1, 1}};
+
+      env.note("CASE updates: ordering, four dependent spreads, adjacent updates, ranges");
+      power_up();
+      target = plan_spread(3, 2, 0, 1, 0, 0);
+      for (int k = 0; k < 4; k++) begin
+        if (k % 2 == 0)
+          legs[k] = plan_spread(1, 20 + k, 10, 11 + k, ratios[k][0], ratios[k][1]);
+        else
+          legs[k] = plan_spread(1, 20 + k, 11 + k, 10, ratios[k][0], ratios[k][1]);
+      end
+      adjacent = plan_spread(2, 32, 30, 31, 1, 0);
+      adjacent_other = plan_spread(2, 33, 30, 34, 0, 2);
+      for (int k = 0; k < 9; k++)
+        extremes[k] = plan_spread(k % 4, 40 + 3 * k + 2, 40 + 3 * k, 40 + 3 * k + 1, k / 3, k % 3);
+      queued = plan_spread(0, 62, 60, 61, 0, 0);
+      filler = plan_spread(0, 72, 70, 71, 0, 0);
+      commit('{3, 3, 3}, '{3, 4, 5});
+      seed_quotes(0, 3, '{0, 1, 2, 3, 4, 5});
+      seed_quotes(1, 1, '{10, 11, 12, 13, 14, 20, 21, 22, 23});
+      seed_quotes(2, 2, '{30, 31, 32, 33, 34});
+      seed_quotes(3, 0, '{60, 61, 70, 71, 72});
+      settle("seed");
+
+      test_near_updates(target);
+      test_four_spreads(legs);
+      test_queued_near_updates();
+      test_adjacent(adjacent, adjacent_other);
+      test_extremes(extremes);
+      test_queued(queued, filler);
+      env.check_counters("updates", 0);
+    endtask
+
+    // R1: one instrument updated at spacings of one to five cycles
+    task test_near_updates(family_t family);
+      int x;
+      int fillers[3];
+      env.note("CASE R1 spacing: updates to one instrument at spacings of 1 to 5 cycles, both sides");
+      x = family.leg_a;
+      fillers = '{family.leg_b, 3, 4};
+      env.log_entries = 1;
+      for (int spacing = 1; spacing <= 5; spacing++)
+        for (int pattern = 0; pattern < 6; pattern++)
+          for (int filled = 0; filled < 2; filled++) begin
+            timed_entry_t items[$];
+            longint p1;
+            longint p2;
+            int side_a;
+            int side_b;
+            p1 = level[3][x][SIDE_BID] + longint'($urandom_range(0, 40));
+            p2 = p1 + longint'($urandom_range(1, 40));
+            side_a = pattern % 2;
+            side_b = (pattern == 2 || pattern == 5) ? 1 - side_a : side_a;
+            case (pattern)
+              0, 1: begin
+                items.push_back(timed(0, quote(3, x, side_a, 1, p1, 10)));
+                items.push_back(timed(spacing, quote(3, x, side_b, 2, p1, 10)));
+              end
+              2: begin
+                items.push_back(timed(0, quote(3, x, side_a, 1, p1, 11)));
+                items.push_back(timed(spacing, quote(3, x, side_b, 1, p2, 12)));
+              end
+              3: begin
+                items.push_back(timed(0, quote(3, x, side_a, 0, p1, 13)));
+                items.push_back(timed(spacing, quote(3, x, side_b, 1, p2, 14)));
+                items.push_back(timed(2 * spacing, quote(3, x, side_b, 2, p2, 15)));
+              end
+              4: begin
+                items.push_back(timed(0, quote(3, x, side_a, 2, env.model.book[3][x][side_a].price, 1)));
+                items.push_back(timed(spacing, quote(3, x, side_b, 0, p1, 16)));
+              end
+              default: begin
+                items.push_back(timed(0, quote(3, x, side_a, 1, p1, 17)));
+                items.push_back(timed(spacing, quote(3, x, side_b, 1, p2, 18)));
+                items.push_back(timed(spacing + 1, quote(3, x, side_a, 2, p1, 19)));
+              end
+            endcase
+            if (filled)
+              for (int t = 1; t < 2 * spacing; t++) begin
+                bit taken;
+                taken = 0;
+                foreach (items[i])
+                  if (items[i].offset == t)
+                    taken = 1;
+                if (!taken)
+                  items.push_back(timed(t, random_update(3, fillers[t % 3])));
+              end
+            items.sort() with (item.offset);
+            if (spacing == 3 && pattern == 2)
+              foreach (items[i])
+                if (items[i].entry.security_id == security_id[3][x])
+                  items[i].channel = 0;
+            send_timed(items, env.cycle + 20);
+            settle($sformatf("R1 spacing %0d pattern %0d", spacing, pattern));
+            check_spacing($sformatf("R1 spacing %0d pattern %0d", spacing, pattern));
+            env.check_quotes(3, x, $sformatf("R1 spacing %0d pattern %0d", spacing, pattern));
+          end
+      env.log_entries = 0;
+    endtask
+
+    // R2: an outright that is a leg of four spreads with mixed ratios
+    task test_four_spreads(family_t legs[4]);
+      book_entry_t entries[$];
+      env.note("CASE R2 four spreads: an outright with four dependent spreads of mixed ratios");
+      for (int k = 0; k < 12; k++) begin
+        entries.delete();
+        entries.push_back(random_update(1, 10, k % 2));
+        env.send(k % 4, entry_packet(entries));
+        env.wait_cycles(8);
+      end
+      for (int k = 0; k < 8; k++) begin
+        entries.delete();
+        entries.push_back(random_update(1, 20 + k % 4));
+        entries.push_back(random_update(1, 10));
+        env.send(0, entry_packet(entries));
+      end
+      settle("R2");
+      env.check_quotes(1, 10, "R2");
+    endtask
+
+    // R1 with a queue: the outright of four spreads keeps the lane busy, so
+    // each update's recomputes wait while the next update of the same record
+    // is written.
+    task test_queued_near_updates();
+      env.note("CASE R1 queued: the same spacings behind queued recomputes");
+      env.log_entries = 1;
+      for (int spacing = 1; spacing <= 5; spacing++)
+        for (int pattern = 0; pattern < 4; pattern++) begin
+          timed_entry_t items[$];
+          for (int k = 0; k < 4; k++) begin
+            int side;
+            int action;
+            longint price;
+            side = (pattern == 1) ? k % 2 : pattern % 2;
+            action = (pattern == 3 && k == 2) ? 2 : 1;
+            price = level[1][10][side] + longint'($urandom_range(0, 40));
+            if (action == 2)
+              price = items[1].entry.price;
+            items.push_back(timed(k * spacing, quote(1, 10, side, action, price, longint'($urandom_range(1, 9000)))));
+          end
+          send_timed(items, env.cycle + 20);
+          settle($sformatf("R1 queued spacing %0d pattern %0d", spacing, pattern));
+          check_spacing($sformatf("R1 queued spacing %0d pattern %0d", spacing, pattern));
+          env.check_quotes(1, 10, $sformatf("R1 queued spacing %0d pattern %0d", spacing, pattern));
+        end
+      env.log_entries = 0;
+    endtask
+
+    // R4: a spread and its leg in adjacent cycles
+    task test_adjacent(family_t family, family_t other);
+      env.note("CASE R4 adjacent: a spread and its leg updated in adjacent cycles");
+      env.log_entries = 1;
+      for (int distance = -3; distance <= 3; distance++)
+        for (int sides = 0; sides < 4; sides++) begin
+          timed_entry_t items[$];
+          int leg_side;
+          int spread_side;
+          if (distance == 0)
+            continue;
+          leg_side = sides % 2;
+          spread_side = sides / 2;
+          items.push_back(timed(3, random_update(2, family.leg_a)));
+          items[0].entry.entry_type = leg_side ? TYPE_OFFER : TYPE_BID;
+          items.push_back(timed(3 + distance, random_update(2, family.spread)));
+          items[1].entry.entry_type = spread_side ? TYPE_OFFER : TYPE_BID;
+          if (distance != 1 && distance != -1)
+            items.push_back(timed(3 + (distance > 0 ? 1 : -1), random_update(2, other.spread)));
+          items.sort() with (item.offset);
+          send_timed(items, env.cycle + 20);
+          settle($sformatf("R4 distance %0d sides %0d", distance, sides));
+          check_spacing($sformatf("R4 distance %0d sides %0d", distance, sides));
+        end
+      env.log_entries = 0;
+    endtask
+
+    // R5: prices at both ends of the range, largest quantities, each ratio
+    task test_extremes(family_t families[9]);
+      longint prices[7];
+      longint quantities[6];
+      env.note("CASE R5 range: both ends of the price range and the largest quantity, each ratio");
+      prices = '{PRICE_MIN, PRICE_MIN + 1, -1, 0, 1, PRICE_MAX - 1, PRICE_MAX};
+      quantities = '{0, 1, QTY_MAX, QTY_MAX - 1, 1 << 23, (1 << 22) + 1};
+      for (int step = 0; step < 10; step++)
+        for (int k = 0; k < 9; k++) begin
+          book_entry_t entries[$];
+          int members[3];
+          members = '{families[k].leg_a, families[k].leg_b, families[k].spread};
+          entries.push_back(quote(families[k].bank, members[(step + k) % 3], (step / 3) % 2, step == 0 ? 0 : 1,
+                                  prices[$urandom_range(0, 6)], quantities[$urandom_range(0, 5)]));
+          env.send(k % 4, entry_packet(entries));
+          if (k % 4 == 3)
+            env.wait_cycles(10);
+        end
+      settle("R5");
+      for (int b = 0; b < 4; b++)
+        env.expect_read(env.bank_address(b, BANK_OVERFLOWS), env.model.bank_overflows[b],
+                        $sformatf("R5 bank %0d OVERFLOWS", b));
+    endtask
+
+    // With the queue full, a queued recompute must never mix old and new values.
+    task test_queued(family_t family, family_t filler);
+      book_entry_t entries[$];
+      int x;
+      int y;
+      int s;
+      env.note("CASE S1 queued recompute: Y=100, Y=90, S=15 behind a full queue never publish 115");
+      x = family.leg_a;
+      y = family.leg_b;
+      s = family.spread;
+      env.ready_mode = READY_LOW;
+      env.log_results = 1;
+      env.result_log.delete();
+      for (int k = 0; k < 40; k++)
+        entries.push_back(random_update(0, filler.spread));
+      entries.push_back(quote(0, y, SIDE_BID, 1, 100, 1000));
+      entries.push_back(quote(0, y, SIDE_BID, 1, 90, 1000));
+      entries.push_back(quote(0, s, SIDE_BID, 0, 15, 1000));
+      send_entries(2, entries);
+      env.wait_cycles(300);
+      env.expect_read(REG_STATUS, 32'h5, "STATUS with the queue full");
+      env.ready_mode = READY_HIGH;
+      settle("queued recompute");
+      if (count_logged(0, x, SIDE_BID, 115) != 0)
+        env.error("queued recompute published 115");
+      if (count_logged(0, x, SIDE_BID, 105) == 0)
+        env.error("queued recompute case published no 105");
+      env.log_results = 0;
+      env.reg_write(REG_STATUS, 32'h1);
+    endtask
+  endclass
+
+endpackage
