@@ -45,7 +45,8 @@
       "+test=messages",
       "+test=registers",
       "+test=resets +verilator+rand+reset+2",
-      "+test=updates"
+      "+test=updates",
+      "+test=indexes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -945,11 +945,22 @@ package ipe_tb_env_pkg;
       end
     endtask
 
-    // time base after a load of the engine time
+    // Time base after a load of the engine time. A load may move the time
+    // back, so the order of timestamps starts afresh in every bank.
     function void time_loaded(longint value, longint first_cycle, longint last_cycle);
       base_low = first_cycle - value - 2;
       base_high = last_cycle - value + 2;
+      for (int b = 0; b < 4; b++)
+        bank_check[b].timestamp_seen = 0;
     endfunction
+
+    // VALID of every index of every bank against the model
+    task check_valid_all(string phase);
+      for (int b = 0; b < 4; b++)
+        for (int i = 0; i < 128; i++)
+          expect_read(bank_address(b, BANK_VALID + i), 32'(model.valid_bits(b, i)),
+                      $sformatf("%s: bank %0d index %0d VALID", phase, b, i));
+    endtask
   endclass
 
 endpackage

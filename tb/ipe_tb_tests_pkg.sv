@@ -66,6 +66,7 @@ package ipe_tb_tests_pkg;
         "registers": test_registers();
         "resets": test_resets();
         "updates": test_updates();
+        "indexes": test_indexes();
         default: env.error({"unknown test ", name});
       endcase
     endtask
@@ -358,6 +359,37 @@ package ipe_tb_tests_pkg;
                            phase, values[0], values[1], values[2], values[3], values[4], values[5], values[6],
                            values[7]));
       end
+    endtask
+
+    // The bench keeps times as signed numbers, so a high half of 0x7FFFFFFF
+    // is moved by one to keep the count clear of the largest value. Loads
+    // are made while the engine is quiet.
+    task load_time(logic [31:0] high, logic [31:0] low, string phase);
+      RegisterAccess load;
+      if (high == 32'h7FFF_FFFF)
+        high = 32'h7FFF_FFFE;
+      env.reg_write(REG_TIME_LO, low);
+      load = new(1, REG_TIME_HI, high);
+      env.post(load);
+      env.finish_access(load);
+      env.time_loaded({high, low}, load.request_cycle, load.done_cycle);
+      check_time(phase);
+    endtask
+
+    task check_time(string phase);
+      logic [31:0] low;
+      logic [31:0] high;
+      longint read_value;
+      longint read_first;
+      longint read_last;
+      read_first = env.cycle;
+      env.reg_read(REG_TIME_LO, low);
+      env.reg_read(REG_TIME_HI, high);
+      read_last = env.cycle;
+      read_value = {high, low};
+      if (read_value < read_first - env.base_high || read_value > read_last - env.base_low)
+        env.error($sformatf("%s: TIME reads %016h, expected %016h to %016h", phase, read_value,
+                            read_first - env.base_high, read_last - env.base_low));
     endtask
 
     // results published for one index, side and price while logging
@@ -724,6 +756,7 @@ package ipe_tb_tests_pkg;
       book_entry_t more[$];
       longint prices[$];
       longint quantities[$];
+      int short_sizes[3] = '{0, 9, 5};
 
       env.note("CASE messages: malformed and boundary messages");
       power_up();
@@ -836,78 +869,91 @@ package ipe_tb_tests_pkg;
       settle("deletes");
 
       // message sizes below ten end the frame
-      for (int c = 0; c < 4; c++) begin
-        int sizes[3] = '{0, 9, 5};
-        packet = new();
-        packet.header();
-        echo_entries(c, 1, entries);
-        packet.book_refresh(entries);
-        packet.put(sizes[c % 3], 2);
-        packet.put(0, 2);
-        packet.put(TEMPLATE_BOOK_REFRESH, 2);
-        packet.put(0, 4);
-        echo_entries(c, 2, entries);
-        packet.book_refresh(entries);
-        env.send(c, packet);
-      end
-      settle("short size");
-
-      // entries that do not fit, short and long entry lengths, tails, empty groups
-      for (int c = 0; c < 4; c++) begin
-        packet = new();
-        packet.header();
-        echo_entries(c, 2, entries);
-        packet.book_refresh(entries, c, ENTRY_BYTES, 0, -1, 3);
-        echo_entries(c, 1, more);
-        packet.book_refresh(more, 0, 23);
-        more.delete();
-        packet.book_refresh(more, 1, 0, 0, -1, 1);
-        echo_entries(c, 2, entries);
-        packet.book_refresh(entries, 2, ENTRY_BYTES, 3 + c);
-        entries.delete();
-        packet.book_refresh(entries, 3);
-
-        // book refreshes too short for their group header or root block
-        packet.put(MESSAGE_HEADER_BYTES + 1 + 2, 2);
-        packet.put(1, 2);
-        packet.put(TEMPLATE_BOOK_REFRESH, 2);
-        packet.put($urandom, 4);
-        packet.put($urandom, 1);
-        packet.put(ENTRY_BYTES, 2);
-        packet.put(MESSAGE_HEADER_BYTES + 2, 2);
-        packet.put(5 + c, 2);
-        packet.put(TEMPLATE_BOOK_REFRESH, 2);
-        packet.put($urandom, 4);
-        packet.put($urandom, 2);
-        echo_entries(c, 1, entries);
-        packet.book_refresh(entries, 0, 31);
-        env.send(c, packet);
-      end
-      settle("sizes");
-
-      // frames cut everywhere, the packet header included
-      for (int length = 1; length <= 100; length++) begin
-        int c;
-        c = length % 4;
-        packet = new();
-        packet.header();
-        echo_entries(c, 2, entries);
-        packet.book_refresh(entries, length % 3);
-        echo_entries(c, 1, entries);
-        packet.book_refresh(entries);
-        if (cut_in_entry_tail(packet, length))
-          continue;
-        if (length < packet.bytes.size())
-          packet.truncate(length);
-        env.send(c, packet);
-        if (length % 10 == 0) begin
+      for (int c = 0; c < 4; c++)
+        foreach (short_sizes[k]) begin
           packet = new();
           packet.header();
           echo_entries(c, 1, entries);
           packet.book_refresh(entries);
+          packet.put(short_sizes[k], 2);
+          packet.put(0, 2);
+          packet.put(TEMPLATE_BOOK_REFRESH, 2);
+          packet.put(0, 4);
+          echo_entries(c, 2, entries);
+          packet.book_refresh(entries);
           env.send(c, packet);
         end
-      end
+      settle("short size");
+
+      // frames that end with a short message of another template, at every byte of a beat
+      for (int c = 0; c < 4; c++)
+        for (int size = MESSAGE_HEADER_BYTES; size < MESSAGE_HEADER_BYTES + 4; size++)
+          for (int shift = 0; shift < 8; shift++) begin
+            packet = new();
+            packet.header();
+            echo_entries(c, 1, entries);
+            packet.book_refresh(entries, shift);
+            packet.other_message(60 + shift, size);
+            env.send(c, packet);
+          end
+      settle("short last message");
+
+      // entries that do not fit, short and long entry lengths, tails, empty groups
+      for (int c = 0; c < 4; c++)
+        for (int variant = 0; variant < 4; variant++) begin
+          packet = new();
+          packet.header();
+          echo_entries(c, 2, entries);
+          packet.book_refresh(entries, variant, ENTRY_BYTES, 0, -1, 3);
+          echo_entries(c, 1, more);
+          packet.book_refresh(more, 0, 23);
+          more.delete();
+          packet.book_refresh(more, 1, 0, 0, -1, 1);
+          echo_entries(c, 2, entries);
+          packet.book_refresh(entries, 2, ENTRY_BYTES, 3 + variant);
+          entries.delete();
+          packet.book_refresh(entries, 3);
+
+          // book refreshes too short for their group header or root block
+          packet.put(MESSAGE_HEADER_BYTES + 1 + 2, 2);
+          packet.put(1, 2);
+          packet.put(TEMPLATE_BOOK_REFRESH, 2);
+          packet.put($urandom, 4);
+          packet.put($urandom, 1);
+          packet.put(ENTRY_BYTES, 2);
+          packet.put(MESSAGE_HEADER_BYTES + 2, 2);
+          packet.put(5 + variant, 2);
+          packet.put(TEMPLATE_BOOK_REFRESH, 2);
+          packet.put($urandom, 4);
+          packet.put($urandom, 2);
+          echo_entries(c, 1, entries);
+          packet.book_refresh(entries, 0, 31);
+          env.send(c, packet);
+        end
+      settle("sizes");
+
+      // frames cut everywhere, the packet header included
+      for (int length = 1; length <= 100; length++)
+        for (int c = 0; c < 4; c++) begin
+          packet = new();
+          packet.header();
+          echo_entries(c, 2, entries);
+          packet.book_refresh(entries, (length + c) % 3);
+          echo_entries(c, 1, entries);
+          packet.book_refresh(entries);
+          if (cut_in_entry_tail(packet, length))
+            continue;
+          if (length < packet.bytes.size())
+            packet.truncate(length);
+          env.send(c, packet);
+          if ((length + c) % 10 == 0) begin
+            packet = new();
+            packet.header();
+            echo_entries(c, 1, entries);
+            packet.book_refresh(entries);
+            env.send(c, packet);
+          end
+        end
       settle("cut frames");
 
       // IDs that are not placed
@@ -926,9 +972,6 @@ package ipe_tb_tests_pkg;
     // run: registers
 
     task test_registers();
-      logic [31:0] data;
-      logic [31:0] low;
-      logic [31:0] high;
       int unused[$];
       family_t families[4];
       family_t reuse;
@@ -1037,42 +1080,21 @@ package ipe_tb_tests_pkg;
       end
       env.check_counters("registers");
 
-      // engine time load, with the low half about to wrap
+      // engine time loads of random values, the first with the low half about to wrap
       begin
-        RegisterAccess load;
-        longint value;
-        longint read_value;
-        longint read_first;
-        longint read_last;
-        value = {32'($urandom_range(1, 1000)), 32'hFFFF_FF00};
-        env.reg_write(REG_TIME_LO, value[31:0]);
-        load = new(1, REG_TIME_HI, value[63:32]);
-        env.post(load);
-        env.finish_access(load);
-        env.time_loaded(value, load.request_cycle, load.done_cycle);
-        read_first = env.cycle;
-        env.reg_read(REG_TIME_LO, low);
-        env.reg_read(REG_TIME_HI, high);
-        read_last = env.cycle;
-        read_value = {high, low};
-        if (read_value < read_first - env.base_high || read_value > read_last - env.base_low)
-          env.error($sformatf("TIME reads %016h, expected %016h to %016h", read_value, read_first - env.base_high,
-                              read_last - env.base_low));
-        env.wait_cycles(300);
-        read_first = env.cycle;
-        env.reg_read(REG_TIME_LO, low);
-        env.reg_read(REG_TIME_HI, high);
-        read_last = env.cycle;
-        read_value = {high, low};
-        if (read_value < read_first - env.base_high || read_value > read_last - env.base_low)
-          env.error($sformatf("TIME after wrap reads %016h, expected %016h to %016h", read_value,
-                              read_first - env.base_high, read_last - env.base_low));
-        for (int c = 0; c < 4; c++) begin
-          entries.delete();
-          entries.push_back(random_update(c, 10));
-          send_entries(c, entries);
+        logic [31:0] time_high;
+        for (int k = 0; k < 4; k++) begin
+          time_high = (k % 2) ? ~time_high : $urandom;
+          load_time(time_high, (k == 0) ? 32'hFFFF_FF00 : $urandom, $sformatf("time load %0d", k));
+          env.wait_cycles(300);
+          check_time($sformatf("time load %0d, 300 cycles on", k));
+          for (int c = 0; c < 4; c++) begin
+            entries.delete();
+            entries.push_back(random_update(c, 10));
+            send_entries(c, entries);
+          end
+          settle($sformatf("time load %0d", k));
         end
-        settle("time load");
       end
 
       // credit stall, sticky and cleared by writing one
@@ -1722,6 +1744,217 @@ package ipe_tb_tests_pkg;
         env.error("queued recompute case published no 105");
       env.log_results = 0;
       env.reg_write(REG_STATUS, 32'h1);
+    endtask
+
+    // run: indexes
+
+    // Five outrights, each a leg of the spreads to the other four, fill
+    // fifteen indexes. The roles turn with the rotation, so over rotations 0
+    // and 1 every index of a group is a spread at least once. The order
+    // scatters each group over the whole index range.
+    function void plan_layout(int bank, int rotation);
+      int pairs[10][2] = '{'{0, 1}, '{0, 2}, '{0, 3}, '{0, 4}, '{1, 2}, '{1, 3}, '{1, 4}, '{2, 3}, '{2, 4}, '{3, 4}};
+      int order[128];
+
+      for (int p = 0; p < 128; p++) begin
+        order[p] = (45 * p + 17 * bank) % 128;
+        plan[bank][p] = '0;
+      end
+
+      for (int g = 0; g < 8; g++) begin
+        int legs[5];
+        int spreads[10];
+        for (int j = 0; j < 15; j++) begin
+          int role;
+          role = (j + 5 * rotation) % 15;
+          if (role < 5)
+            legs[role] = order[15 * g + j];
+          else
+            spreads[role - 5] = order[15 * g + j];
+        end
+        for (int m = 0; m < 10; m++) begin
+          int flip;
+          flip = (g + m + rotation) % 2;
+          void'(plan_spread(bank, spreads[m], legs[pairs[m][flip]], legs[pairs[m][1 - flip]],
+                            layout_ratio_a(spreads[m], rotation), layout_ratio_b(bank, spreads[m], rotation)));
+        end
+      end
+
+      // the last eight: two spreads with their legs, and two lone outrights
+      for (int t = 0; t < 2; t++) begin
+        int members[3];
+        for (int j = 0; j < 3; j++)
+          members[(j + rotation) % 3] = order[120 + 3 * t + j];
+        void'(plan_spread(bank, members[0], members[1], members[2], layout_ratio_a(members[0], rotation),
+                          layout_ratio_b(bank, members[0], rotation)));
+      end
+    endfunction
+
+    // every ratio pair over the spreads of a bank
+    function int layout_ratio_a(int spread, int rotation);
+      return (spread + rotation) % 3;
+    endfunction
+
+    function int layout_ratio_b(int bank, int spread, int rotation);
+      return (spread / 3 + rotation + bank) % 3;
+    endfunction
+
+    // any action, deletes mostly at the standing price
+    function book_entry_t layout_update(int bank, int index);
+      int side;
+      int action;
+      longint price;
+      side = $urandom_range(0, 1);
+      action = ($urandom_range(0, 9) < 2) ? 2 : (($urandom_range(0, 4) == 0) ? 0 : 1);
+      price = level[bank][index][side] + longint'($urandom_range(0, 40)) - 20;
+      if (action == 2 && $urandom_range(0, 3) != 0)
+        price = env.model.book[bank][index][side].price;
+      return quote(bank, index, side, action, price, longint'($urandom_range(0, 70000)));
+    endfunction
+
+    task test_indexes();
+      book_entry_t entries[$];
+      logic [31:0] time_high;
+
+      env.note("CASE indexes: every index of every bank, every ratio pair, random engine times");
+      power_up();
+      for (int b = 0; b < 4; b++)
+        for (int i = 0; i < 128; i++)
+          place(b, i);
+      time_high = $urandom;
+      load_time(time_high, $urandom, "time load before the race");
+      test_implied_race();
+
+      for (int rotation = 0; rotation < 2; rotation++) begin
+        string phase;
+        phase = $sformatf("layout %0d", rotation);
+        env.note({"CASE ", phase, ": groups of five outrights and ten spreads over the whole index range"});
+        for (int b = 0; b < 4; b++)
+          plan_layout(b, rotation);
+        commit();
+        if (rotation == 0)
+          load_time(~time_high, $urandom, {phase, " time load"});
+        else
+          load_time($urandom, 32'hFFFF_F000 | 32'($urandom_range(0, 'hFFF)), {phase, " time load"});
+
+        // new quotes on both sides of every index
+        for (int b = 0; b < 4; b++) begin
+          int indexes[$];
+          for (int i = 0; i < 128; i++)
+            indexes.push_back(i);
+          seed_quotes(b, b, indexes);
+        end
+        settle({phase, " seed"});
+
+        for (int c = 0; c < 4; c++) begin
+          entries.delete();
+          for (int k = 0; k < 250; k++)
+            entries.push_back(layout_update($urandom_range(0, 3), $urandom_range(0, 127)));
+          send_entries(c, entries);
+        end
+        settle({phase, " traffic"});
+
+        // One half of the records is deleted at its standing price and the
+        // other half changed, and the halves swap in the next layout, so
+        // every valid bit reads back both ways.
+        for (int b = 0; b < 4; b++) begin
+          entries.delete();
+          for (int i = 0; i < 128; i++)
+            for (int side = 0; side < 2; side++)
+              if ((b + i + side + rotation) % 2)
+                entries.push_back(quote(b, i, side, 2, env.model.book[b][i][side].price, 1));
+              else
+                entries.push_back(quote(b, i, side, 1, level[b][i][side] + longint'($urandom_range(0, 40)) - 20,
+                                        longint'($urandom_range(1, 70000))));
+          entries.shuffle();
+          send_entries(b, entries);
+        end
+        settle({phase, " deletes"});
+        for (int b = 0; b < 4; b++)
+          for (int k = 0; k < 2; k++)
+            env.clear_index(b, $urandom_range(0, 127));
+        env.check_valid_all(phase);
+
+        // a sample of records and implied words from every part of each bank
+        for (int b = 0; b < 4; b++)
+          for (int k = 0; k < 8; k++) begin
+            int index;
+            index = 16 * k + $urandom_range(0, 15);
+            env.check_quotes(b, index, phase);
+            env.check_implied(b, index, phase);
+          end
+      end
+      env.check_counters("indexes");
+    endtask
+
+    // The four spreads of the race family all lie between the source and the
+    // target, so every recompute that a source update dispatches implies one
+    // record of the target, and the bank writes that implied word in nearly
+    // every cycle. Each IMPLIED read of the target then meets a write, and
+    // must return the word from before or after one of the writes.
+    task test_implied_race();
+      int target;
+      int source;
+      int spreads[4];
+      book_entry_t entries[$];
+
+      env.note("CASE implied race: IMPLIED reads of a word that the bank writes in every cycle");
+      target = 100;
+      source = 37;
+      spreads = '{12, 64, 77, 126};
+      for (int b = 0; b < 4; b++)
+        for (int k = 0; k < 4; k++)
+          void'(plan_spread(b, spreads[k], source, target, k % 3, (k + b) % 3));
+      commit();
+      for (int b = 0; b < 4; b++)
+        seed_quotes(b, b, '{target, source, spreads[0], spreads[1], spreads[2], spreads[3]});
+      settle("race seed");
+
+      env.log_results = 1;
+      for (int b = 0; b < 4; b++)
+        for (int side = 0; side < 2; side++) begin
+          RegisterAccess reads[$];
+          logic [63:0] words[$];
+          logic [15:0] address;
+          string phase;
+
+          phase = $sformatf("race bank %0d %s", b, side_name(side));
+          env.result_log.delete();
+          words.push_back(env.model.implied_word[b][target][side]);
+          entries.delete();
+          for (int k = 0; k < 200; k++)
+            entries.push_back(quote(b, source, side, 1,
+                                    level[b][source][side] + longint'($urandom_range(0, 40)) - 20,
+                                    longint'($urandom_range(1, 60000))));
+          send_entries(b, entries);
+          env.wait_cycles(120);
+
+          address = env.bank_address(b, (side == SIDE_BID ? BANK_IMPLIED_BID : BANK_IMPLIED_ASK) + target * 2);
+          for (int k = 0; k < 6; k++) begin
+            RegisterAccess access;
+            access = new(0, address + 16'(k % 2), '0);
+            env.post(access);
+            env.finish_access(access);
+            reads.push_back(access);
+          end
+          settle(phase);
+
+          foreach (env.result_log[i])
+            if (env.result_log[i].value.bank == b && env.result_log[i].value.index == target &&
+                env.result_log[i].value.side == side)
+              words.push_back(record_word(env.result_log[i].value.price, env.result_log[i].value.qty));
+          foreach (reads[k]) begin
+            bit found;
+            found = 0;
+            foreach (words[w])
+              if (reads[k].read_data == ((k % 2) ? words[w][63:32] : words[w][31:0]))
+                found = 1;
+            if (!found)
+              env.error($sformatf("%s: IMPLIED half %0d of index %0d reads %08h, no word written around the read",
+                                  phase, k % 2, target, reads[k].read_data));
+          end
+        end
+      env.log_results = 0;
     endtask
   endclass
 
