@@ -1,0 +1,122 @@
+# Hurunui-IPE implementation flow
+
+THREADS ?= 4
+RTL_DIR ?= rtl
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad -no_init -exit
+YOSYS ?= yosys
+PYTHON_EXE ?= python3
+export THREADS RTL_DIR FLOW_HOME
+
+PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_STAMP := build/lib/unpacked
+COMMON := flow/common.tcl
+
+SYNTH_IN_ipe_bank := $(wildcard $(RTL_DIR)/common/*.sv $(RTL_DIR)/bank/*.sv)
+SYNTH_IN_ipe_decoder := $(wildcard $(RTL_DIR)/common/*.sv $(RTL_DIR)/decoder/*.sv)
+SYNTH_IN_ipe_top := $(wildcard $(RTL_DIR)/common/*.sv $(RTL_DIR)/*/*.sv)
+
+PARTITION_VIEWS = build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib
+FLOOR_IN_ipe_decoder := build/ipe_bank/ipe_bank.lef
+FLOOR_IN_ipe_top := $(call PARTITION_VIEWS,ipe_bank) $(call PARTITION_VIEWS,ipe_decoder)
+
+.PHONY: all ci ci-flow check-floorplan ir-estimate images clean-build FORCE
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: top-place images
+
+# A stage reruns when the hash of its inputs' content changes. Each .sum file
+# is rewritten only then, so make compares dates of content, not of files.
+define content_hash
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run-time copy of the Liberty files
+$(LIB_STAMP):
+	@mkdir -p $(@D)
+	for file in $(PLATFORM_LIBS)/asap7sc7p5t_*_*VT_[SFT][SFT]_nldm_2[12]*.lib*; do \
+	  name=$$(basename $$file .gz); \
+	  case $$file in *.gz) gunzip -c $$file > $(@D)/$$name ;; *) cp $$file $(@D)/$$name ;; esac; \
+	done
+	touch $@
+
+# synthesis
+build/%/synth.sum: FORCE
+	$(call content_hash,$(SYNTH_IN_$*) flow/synth.tcl flow/$*/setup.tcl $(COMMON))
+
+build/%/1_synth.v: build/%/synth.sum | $(LIB_STAMP)
+	@mkdir -p build/$*/reports
+	BLOCK=$* $(YOSYS) -c flow/synth.tcl > build/$*/synth.log 2>&1 || (tail -20 build/$*/synth.log; exit 1)
+
+# floorplan: scan flops, outline, macros, pins, grid, taps
+build/%/floorplan.sum: FORCE build/%/1_synth.v $$(FLOOR_IN_$$*)
+	$(call content_hash,build/$*/1_synth.v $(FLOOR_IN_$*) flow/floorplan.tcl flow/$*/setup.tcl \
+	  flow/$*/floorplan.tcl constraints/$*.func.sdc $(COMMON))
+
+build/%/2_floorplan.odb: build/%/floorplan.sum
+	BLOCK=$* $(OPENROAD) flow/floorplan.tcl > build/$*/floorplan.log 2>&1 || (tail -20 build/$*/floorplan.log; exit 1)
+
+# placement
+build/%/place.sum: FORCE build/%/2_floorplan.odb
+	$(call content_hash,build/$*/2_floorplan.odb flow/place.tcl flow/$*/setup.tcl constraints/$*.func.sdc $(COMMON))
+
+build/%/3_place.odb: build/%/place.sum
+	BLOCK=$* $(OPENROAD) flow/place.tcl > build/$*/place.log 2>&1 || (tail -20 build/$*/place.log; exit 1)
+
+# abstract views of a placed partition, one corner a session
+build/%/abstract.sum: FORCE build/%/3_place.odb
+	$(call content_hash,build/$*/3_place.odb flow/abstract.tcl flow/$*/setup.tcl constraints/$*.func.sdc $(COMMON))
+
+build/%.lef build/%_slow.lib: build/$$(*D)/abstract.sum
+	BLOCK=$(*D) CORNER=slow $(OPENROAD) flow/abstract.tcl > build/$(*D)/abstract_slow.log 2>&1
+
+build/%_fast.lib: build/$$(*D)/abstract.sum
+	BLOCK=$(*D) CORNER=fast $(OPENROAD) flow/abstract.tcl > build/$(*D)/abstract_fast.log 2>&1
+
+build/%_typical.lib: build/$$(*D)/abstract.sum
+	BLOCK=$(*D) CORNER=typical $(OPENROAD) flow/abstract.tcl > build/$(*D)/abstract_typical.log 2>&1
+
+# layout pictures
+IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeram7_128x64.lef fakeram_256x64.lef)
+
+build/%/3_place.png: build/%/3_place.odb scripts/layout_image.tcl scripts/layout_image.py
+	BLOCK=$* $(OPENROAD) scripts/layout_image.tcl > build/$*/image.log 2>&1
+	$(PYTHON_EXE) scripts/layout_image.py build/$*/3_place.def $@ $(IMAGE_LEFS) $(wildcard build/ipe_bank/ipe_bank.lef build/ipe_decoder/ipe_decoder.lef) >> build/$*/image.log 2>&1
+
+images: build/ipe_bank/3_place.png build/ipe_decoder/3_place.png build/ipe_top/3_place.png
+
+# stage targets per level
+LEVELS := bank decoder top
+$(foreach level,$(LEVELS),$(eval $(level)-synth: build/ipe_$(level)/1_synth.v))
+$(foreach level,$(LEVELS),$(eval $(level)-floorplan: build/ipe_$(level)/2_floorplan.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-place: build/ipe_$(level)/3_place.odb))
+bank-abstract: $(call PARTITION_VIEWS,ipe_bank) build/ipe_bank/ipe_bank_typical.lib
+decoder-abstract: $(call PARTITION_VIEWS,ipe_decoder) build/ipe_decoder/ipe_decoder_typical.lib
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) bank-abstract decoder-abstract
+
+# floorplan targets of a placed level, from the database and the settings
+check-floorplan: build/ipe_bank/3_place.odb build/ipe_decoder/3_place.odb
+	BLOCK=ipe_bank $(OPENROAD) scripts/check_floorplan.tcl
+	BLOCK=ipe_decoder $(OPENROAD) scripts/check_floorplan.tcl
+
+ir-estimate: build/ipe_bank/3_place.odb
+	BLOCK=ipe_bank $(OPENROAD) scripts/ir_estimate.tcl
+
+# The bank through global placement, failing on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an open supply.
+ci-flow: build/ipe_bank/3_place.odb
+	@! grep -E "^\[(WARNING|ERROR) STA-[0-9]+\] (.*(port|pin|cell|net|clock|instance|library)s? '.*' not found|no valid objects)" \
+	  build/ipe_bank/floorplan.log build/ipe_bank/place.log
+	BLOCK=ipe_bank MODE=func $(OPENROAD) scripts/check_setup.tcl
+	BLOCK=ipe_bank $(OPENROAD) scripts/check_floorplan.tcl
+
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
+
+clean-build:
+	rm -rf $(addprefix build/,ipe_bank ipe_decoder ipe_top)

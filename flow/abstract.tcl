@@ -1,0 +1,63 @@
+# Abstract views of a placed partition: LEF, and the timing model of one corner
+
+source flow/common.tcl
+source flow/$::env(BLOCK)/setup.tcl
+set out build/$block_name
+set corner $::env(CORNER)
+set tag [dict get $corner_names $corner]
+
+read_platform $macros
+foreach lib [liberty_files $tag] {
+  read_liberty $lib
+}
+foreach name $macros {
+  read_liberty [macro_liberty $name]
+}
+read_db $out/3_place.odb
+
+# The model counts the driving cell of the clock port into every arc, so it
+# is written from a copy of the SDC without set_driving_cell.
+set source [open constraints/$block_name.func.sdc]
+set sdc [open $out/abstract.sdc w]
+foreach line [split [read $source] \n] {
+  if {![string match set_driving_cell* $line]} { puts $sdc $line }
+}
+close $source
+close $sdc
+read_sdc $out/abstract.sdc
+set_parasitics_model
+estimate_parasitics -placement
+write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $out/${block_name}_$corner.lib
+
+if {$corner ne "slow"} { exit }
+
+# The partition owns M1 to M6 over its whole area, except the M6 band that is
+# left to the top's buses. The obstructions stop 0.5 um short of the edge, so
+# the top can reach the pins there.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set unit [$block getDbUnitsPerMicron]
+set edge [expr {round(0.5 * $unit)}]
+set x0 [expr {[$die xMin] + $edge}]
+set y0 [expr {[$die yMin] + $edge}]
+set x1 [expr {[$die xMax] - $edge}]
+set y1 [expr {[$die yMax] - $edge}]
+set band {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M6"} {
+    set band [list [$box yMin] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+foreach layer {M1 M2 M3 M4 M5} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+}
+if {[llength $band]} {
+  odb::dbObstruction_create $block [$tech findLayer M6] $x0 $y0 $x1 [lindex $band 0]
+  odb::dbObstruction_create $block [$tech findLayer M6] $x0 [lindex $band 1] $x1 $y1
+} else {
+  odb::dbObstruction_create $block [$tech findLayer M6] $x0 $y0 $x1 $y1
+}
+write_abstract_lef $out/$block_name.lef

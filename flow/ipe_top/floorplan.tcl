@@ -1,0 +1,81 @@
+# ipe_top floorplan
+
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set margin $top_margin
+set halo 1.08
+
+# Partitions from west to east: decoder at full height, then two bank
+# columns of two rows. The outline is 2:1, and what is left of its width goes
+# to the west strip of channel port buffers and the east strip of the merge.
+lassign [lef_size build/ipe_bank/ipe_bank.lef] bank_width bank_height
+lassign [lef_size build/ipe_decoder/ipe_decoder.lef] decoder_width decoder_height
+set die_height [expr {$decoder_height + 2 * $margin}]
+set die_width [snap [expr {2.0 * $die_height}] 0.216]
+set strips [expr {$die_width - 2 * $margin - $decoder_width - 2 * $bank_width - 2 * $channel_width}]
+set west_strip [snap [expr {max(6.48, 0.25 * $strips)}] 0.216]
+if {$strips - $west_strip < 10.8} {
+  error "no room for the east strip: [format %.1f $strips] um left for both strips"
+}
+initialize_floorplan -site $site -die_area "0 0 $die_width $die_height" \
+  -core_area "$margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]"
+source $platform_dir/openRoad/make_tracks.tcl
+
+proc place_partition {name x y} {
+  set inst [[ord::get_db_block] findInst $name]
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
+  $inst setPlacementStatus FIRM
+}
+
+# Banks 0 and 1 form the west column, 2 and 3 the east, from the south. All
+# stand R0, so their pins and M6 bands line up across the die.
+set decoder_x [expr {$margin + $west_strip}]
+place_partition u_decoder $decoder_x $margin
+set west_column [expr {$decoder_x + $decoder_width + $channel_width}]
+set east_column [expr {$west_column + $bank_width + $channel_width}]
+foreach bank {0 1 2 3} {
+  set x [expr {$bank < 2 ? $west_column : $east_column}]
+  set y [expr {$margin + ($bank % 2) * ($bank_height + $channel_width)}]
+  place_partition u_bank$bank $x $y
+}
+
+# rows, taps and end caps in the strips and channels
+cut_rows -halo_width_x $halo -halo_width_y $halo
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+# Pins: channels west in the order of the decoder's groups, results east,
+# register port, clocks and resets north, scan south.
+set quarter [expr {$die_height / 4.0}]
+foreach channel {0 1 2 3} {
+  set top [expr {$die_height - $channel * $quarter - 1}]
+  set bottom [expr {$die_height - ($channel + 1) * $quarter + 1}]
+  set_io_pin_constraint -pin_names [port_names chan${channel}_*] -region left:$bottom-$top
+}
+set_io_pin_constraint -pin_names [port_names res_*] -region right:*
+set_io_pin_constraint -pin_names [port_names reg_* core_rst_n] -region top:*
+set_io_pin_constraint -pin_names [port_names scan_*] -region bottom:*
+place_pin -pin_name core_clk -layer M5 -location [list [snap [expr {$die_width / 2.0}] 0.048] $die_height] \
+  -pin_size {0.024 0.024} -force_to_die_boundary
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# Power grid: rails and M5/M6 straps in the strips and channels, M7 straps
+# over the whole die joined to the partitions' M6 supply pins.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+define_pdn_grid -name partitions -macro -cells {ipe_bank ipe_decoder} -voltage_domains CORE -halo "$halo $halo $halo $halo"
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+pdngen

@@ -1,0 +1,77 @@
+# Hurunui-IPE
+
+Hurunui-IPE is the implied-price engine of a futures feed handler ASIC. It
+takes book-refresh messages for futures outrights and spreads on four 64-bit
+AXI4-Stream channels, keeps the top of book of 512 instruments in four banks,
+and publishes implied outright prices on one 192-bit result port, with a
+four-phase register port on its own clock. It is built in ASAP7 at 937.5 MHz
+in three levels: the top `ipe_top`, the decoder partition `ipe_decoder` and
+four copies of the bank partition `ipe_bank`.
+
+![Placed top level](runs/images/ipe_top_place.png)
+
+## Targets and results
+
+Figures come from commit `COMMIT` and the runs named in the last column
+(records in `runs/`). Timing is at placement, before the clock tree, at the
+slow corner with 5% OCV and 32 ps of setup uncertainty.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| core_clk | 937.5 MHz (1.0667 ns) at SS | placed WNS: bank +15.1 ps, decoder +59.7 ps, top +16.9 ps | r05, r06, r07 |
+| Latency, last beat to first result | at most 22 cycles | 19 cycles | bench `latency` |
+| Entry rate through the merge | at least 0.98 per cycle | 1.000 | bench `workload` |
+| Result rate | at least 0.98 per cycle | 0.9996 | bench `workload` |
+| Lane rate | at least 0.98 per lane per cycle | 1.000 | bench `lanes` |
+| Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | bank 27,939, decoder 26,309, top 5,864; engine 143,929 at one lane | r01 |
+| SLVT share | at most 28% of cells at each level | placed: bank 3.1%, decoder 12.4% | r05, r06 |
+| Utilization | bank 52%, decoder 54% | bank 52.5%, decoder 53.5% | r05, r06 |
+| Static IR drop | 1.5% per level (3% in all) | bank estimate 1.35% VDD, 1.20% VSS; decoder 1.41%, 1.40% | r05, r06 |
+| Mutants | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20; bank and decoder pass | r08 |
+
+## What is closed and what is open
+
+Closed: the specification and interface, the review table, the RTL of every
+unit at full size, the self-checking testbench with ten runs, the constraints
+of both modes at every level, and placement of every level with timing met at
+the slow corner before the clock tree. `signoff run --only
+lock,design,bench,mutants` passes at every level, and the early constraint
+check passes on the placed bank.
+
+Open: scan stitching into the top's ports, spares, clock trees, routing, GDS,
+the whole sign-off run of each level, flat timing, coverage in CI, and the two
+metal-only changes of revision B. Hold at the fast corner is not repaired
+before the clock tree. Nothing is signed off.
+
+## Layout
+
+| Path | Contents |
+|---|---|
+| `doc/` | specification, interface, integration notes, design review |
+| `rtl/` | SystemVerilog, one module per file (`common`, `decoder`, `bank`, `top`) |
+| `tb/` | engine testbench, reference model, and our models of the macros |
+| `constraints/` | SDC for each level in the modes `func` and `shift` |
+| `flow/` | Tcl flow over Yosys and OpenROAD, with setup and floorplan files per level |
+| `scripts/` | own checks (floorplan targets, constraint setup, IR estimate, layout pictures, CI) |
+| `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits |
+| `runs/` | table of runs, a record of each run that decided something, layout pictures |
+
+## Tools
+
+The project needs the machine's `signoff` command (sign-off), Yosys with
+read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its
+Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`. Only SIGNOFF PASS counts as signed off.
+
+## Running
+
+    make bank-place decoder-place top-place   # synthesis, floorplan and placement of each level
+    make images                                 # layout pictures
+    make ci                                     # the test command: the landing checks
+
+`make ci` runs `signoff run --only lock,design,bench,mutants` at every level,
+takes the bank through placement and fails on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an open supply, holds the
+placed bank to its floorplan targets, and runs `signoff run --early` at every
+level. It ends with a line of passed and failed steps. `THREADS` sets the
+thread count of the flow (default 4, CI uses 8).
