@@ -1,0 +1,24 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner
+(setup) and the fast corner (hold) with ideal clocks before the clock tree,
+5% OCV, 10% on the SRAMs and 32 ps of setup uncertainty. Overflow is the
+global-route estimate after placement. No run has reached routing, so no DRC
+count exists yet. Area is the standard-cell area after placement.
+
+=====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
+Run    Level        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)   Overflow   DRC    Area (um2)  Decided
+=====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
+r01    all          synthesis       n/a       n/a       n/a         n/a        n/a    see record  ``LANES`` = 1
+r02    ipe_bank     placement       -37.3     -129.5    -14.5       0          n/a    n/a         one lane, port buffers
+r03    ipe_bank     placement       +12.7     0         -14.7       0          n/a    n/a         denser grid (IR 2.37%)
+r04    ipe_decoder  placement       -307      n/a       n/a         n/a        n/a    n/a         reset pin and budget
+r05    ipe_bank     placement       +15.1     0         -10.3       0          n/a    4,276       kept
+r06    ipe_decoder  placement       +10.7     0         -10.4       0          n/a    3,939       kept
+r07    ipe_top      placement       +24.9     0         +0.4        447        n/a    1,173       open: congestion
+r08    all          bench, mutants  n/a       n/a       n/a         n/a        n/a    n/a         ten runs, better tests
+=====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
+
+Each run has a record in this folder under its number. Pictures of each
+placed level are in ``images``.

@@ -12,22 +12,24 @@ four copies of the bank partition `ipe_bank`.
 
 ## Targets and results
 
-Figures come from commit `COMMIT` and the runs named in the last column
-(records in `runs/`). Timing is at placement, before the clock tree, at the
+Figures come from the build of commit `fa56f0f` (RTL, flow and bench as
+there) and the runs named in the last column, whose records are in `runs/`. Timing is at placement, before the clock tree, at the
 slow corner with 5% OCV and 32 ps of setup uncertainty.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core_clk | 937.5 MHz (1.0667 ns) at SS | placed WNS: bank +15.1 ps, decoder +59.7 ps, top +16.9 ps | r05, r06, r07 |
+| core_clk | 937.5 MHz (1.0667 ns) at SS | placed WNS: bank +15.1 ps, decoder +10.7 ps, top +24.9 ps | r05, r06, r07 |
 | Latency, last beat to first result | at most 22 cycles | 19 cycles | bench `latency` |
 | Entry rate through the merge | at least 0.98 per cycle | 1.000 | bench `workload` |
 | Result rate | at least 0.98 per cycle | 0.9996 | bench `workload` |
 | Lane rate | at least 0.98 per lane per cycle | 1.000 | bench `lanes` |
-| Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | bank 27,939, decoder 26,309, top 5,864; engine 143,929 at one lane | r01 |
-| SLVT share | at most 28% of cells at each level | placed: bank 3.1%, decoder 12.4% | r05, r06 |
-| Utilization | bank 52%, decoder 54% | bank 52.5%, decoder 53.5% | r05, r06 |
-| Static IR drop | 1.5% per level (3% in all) | bank estimate 1.35% VDD, 1.20% VSS; decoder 1.41%, 1.40% | r05, r06 |
+| Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | trial: bank 27,939, decoder 26,309, top 5,864, engine 143,929 at one lane; placed: bank 27,198, decoder 27,434, top 7,126 | r01, r05 to r07 |
+| SLVT share | at most 28% of cells at each level | placed: bank 3.1%, decoder 12.4%, top 9.6% | r05 to r07 |
+| Utilization | bank 52%, decoder 54% | bank 52.5%, decoder 53.6% | r05, r06 |
+| Static IR drop | 1.5% per level (3% in all) | estimates at placement: bank 1.35% VDD, 1.20% VSS; decoder 1.23%, 1.32%; top not run | r05, r06 |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20; bank and decoder pass | r08 |
+| Outline | top 2:1, channels at most 12 um | top 422.28 x 211.14 um, channels 10.8 um; bank 133.06 x 95.04, decoder 63.94 x 208.98 | r05 to r07 |
+| Macros | 40 at two lanes | 32 at one lane (7 a bank, 4 in the decoder) | r01 |
 
 ## What is closed and what is open
 
@@ -38,10 +40,15 @@ the slow corner before the clock tree. `signoff run --only
 lock,design,bench,mutants` passes at every level, and the early constraint
 check passes on the placed bank.
 
-Open: scan stitching into the top's ports, spares, clock trees, routing, GDS,
-the whole sign-off run of each level, flat timing, coverage in CI, and the two
-metal-only changes of revision B. Hold at the fast corner is not repaired
-before the clock tree. Nothing is signed off.
+Open: spares, clock trees, routing, GDS, the whole sign-off run of each
+level, flat timing, coverage in CI, and the two metal-only changes of
+revision B. Scan chains are stitched inside each level but not yet flushed
+by simulation. Hold at the fast corner is not repaired before the clock tree
+(about -10 ps in the partitions). The top's global-route estimate still
+overflows by 447, and its power-grid check only reports, because it sees the
+partitions' M6 pins as unconnected, so no drop was run at the top. Mutants
+that survive are listed with their reasons in the record r08. Nothing is
+signed off.
 
 ## Layout
 
