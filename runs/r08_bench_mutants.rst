@@ -35,9 +35,20 @@ runs take 4.0 s together.
 Level         All, before      Control, before   All, after       Control, after
 ============  ===============  ================  ===============  ================
 ipe_top       23 of 30         14 of 20          28 of 30         18 of 20
-ipe_bank      23 of 30         pass              pass             pass
-ipe_decoder   25 of 30         pass              pass             pass
+ipe_bank      23 of 30         pass              29 of 30         19 of 20
+ipe_decoder   25 of 30         pass              29 of 30         19 of 20
 ============  ===============  ================  ===============  ================
+
+A second round aimed at the partitions' survivors added four directed cases:
+a spread deleted or cleared while its recomputes wait behind a full result
+FIFO, in each of the eight update-table slots (``updates``, case ``queued
+invalid``); entries streamed at the full beat rate with the group header at
+every byte of a beat, each of which must take exactly 19 cycles (``latency``,
+case ``latency streamed``); frames cut at every beat end from 16 to 88 bytes
+(``messages``, case ``cuts at beat ends``); and messages of 2,060 to 2,550
+bytes on every channel (``messages``, case ``long messages``). The ten runs
+take 4.4 s together. Coverage at the top passes (lines and branches over 90%,
+``signoff run --only coverage``).
 
 Survivors still open
 --------------------
@@ -55,10 +66,14 @@ catch them:
 - The input register of bank 1 loaded in every cycle. It is read only in the
   cycle after a valid transfer, when it holds the same entry either way.
 
-In the bank, three survive: ``u2_index[2]`` stuck at 0 and ``u1_any`` stuck
-at 1 in the U2 register load, and the side select of the queue's record
-refresh stuck at 0. In the decoder, five survive, all in the channel's walker
-(the group-header length sum, the entry cut against the message end, the
-reaches-end compare) and in the configuration request latch, and bit 11 of
-the message length, which needs messages of 2,048 bytes or more. These have
-no better test yet, and they are listed here until they do.
+In the bank, two survive: ``u2_index[2]`` stuck at 0 and ``u1_any`` stuck at
+1 in the U2 register load. Everything that reads those registers is gated by
+a U2 flag that is a registered copy of a U1 flag, so the changed values exist
+only while U2 is empty and are reloaded before use. In the decoder, two
+survive: the channel's take flags forced on when an entry does not fit its
+message, which the next entry's last step always reloads before they are
+used, and the configuration slave latching its request fields every cycle,
+which only shows if the configuration bus changes during an access, and the
+top never does that. We judge these four unreachable through the ports of
+``ipe_top``, but the proof gave up on them rather than showing them
+equivalent.

@@ -40,7 +40,7 @@ step lock signoff lock
 make THREADS="$threads" ci-flow > "$log/flow.log" 2>&1 &
 flow_job=$!
 for level in ipe_top ipe_bank ipe_decoder; do
-  step "function_$level" signoff_only "$level" lock,design,bench,mutants 6
+  step "function_$level" signoff_only "$level" lock,design,bench,coverage,mutants 6
 done
 echo "== flow"
 if wait "$flow_job"; then

@@ -546,6 +546,32 @@ package ipe_tb_tests_pkg;
               if (latency > 22)
                 env.error($sformatf("latency %0d cycles to bank %0d from channel %0d", latency, b, c));
             end
+
+      // Entries that stream at the full beat rate from one channel meet no
+      // contention either, with the group header at every byte of a beat.
+      env.note("CASE R10 latency streamed: packets of 24-byte entries at the full beat rate");
+      for (int c = 0; c < 4; c++)
+        for (int shift = 0; shift < 8; shift++) begin
+          Packet packet;
+          book_entry_t entries[$];
+          packet = new();
+          packet.header();
+          packet.other_message(60 + shift, MESSAGE_HEADER_BYTES + shift);
+          for (int k = 0; k < 6; k++)
+            entries.push_back(quote(c, 0, k % 2, 1, level[c][0][k % 2] + longint'($urandom_range(0, 9)),
+                                    longint'($urandom_range(1, 999))));
+          packet.book_refresh(entries, 8 * (shift % 2));
+          env.entry_log.delete();
+          env.send(c, packet);
+          env.wait_quiet(30, 0);
+          foreach (env.entry_log[i]) begin
+            longint latency;
+            latency = env.entry_log[i].first_result_cycle - env.entry_log[i].accept_cycle + 1;
+            if (env.entry_log[i].results_seen == 0 || latency != 19)
+              env.error($sformatf("streamed entry %0d of channel %0d, header shift %0d: latency %0d cycles", i, c,
+                                  shift, latency));
+          end
+        end
       env.log_entries = 0;
       env.check_drained("latency");
       $display("FIGURE latency_cycles %0d", worst);
@@ -955,6 +981,44 @@ package ipe_tb_tests_pkg;
           end
         end
       settle("cut frames");
+
+      // frames cut at the end of a beat, each followed at once by the next
+      for (int c = 0; c < 4; c++)
+        for (int block_length = 0; block_length < 8; block_length++)
+          for (int length = 16; length <= 88; length += 8) begin
+            packet = new();
+            packet.header();
+            echo_entries(c, 3, entries);
+            packet.book_refresh(entries, block_length);
+            if (cut_in_entry_tail(packet, length))
+              continue;
+            packet.truncate(length);
+            env.send(c, packet);
+            packet = new();
+            packet.header();
+            echo_entries(c, 1, entries);
+            packet.book_refresh(entries, (block_length + length / 8) % 8);
+            env.send(c, packet);
+          end
+      settle("cuts at beat ends");
+
+      // messages of more than 2,048 bytes: another template, many entries,
+      // and a long root block with a long tail
+      for (int c = 0; c < 4; c++) begin
+        packet = new();
+        packet.header();
+        packet.other_message(70 + c, 2100 + 150 * c);
+        echo_entries(c, 2, entries);
+        packet.book_refresh(entries, c);
+        echo_entries(c, 90, entries);
+        packet.book_refresh(entries, 3 - c % 2);
+        echo_entries(c, 3, entries);
+        packet.book_refresh(entries, 2060 + c, ENTRY_BYTES, 2100 - 5 * c);
+        echo_entries(c, 1, entries);
+        packet.book_refresh(entries);
+        env.send(c, packet);
+      end
+      settle("long messages");
 
       // IDs that are not placed
       for (int c = 0; c < 4; c++) begin
@@ -1546,6 +1610,7 @@ package ipe_tb_tests_pkg;
       test_adjacent(adjacent, adjacent_other);
       test_extremes(extremes);
       test_queued(queued, filler);
+      test_queued_invalid(queued, filler);
       env.check_counters("updates", 0);
     endtask
 
@@ -1744,6 +1809,48 @@ package ipe_tb_tests_pkg;
         env.error("queued recompute case published no 105");
       env.log_results = 0;
       env.reg_write(REG_STATUS, 32'h1);
+    endtask
+
+    // A write that makes a record invalid reaches the recomputes of that
+    // record still waiting in the queue, so after a delete at the standing
+    // price or a VALID clear of its index none of them publishes. Every
+    // round takes nine update table slots, so over eight rounds the spread
+    // update lands in each slot.
+    task test_queued_invalid(family_t family, family_t filler);
+      env.note("CASE S1 queued invalid: a spread record deleted or cleared while its recomputes wait");
+      env.log_results = 1;
+      for (int round = 0; round < 16; round++) begin
+        book_entry_t entries[$];
+        string phase;
+        bit clear;
+        int side;
+        longint price;
+
+        clear = (round >= 8);
+        side = round % 2;
+        phase = $sformatf("queued invalid round %0d", round);
+        price = level[0][family.spread][side] + longint'($urandom_range(0, 40)) - 20;
+        env.result_log.delete();
+        env.ready_mode = READY_LOW;
+        for (int k = 0; k < (clear ? 8 : 7); k++)
+          entries.push_back(random_update(0, filler.spread));
+        entries.push_back(quote(0, family.spread, side, 0, price, longint'($urandom_range(1, 9000))));
+        if (!clear)
+          entries.push_back(quote(0, family.spread, side, 2, price, 1));
+        send_entries(2, entries);
+        env.wait_cycles(150);
+        if (clear)
+          env.clear_index(0, family.spread);
+        env.ready_mode = READY_HIGH;
+        settle(phase);
+
+        foreach (env.result_log[i])
+          if (env.result_log[i].value.bank == 0 && env.result_log[i].value.spread_index == family.spread)
+            env.error($sformatf("%s: result for index %0d %s from spread %0d published", phase,
+                                env.result_log[i].value.index, side_name(env.result_log[i].value.side),
+                                family.spread));
+      end
+      env.log_results = 0;
     endtask
 
     // run: indexes
