@@ -27,7 +27,8 @@ slow corner with 5% OCV and 32 ps of setup uncertainty.
 | SLVT share | at most 28% of cells at each level | placed: bank 3.1%, decoder 12.4%, top 9.6% | r05 to r07 |
 | Utilization | bank 52%, decoder 54% | bank 52.5%, decoder 53.6% | r05, r06 |
 | Static IR drop | 1.5% per level (3% in all) | estimates at placement: bank 1.35% VDD, 1.20% VSS; decoder 1.23%, 1.32%; top not run | r05, r06 |
-| Mutants | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20; bank and decoder pass | r08 |
+| Mutants | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20; bank and decoder 29 of 30, 19 of 20 | r08 |
+| Coverage | 90% of lines and branches | passes at the top | r08 |
 | Outline | top 2:1, channels at most 12 um | top 422.28 x 211.14 um, channels 10.8 um; bank 133.06 x 95.04, decoder 63.94 x 208.98 | r05 to r07 |
 | Macros | 40 at two lanes | 32 at one lane (7 a bank, 4 in the decoder) | r01 |
 
@@ -38,10 +39,10 @@ unit at full size, the self-checking testbench with ten runs, the constraints
 of both modes at every level, and placement of every level with timing met at
 the slow corner before the clock tree. `signoff run --only
 lock,design,bench,mutants` passes at every level, and the early constraint
-check passes on the placed bank.
+check passes at every level.
 
 Open: spares, clock trees, routing, GDS, the whole sign-off run of each
-level, flat timing, coverage in CI, and the two metal-only changes of
+level, flat timing, and the two metal-only changes of
 revision B. Scan chains are stitched inside each level but not yet flushed
 by simulation. Hold at the fast corner is not repaired before the clock tree
 (about -10 ps in the partitions). The top's global-route estimate still
@@ -76,7 +77,7 @@ Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
     make images                                 # layout pictures
     make ci                                     # the test command: the landing checks
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` at every level,
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at every level,
 takes the bank through placement and fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an open supply, holds the
 placed bank to its floorplan targets, and runs `signoff run --early` at every
