@@ -47,8 +47,12 @@ every byte of a beat, each of which must take exactly 19 cycles (``latency``,
 case ``latency streamed``); frames cut at every beat end from 16 to 88 bytes
 (``messages``, case ``cuts at beat ends``); and messages of 2,060 to 2,550
 bytes on every channel (``messages``, case ``long messages``). The ten runs
-take 4.4 s together. Coverage at the top passes (lines and branches over 90%,
-``signoff run --only coverage``).
+take 4.4 s together. Coverage (``signoff run --only coverage``) reads 99.5% of lines and 98.8% of
+branches at the top, 100% and 100% in the bank, and 99.6% and 97.6% in the
+decoder. What is not reached lies in the decoder channel's walker (a step
+taken only when the merge FIFO is full) and in the register port's branch for
+a request withdrawn before its acknowledge, which a requester that keeps to
+the protocol never takes.
 
 Survivors still open
 --------------------

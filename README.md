@@ -28,7 +28,7 @@ slow corner with 5% OCV and 32 ps of setup uncertainty.
 | Utilization | bank 52%, decoder 54% | bank 52.5%, decoder 53.6% | r05, r06 |
 | Static IR drop | 1.5% per level (3% in all) | estimates at placement: bank 1.35% VDD, 1.20% VSS; decoder 1.23%, 1.32%; top not run | r05, r06 |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20; bank and decoder 29 of 30, 19 of 20 | r08 |
-| Coverage | 90% of lines and branches | passes at the top | r08 |
+| Coverage | 90% of lines and branches | lines 99.5%, branches 98.8% at the top; bank 100%, 100%; decoder 99.6%, 97.6% | r08 |
 | Outline | top 2:1, channels at most 12 um | top 422.28 x 211.14 um, channels 10.8 um; bank 133.06 x 95.04, decoder 63.94 x 208.98 | r05 to r07 |
 | Macros | 40 at two lanes | 32 at one lane (7 a bank, 4 in the decoder) | r01 |
 
