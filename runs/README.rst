@@ -19,6 +19,7 @@ r06    ipe_decoder  placement       +10.7     0         -10.4       0          n
 r07    ipe_top      placement       +24.9     0         +0.4        447        n/a    1,173       open: congestion
 r08    all          bench, mutants  n/a       n/a       n/a         n/a        n/a    n/a         ten runs, better tests
 r09    ipe_bank     placement (CI)  +15.1     0         -10.3       0          n/a    4,276       landing checks pass
+r10    all          own checks      n/a       n/a       n/a         n/a        n/a    n/a         reset and scan checks pass
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. Pictures of each
