@@ -28,6 +28,8 @@ slow corner with 5% OCV and 32 ps of setup uncertainty.
 | Utilization | bank 52%, decoder 54% | bank 52.5%, decoder 53.6% | r05, r06 |
 | Static IR drop | 1.5% per level (3% in all) | estimates at placement: bank 1.35% VDD, 1.20% VSS; decoder 1.23%, 1.32%; top not run | r05, r06 |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20; bank and decoder 29 of 30, 19 of 20 | r08 |
+| Scan shift | every chain, near 1,000 flops, one clock | flushed on the placed netlists: bank 7 chains of 961 to 962, decoder 5 of 1,023 to 1,025, top 918, 917 and 93 (reg_clk) | r10 |
+| Reset | no control output unknown after reset | none in the four-state RTL simulation | r10 |
 | Coverage | 90% of lines and branches | lines 99.5%, branches 98.8% at the top; bank 100%, 100%; decoder 99.6%, 97.6% | r08 |
 | Outline | top 2:1, channels at most 12 um | top 422.28 x 211.14 um, channels 10.8 um; bank 133.06 x 95.04, decoder 63.94 x 208.98 | r05 to r07 |
 | Macros | 40 at two lanes | 32 at one lane (7 a bank, 4 in the decoder) | r01 |
@@ -43,8 +45,7 @@ check passes at every level.
 
 Open: spares, clock trees, routing, GDS, the whole sign-off run of each
 level, flat timing, and the two metal-only changes of
-revision B. Scan chains are stitched inside each level but not yet flushed
-by simulation. Hold at the fast corner is not repaired before the clock tree
+revision B. Hold at the fast corner is not repaired before the clock tree
 (about -10 ps in the partitions). The top's global-route estimate still
 overflows by 447, and its power-grid check only reports, because it sees the
 partitions' M6 pins as unconnected, so no drop was run at the top. Mutants
@@ -60,7 +61,7 @@ signed off.
 | `tb/` | engine testbench, reference model, and our models of the macros |
 | `constraints/` | SDC for each level in the modes `func` and `shift` |
 | `flow/` | Tcl flow over Yosys and OpenROAD, with setup and floorplan files per level |
-| `scripts/` | own checks (floorplan targets, constraint setup, IR estimate, layout pictures, CI) |
+| `scripts/` | own checks (floorplan targets, constraint setup, IR estimate, reset simulation, scan flush, layout pictures, CI) |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits |
 | `runs/` | table of runs, a record of each run that decided something, layout pictures |
 
