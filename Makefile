@@ -67,6 +67,32 @@ build/%/place.sum: FORCE build/%/2_floorplan.odb
 build/%/3_place.odb: build/%/place.sum
 	BLOCK=$* $(OPENROAD) flow/place.tcl > build/$*/place.log 2>&1 || (tail -20 build/$*/place.log; exit 1)
 
+# clock tree
+build/%/cts.sum: FORCE build/%/3_place.odb
+	$(call content_hash,build/$*/3_place.odb flow/cts.tcl flow/$*/setup.tcl flow/$*/clock.tcl constraints/$*.func.sdc $(COMMON))
+
+build/%/4_cts.odb: build/%/cts.sum
+	BLOCK=$* $(OPENROAD) flow/cts.tcl > build/$*/cts.log 2>&1 || (tail -20 build/$*/cts.log; exit 1)
+
+# global routing and repair
+build/%/grt.sum: FORCE build/%/4_cts.odb
+	$(call content_hash,build/$*/4_cts.odb flow/global_route.tcl flow/$*/setup.tcl flow/$*/clock.tcl \
+	  constraints/$*.func.sdc $(COMMON))
+
+build/%/5_1_grt.odb: build/%/grt.sum
+	BLOCK=$* $(OPENROAD) flow/global_route.tcl > build/$*/global_route.log 2>&1 || (tail -20 build/$*/global_route.log; exit 1)
+
+# detailed routing
+build/%/5_route.odb: build/%/5_1_grt.odb flow/route.tcl
+	BLOCK=$* $(OPENROAD) flow/route.tcl > build/$*/route.log 2>&1 || (tail -20 build/$*/route.log; exit 1)
+
+# fill, final database, DEF and GDS
+build/%/6_final.odb: build/%/5_route.odb flow/finish.tcl
+	BLOCK=$* $(OPENROAD) flow/finish.tcl > build/$*/finish.log 2>&1 || (tail -20 build/$*/finish.log; exit 1)
+
+build/%/6_final.gds: build/%/6_final.odb scripts/stream.sh
+	BLOCK=$* scripts/stream.sh > build/$*/stream.log 2>&1 || (tail -20 build/$*/stream.log; exit 1)
+
 # abstract views of a placed partition, one corner a session
 build/%/abstract.sum: FORCE build/%/3_place.odb
 	$(call content_hash,build/$*/3_place.odb flow/abstract.tcl flow/$*/setup.tcl constraints/$*.func.sdc $(COMMON))
@@ -95,9 +121,14 @@ LEVELS := bank decoder top
 $(foreach level,$(LEVELS),$(eval $(level)-synth: build/ipe_$(level)/1_synth.v))
 $(foreach level,$(LEVELS),$(eval $(level)-floorplan: build/ipe_$(level)/2_floorplan.odb))
 $(foreach level,$(LEVELS),$(eval $(level)-place: build/ipe_$(level)/3_place.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-cts: build/ipe_$(level)/4_cts.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-grt: build/ipe_$(level)/5_1_grt.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-route: build/ipe_$(level)/5_route.odb))
+$(foreach level,$(LEVELS),$(eval $(level)-final: build/ipe_$(level)/6_final.gds))
 bank-abstract: $(call PARTITION_VIEWS,ipe_bank) build/ipe_bank/ipe_bank_typical.lib
 decoder-abstract: $(call PARTITION_VIEWS,ipe_decoder) build/ipe_decoder/ipe_decoder_typical.lib
-.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place) bank-abstract decoder-abstract
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(level)-floorplan $(level)-place $(level)-cts $(level)-grt $(level)-route $(level)-final) \
+  bank-abstract decoder-abstract
 
 # floorplan targets of a placed level, from the database and the settings
 check-floorplan: build/ipe_bank/3_place.odb build/ipe_decoder/3_place.odb
@@ -120,3 +151,5 @@ ci:
 
 clean-build:
 	rm -rf $(addprefix build/,ipe_bank ipe_decoder ipe_top)
+
+include flow/checks.mk

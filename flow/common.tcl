@@ -375,3 +375,47 @@ proc stitch_scan_chains {chains} {
   }
   return $stitched
 }
+
+# Clock figures of a level with a built tree: latency, skew and clock-pin slew
+# at every corner, and the spread of the port registers around the mean.
+proc report_clock_tree {stage} {
+  global block_name clock_name
+  set dir build/$block_name/reports
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock_name]
+  set port_registers {}
+  set inputs [get_ports [lsearch -all -inline -not -regexp [port_names *] "^($clock_name|scan_en)\$"]]
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {![$end is_top_level_port]} { dict set port_registers [get_full_name [$end instance]] 1 }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port]} { dict set port_registers [get_full_name [$start instance]] 1 }
+  }
+  set summary [open $dir/$stage.clock w]
+  foreach corner {slow fast} {
+    set values {}
+    set port_values {}
+    dict for {pin corners} $latencies {
+      if {![dict exists $corners $corner]} continue
+      set time [expr {[dict get $corners $corner] * 1e12}]
+      lappend values $time
+      if {[dict exists $port_registers [get_full_name [$pin instance]]]} { lappend port_values $time }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set port_off 0.0
+    foreach time $port_values { set port_off [expr {max($port_off, abs($time - $mean))}] }
+    puts $summary [format "%-5s registers %d  latency mean %.1f min %.1f max %.1f ps  port registers %d within %.1f ps of the mean" \
+      $corner [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [llength $port_values] $port_off]
+  }
+  set worst_slew 0.0
+  foreach pin [sta::all_registers -clock_pins] {
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+  }
+  puts $summary [format "clock-pin slew, worst corner %.1f ps" $worst_slew]
+  close $summary
+  puts [read [set file [open $dir/$stage.clock]]][close $file]
+  report_clock_skew -setup -digits 1 >> $dir/$stage.clock
+  report_clock_skew -hold -digits 1 >> $dir/$stage.clock
+}

@@ -4,8 +4,8 @@ Runs
 One row for each run that decided something. Timing is at the slow corner
 (setup) and the fast corner (hold) with ideal clocks before the clock tree,
 5% OCV, 10% on the SRAMs and 32 ps of setup uncertainty. Overflow is the
-global-route estimate after placement. No run has reached routing, so no DRC
-count exists yet. Area is the standard-cell area after placement.
+global-route estimate after placement, or global routing where that was
+reached. No run has finished detailed routing, so no DRC count exists yet. Area is the standard-cell area after placement.
 
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 Run    Level        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)   Overflow   DRC    Area (um2)  Decided
@@ -20,6 +20,7 @@ r07    ipe_top      placement       +24.9     0         +0.4        447        n
 r08    all          bench, mutants  n/a       n/a       n/a         n/a        n/a    n/a         ten runs, better tests
 r09    ipe_bank     placement (CI)  +15.1     0         -10.3       0          n/a    4,276       landing checks pass
 r10    all          own checks      n/a       n/a       n/a         n/a        n/a    n/a         reset and scan checks pass
+r11    ipe_bank     global route    +13.7     0         +5.8        0          n/a    n/a         macros on tracks
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. Pictures of each

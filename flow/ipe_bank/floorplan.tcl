@@ -80,11 +80,12 @@ foreach column $columns {
     set x [expr {$margin + $core_width - $free * [dict get $flops east] / $total - $halo - $width}]
   }
   set y [snap [expr {$margin + ($core_height - $height) / 2.0}] $row_height]
+  # place_macro puts the pins on the routing tracks, which the router needs to
+  # reach these 24 nm pins, so each macro is stacked on the one placed below.
   foreach inst $insts {
-    $inst setOrient $orientation
-    $inst setLocation [expr {round([snap $x 0.054] * $unit)}] [expr {round($y * $unit)}]
+    place_macro -macro_name [$inst getName] -location [list [snap $x 0.054] $y] -orientation $orientation
     $inst setPlacementStatus FIRM
-    set y [expr {$y + [[$inst getMaster] getHeight] / 1000.0}]
+    set y [expr {([lindex [$inst getLocation] 1] + [[$inst getMaster] getHeight]) / double($unit) + 0.1}]
   }
   set next [lindex $columns [expr {[lsearch -exact $columns $column] + 1}] 0]
   set x [expr {$x + $width + 2 * $halo}]

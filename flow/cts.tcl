@@ -1,0 +1,181 @@
+# Clock tree stage: tree, port budgets on the tree, setup and hold repair
+
+source flow/common.tcl
+source flow/$::env(BLOCK)/setup.tcl
+set_thread_count $::env(THREADS)
+set out build/$block_name
+
+read_platform $macros [partition_lefs $blackboxes]
+read_corners $macros [partition_libs $blackboxes]
+read_db $out/3_place.odb
+set_dont_use $dont_use_cells
+set sdc constraints/$block_name.func.sdc
+read_sdc $sdc
+set_parasitics_model
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the registers, so their clock pins leave the net until the
+# register tree is built.
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterms {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      lappend iterms $iterm
+      $iterm disconnect
+    }
+  }
+  if {[llength $iterms]} { lappend macro_clock_pins $inst $iterms }
+}
+
+# tree
+source flow/$block_name/clock.tcl
+clock_tree_synthesis {*}$clock_tree_args
+
+# The tree builder leaves some leaf buffers across a macro column from their
+# registers, or gives one leaf registers on both sides of a column, and the
+# router then detours those leaves on M2 and M3. A leaf whose registers span
+# more than 30 um is split in two along its longer side, and each leaf buffer
+# moves to the register nearest its registers' centre, with its dummy load.
+proc nearest_to_centre {sinks} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    lassign [$sink getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {$sum_x / [llength $sinks]}]
+  set centre_y [expr {$sum_y / [llength $sinks]}]
+  set distances [lmap sink $sinks {
+    lassign [$sink getLocation] x y
+    list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $x $y
+  }]
+  return [lrange [lindex [lsort -real -index 0 $distances] 0] 1 2]
+}
+
+set unit [$block getDbUnitsPerMicron]
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set sinks {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst} continue
+    if {[string match clkload* [$load getName]]} {
+      lappend dummies $load
+    } elseif {[string match *DF* [[$load getMaster] getName]]} {
+      lappend sinks $load
+    } else {
+      set sinks {}
+      break
+    }
+  }
+  if {![llength $sinks]} continue
+  set xs [lmap sink $sinks {lindex [$sink getLocation] 0}]
+  set ys [lmap sink $sinks {lindex [$sink getLocation] 1}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($span_x, $span_y) > 30 * $unit && [llength $sinks] > 1} {
+    set axis [expr {$span_x > $span_y ? 0 : 1}]
+    set ordered [lsort -command [list apply {{axis a b} {
+      expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
+    }} $axis] $sinks]
+    set half [expr {[llength $ordered] / 2}]
+    set sinks [lrange $ordered 0 [expr {$half - 1}]]
+    set moved [lrange $ordered $half end]
+    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+    set twin_net [odb::dbNet_create $block [$net getName]_split]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach sink $moved {
+      set pin [$sink findITerm CLK]
+      $pin disconnect
+      $pin connect $twin_net
+    }
+    $twin setLocation {*}[nearest_to_centre $moved]
+    $twin setPlacementStatus PLACED
+    incr split
+  }
+  set location [nearest_to_centre $sinks]
+  foreach cell [list $inst {*}$dummies] {
+    $cell setLocation {*}$location
+  }
+}
+puts "leaves split $split"
+
+# Each SRAM gets its own clock buffer beside its pins, driven from the net
+# above the nearest register leaf, so it is clocked with the registers and its
+# 25 fF pins stay off the leaves.
+set leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_*_${clock_name}* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[string match *DF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} { incr sinks }
+  }
+  if {$sinks == 0} continue
+  lassign [$driver getAvgXY] ok x y
+  lappend leaves [list [[[$driver getInst] findITerm A] getNet] $x $y]
+}
+set macro_buffer [[ord::get_db] findMaster $macro_clock_buffer]
+foreach {inst iterms} $macro_clock_pins {
+  lassign [[lindex $iterms 0] getAvgXY] ok x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set name [$inst getName]
+  set buffer [odb::dbInst_create $block $macro_buffer ${name}_clock_buffer]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "$name clocked from [$best getName]"
+}
+global_connect
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+
+# Port budgets count from the mean arrival at the registers once the tree exists.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree 4_cts_pre_repair
+
+# setup and hold at both corners, hold with the delay cells freed
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+write_db $out/4_cts.odb
+report_stage 4_cts
+report_clock_tree 4_cts

@@ -1,0 +1,46 @@
+# Global routing stage: routes, repair on their parasitics
+
+source flow/common.tcl
+source flow/$::env(BLOCK)/setup.tcl
+source flow/$::env(BLOCK)/clock.tcl
+set_thread_count $::env(THREADS)
+set out build/$block_name
+
+read_platform $macros [partition_lefs $blackboxes]
+read_corners $macros [partition_libs $blackboxes]
+read_db $out/4_cts.odb
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_sdc constraints/$block_name.func.sdc
+set_propagated_clock [all_clocks]
+set_parasitics_model
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+
+# global route
+global_route -congestion_iterations 30 -congestion_report_file $out/reports/5_grt.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 5_grt_pre_repair
+report_clock_tree 5_grt_pre_repair
+
+# electrical repair
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/5_grt.congestion_design.rpt
+estimate_parasitics -global_routing
+
+# setup and hold
+global_route -start_incremental
+repair_timing -setup -setup_margin 10 -repair_tns 100
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $out/reports/5_grt.congestion_timing.rpt
+estimate_parasitics -global_routing
+
+write_db $out/5_1_grt.odb
+report_stage 5_grt
+report_clock_tree 5_grt
