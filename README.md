@@ -28,6 +28,7 @@ slow corner with 5% OCV and 32 ps of setup uncertainty.
 | Utilization | bank 52%, decoder 54% | bank 52.5%, decoder 53.6% | r05, r06 |
 | Static IR drop | 1.5% per level (3% in all) | estimates at placement: bank 1.35% VDD, 1.20% VSS; decoder 1.23%, 1.32%; top not run | r05, r06 |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20; bank and decoder 29 of 30, 19 of 20 | r08 |
+| Clock tree (bank) | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | at global route: 40.3 ps, 165 ps (not met); insertion 332 ps at SS; hold +5.8 ps at FF (commit `1c4996c`) | r11 |
 | Scan shift | every chain, near 1,000 flops, one clock | flushed on the placed netlists: bank 7 chains of 961 to 962, decoder 5 of 1,023 to 1,025, top 918, 917 and 93 (reg_clk) | r10 |
 | Reset | no control output unknown after reset | none in the four-state RTL simulation | r10 |
 | Coverage | 90% of lines and branches | lines 99.5%, branches 98.8% at the top; bank 100%, 100%; decoder 99.6%, 97.6% | r08 |
@@ -40,11 +41,12 @@ Closed: the specification and interface, the review table, the RTL of every
 unit at full size, the self-checking testbench with ten runs, the constraints
 of both modes at every level, and placement of every level with timing met at
 the slow corner before the clock tree. `signoff run --only
-lock,design,bench,mutants` passes at every level, and the early constraint
+lock,design,bench,coverage,mutants` passes at every level, and the early constraint
 check passes at every level.
 
-Open: spares, clock trees, routing, GDS, the whole sign-off run of each
-level, flat timing, and the two metal-only changes of
+Open: spares, clock trees (the bank's is built but misses its slew and
+port-register targets), detailed routing (the bank's first run was stopped
+in its second pass), GDS, the whole sign-off run of each level, flat timing, and the two metal-only changes of
 revision B. Hold at the fast corner is not repaired before the clock tree
 (about -10 ps in the partitions). The top's global-route estimate still
 overflows by 447, and its power-grid check only reports, because it sees the
@@ -75,6 +77,8 @@ Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
 ## Running
 
     make bank-place decoder-place top-place   # synthesis, floorplan and placement of each level
+    make bank-cts bank-grt bank-route         # clock tree, global and detailed routing of the bank
+    make check-reset-x check-scan             # four-state reset simulation, scan flush of every chain
     make images                                 # layout pictures
     make ci                                     # the test command: the landing checks
 
