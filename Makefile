@@ -11,13 +11,14 @@ export THREADS RTL_DIR FLOW_HOME
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIB_STAMP := build/lib/unpacked
 COMMON := flow/common.tcl
+COMMON_PNR := flow/common.tcl flow/openroad.tcl
 
 SYNTH_IN_ipe_bank := $(wildcard $(RTL_DIR)/common/*.sv $(RTL_DIR)/bank/*.sv)
 SYNTH_IN_ipe_decoder := $(wildcard $(RTL_DIR)/common/*.sv $(RTL_DIR)/decoder/*.sv)
 SYNTH_IN_ipe_top := $(wildcard $(RTL_DIR)/common/*.sv $(RTL_DIR)/*/*.sv)
 
 PARTITION_VIEWS = build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_fast.lib
-FLOOR_IN_ipe_decoder := build/ipe_bank/ipe_bank.lef
+FLOOR_IN_ipe_decoder := build/ipe_bank/outline.txt
 FLOOR_IN_ipe_top := $(call PARTITION_VIEWS,ipe_bank) $(call PARTITION_VIEWS,ipe_decoder)
 
 .PHONY: all ci ci-flow check-floorplan ir-estimate images clean-build FORCE
@@ -55,21 +56,25 @@ build/%/1_synth.v: build/%/synth.sum | $(LIB_STAMP)
 # floorplan: scan flops, outline, macros, pins, grid, taps
 build/%/floorplan.sum: FORCE build/%/1_synth.v $$(FLOOR_IN_$$*)
 	$(call content_hash,build/$*/1_synth.v $(FLOOR_IN_$*) flow/floorplan.tcl flow/$*/setup.tcl \
-	  flow/$*/floorplan.tcl constraints/$*.func.sdc $(COMMON))
+	  flow/$*/floorplan.tcl constraints/$*.func.sdc $(COMMON_PNR))
 
 build/%/2_floorplan.odb: build/%/floorplan.sum
 	BLOCK=$* $(OPENROAD) flow/floorplan.tcl > build/$*/floorplan.log 2>&1 || (tail -20 build/$*/floorplan.log; exit 1)
 
+# die size of a level, for the levels whose floorplan follows it
+build/%/outline.txt: build/%/2_floorplan.odb scripts/outline.tcl
+	BLOCK=$* $(OPENROAD) scripts/outline.tcl > /dev/null
+
 # placement
 build/%/place.sum: FORCE build/%/2_floorplan.odb
-	$(call content_hash,build/$*/2_floorplan.odb flow/place.tcl flow/$*/setup.tcl constraints/$*.func.sdc $(COMMON))
+	$(call content_hash,build/$*/2_floorplan.odb flow/place.tcl flow/spares.tcl flow/$*/setup.tcl constraints/$*.func.sdc $(COMMON_PNR))
 
 build/%/3_place.odb: build/%/place.sum
 	BLOCK=$* $(OPENROAD) flow/place.tcl > build/$*/place.log 2>&1 || (tail -20 build/$*/place.log; exit 1)
 
 # clock tree
 build/%/cts.sum: FORCE build/%/3_place.odb
-	$(call content_hash,build/$*/3_place.odb flow/cts.tcl flow/$*/setup.tcl flow/$*/clock.tcl constraints/$*.func.sdc $(COMMON))
+	$(call content_hash,build/$*/3_place.odb flow/cts.tcl flow/$*/setup.tcl flow/$*/clock.tcl constraints/$*.func.sdc $(COMMON_PNR))
 
 build/%/4_cts.odb: build/%/cts.sum
 	BLOCK=$* $(OPENROAD) flow/cts.tcl > build/$*/cts.log 2>&1 || (tail -20 build/$*/cts.log; exit 1)
@@ -77,25 +82,35 @@ build/%/4_cts.odb: build/%/cts.sum
 # global routing and repair
 build/%/grt.sum: FORCE build/%/4_cts.odb
 	$(call content_hash,build/$*/4_cts.odb flow/global_route.tcl flow/$*/setup.tcl flow/$*/clock.tcl \
-	  constraints/$*.func.sdc $(COMMON))
+	  constraints/$*.func.sdc $(COMMON_PNR))
 
 build/%/5_1_grt.odb: build/%/grt.sum
 	BLOCK=$* $(OPENROAD) flow/global_route.tcl > build/$*/global_route.log 2>&1 || (tail -20 build/$*/global_route.log; exit 1)
 
 # detailed routing
-build/%/5_route.odb: build/%/5_1_grt.odb flow/route.tcl
+build/%/route.sum: FORCE build/%/5_1_grt.odb
+	$(call content_hash,build/$*/5_1_grt.odb flow/route.tcl flow/$*/setup.tcl $(COMMON_PNR))
+
+build/%/5_route.odb: build/%/route.sum
 	BLOCK=$* $(OPENROAD) flow/route.tcl > build/$*/route.log 2>&1 || (tail -20 build/$*/route.log; exit 1)
 
 # fill, final database, DEF and GDS
-build/%/6_final.odb: build/%/5_route.odb flow/finish.tcl
+build/%/finish.sum: FORCE build/%/5_route.odb
+	$(call content_hash,build/$*/5_route.odb flow/finish.tcl flow/$*/setup.tcl flow/$*/clock.tcl \
+	  constraints/$*.func.sdc $(COMMON_PNR))
+
+build/%/6_final.odb: build/%/finish.sum
 	BLOCK=$* $(OPENROAD) flow/finish.tcl > build/$*/finish.log 2>&1 || (tail -20 build/$*/finish.log; exit 1)
 
-build/%/6_final.gds: build/%/6_final.odb scripts/stream.sh
-	BLOCK=$* scripts/stream.sh > build/$*/stream.log 2>&1 || (tail -20 build/$*/stream.log; exit 1)
+PARTITIONS_ipe_top := ipe_bank ipe_decoder
+GDS_IN_ipe_top := build/ipe_bank/6_final.gds build/ipe_decoder/6_final.gds
 
-# abstract views of a placed partition, one corner a session
-build/%/abstract.sum: FORCE build/%/3_place.odb
-	$(call content_hash,build/$*/3_place.odb flow/abstract.tcl flow/$*/setup.tcl constraints/$*.func.sdc $(COMMON))
+build/%/6_final.gds: build/%/6_final.odb scripts/stream.sh $$(GDS_IN_$$*)
+	BLOCK=$* PARTITIONS="$(PARTITIONS_$*)" scripts/stream.sh > build/$*/stream.log 2>&1 || (tail -20 build/$*/stream.log; exit 1)
+
+# abstract views of a routed partition, one corner a session
+build/%/abstract.sum: FORCE build/%/6_final.odb
+	$(call content_hash,build/$*/6_final.odb build/$*/6_final.spef flow/abstract.tcl flow/$*/setup.tcl constraints/$*.func.sdc $(COMMON_PNR))
 
 build/%.lef build/%_slow.lib: build/$$(*D)/abstract.sum
 	BLOCK=$(*D) CORNER=slow $(OPENROAD) flow/abstract.tcl > build/$(*D)/abstract_slow.log 2>&1
@@ -152,4 +167,4 @@ ci:
 clean-build:
 	rm -rf $(addprefix build/,ipe_bank ipe_decoder ipe_top)
 
-include flow/checks.mk
+include flow/checks.mk flow/flat.mk flow/layout_checks.mk flow/signoff.mk

@@ -515,17 +515,25 @@ The four channel units are stacked along the west edge, each beside its
 quarter of the channel pins. The merge sits at mid-height and the four hash
 ways form a column toward the east side, with their pins facing the lookup
 logic. The ``ent_`` and ``cfg_`` pins are on the east edge at mid-height,
-facing the distributor.
+facing the distributor. The clock pin is on the east edge too, at mid-height,
+because the decoder fills the top's core from south to north and the top's
+clock cannot reach its west edge.
 
 Bank
 ~~~~
 
 Entry and configuration pins are on the west edge and result pins on the east
 edge, so data crosses each bank from west to east as it crosses the die. The
-macros stand in columns of two, bid above ask, in data-flow order. The
-definitions and copy 0 are at the west end with the update pipeline, then comes
-each lane's copy with the lane's logic on its pin side, and the implied store
-is at the east end with the result stage. A macro has its pins on one side
+macros stand in columns in data-flow order, each with its ask copy at the
+south edge of the core and its bid copy at the north edge. The middle of the
+band, about 20 um high, is thus open across every column on M4, and wires
+that cross a column there need not climb to M6 outside the band. The first
+floorplan stacked each column in the middle, so the update column closed the
+bank from south to north, and global routing detoured the clock nets of lane
+registers placed west of it by up to 250 ps. The definitions and copy 0 are at
+the west end with the update pipeline, the definitions west of the bid copy,
+then comes each lane's copy with the lane's logic on its pin side, and the
+implied store is at the east end with the result stage. A macro has its pins on one side
 edge, so each column is oriented to face its logic and no two columns share
 a pin channel. The write broadcast runs from the west end across the columns,
 over the macros on M5 and M6. Its address and data are registered at the west
@@ -536,17 +544,22 @@ orientation, so their pins and bands line up.
 Pins and layers
 ~~~~~~~~~~~~~~~
 
-===============  ==========================  ============================  ============================  ==========
-Level            West edge                   East edge                     North edge                    South edge
-===============  ==========================  ============================  ============================  ==========
-``ipe_top``      ``chanN_*`` (300 pins)      ``res_*`` (194 pins)          ``reg_*``, ``core_clk``,      ``scan_*``
-                                                                           ``core_rst_n`` (87 pins)      (69 pins)
-``ipe_decoder``  ``chanN_*``, ``core_clk``   ``ent_*``, ``cfg_*``,                                       ``scan_*``
-                                             ``core_rst_n``
-``ipe_bank``     ``ent_*``, ``cfg_*``,       ``res_*``                                                   ``scan_*``
-                 ``core_rst_n``,
-                 ``core_clk``
-===============  ==========================  ============================  ============================  ==========
+===============  ============================  ============================  ===========================  ==========
+Level            West edge                     East edge                     North edge                   South edge
+===============  ============================  ============================  ===========================  ==========
+``ipe_top``      ``chanN_*`` (300 pins)        ``res_*`` (194 pins)          ``reg_*``, ``core_clk``,     ``scan_*``
+                                                                             ``core_rst_n`` (87 pins)     (73 pins)
+``ipe_decoder``  ``chanN_*``                   ``ent_*``, ``cfg_*``,
+                                               ``core_rst_n``, ``core_clk``,
+                                               ``scan_*``
+``ipe_bank``     ``ent_*``, ``cfg_*``,         ``res_*``, ``scan_out``
+                 ``core_rst_n``, ``core_clk``,
+                 ``scan_en``, ``scan_in``
+===============  ============================  ============================  ===========================  ==========
+
+In a bank the entry pins and ``res_*`` lie in the band, ``cfg_*`` above it and
+the scan pins below it. In the decoder the entry pins lie within 24 um of
+mid-height, ``cfg_*`` above them and the scan pins below.
 
 Partitions route on M1 to M6 and the top on M1 to M7. In each bank a
 horizontal band of a third of its height, at mid-height, is kept free of the
@@ -558,7 +571,10 @@ Power grid
 ----------
 
 Partitions have M1 and M2 rails, vertical M5 straps that also reach the macros'
-M4 supply pins, and horizontal M6 straps outside the reserved band. Their
+M4 supply pins, and horizontal M6 straps outside the reserved band. In a bank
+the M5 straps (0.312 um at a pitch of 2.16 um) run the full height over the
+macros, so that the cells in the open middle of the band and the macros
+between it and the M6 straps are fed along them. Their
 supply pins are the M6 straps. The top has vertical M7 straps over the whole
 die, joined to the partitions' M6 straps and to the top's M5 and M6 straps in
 the channels and strips. The engine's supply pins are the M7 straps, which the
@@ -568,9 +584,9 @@ columns are derived under Sizes and margins.
 Clock tree
 ----------
 
-``core_clk`` enters at the middle of the north edge. Each partition has its
-clock pin at the middle of its west edge and builds a tree from there to a
-stated insertion delay. The top's tree drives each partition's clock pin early
+``core_clk`` enters at the middle of the north edge. Each bank has its clock
+pin at the middle of its west edge and the decoder at the middle of its east
+edge, and each builds a tree from there to a stated insertion delay. The top's tree drives each partition's clock pin early
 by that delay and balances the pins against the top's flops, which are few and
 sit near the partition edges. So a bank built to an insertion delay D gets its
 clock pin driven D ahead of the top's leaf flops. Flops on partition ports must

@@ -1,4 +1,4 @@
-# Abstract views of a placed partition: LEF, and the timing model of one corner
+# Abstract views of a routed partition: LEF, and the timing model of one corner
 
 source flow/common.tcl
 source flow/$::env(BLOCK)/setup.tcl
@@ -13,7 +13,7 @@ foreach lib [liberty_files $tag] {
 foreach name $macros {
   read_liberty [macro_liberty $name]
 }
-read_db $out/3_place.odb
+read_db $out/6_final.odb
 
 # The model counts the driving cell of the clock port into every arc, so it
 # is written from a copy of the SDC without set_driving_cell.
@@ -24,9 +24,10 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $sdc
+set ::clock_tree_built 1
 read_sdc $out/abstract.sdc
-set_parasitics_model
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $out/6_final.spef
 write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $out/${block_name}_$corner.lib
 
 if {$corner ne "slow"} { exit }

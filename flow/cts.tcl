@@ -36,11 +36,7 @@ foreach inst [$block getInsts] {
 source flow/$block_name/clock.tcl
 clock_tree_synthesis {*}$clock_tree_args
 
-# The tree builder leaves some leaf buffers across a macro column from their
-# registers, or gives one leaf registers on both sides of a column, and the
-# router then detours those leaves on M2 and M3. A leaf whose registers span
-# more than 30 um is split in two along its longer side, and each leaf buffer
-# moves to the register nearest its registers' centre, with its dummy load.
+# leaf buffers beside their registers
 proc nearest_to_centre {sinks} {
   set sum_x 0.0
   set sum_y 0.0
@@ -59,6 +55,53 @@ proc nearest_to_centre {sinks} {
 }
 
 set unit [$block getDbUnitsPerMicron]
+set macro_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_spans [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+
+# sinks in groups that no macro column separates, sorted west to east
+proc column_groups {sinks macro_spans} {
+  set ordered [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $sinks]
+  set groups {}
+  set group [lindex $ordered 0]
+  foreach previous [lrange $ordered 0 end-1] sink [lrange $ordered 1 end] {
+    set west [lindex [$previous getLocation] 0]
+    set east [lindex [$sink getLocation] 0]
+    set apart 0
+    foreach span $macro_spans {
+      if {[lindex $span 0] >= $west && [lindex $span 1] <= $east} { set apart 1 }
+    }
+    if {$apart} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  return $groups
+}
+
+proc halves {sinks span_limit} {
+  set xs [lmap sink $sinks {lindex [$sink getLocation] 0}]
+  set ys [lmap sink $sinks {lindex [$sink getLocation] 1}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($span_x, $span_y) <= $span_limit || [llength $sinks] < 2} { return [list $sinks] }
+  set axis [expr {$span_x > $span_y ? 0 : 1}]
+  set ordered [lsort -command [list apply {{axis a b} {
+    expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
+  }} $axis] $sinks]
+  set half [expr {[llength $ordered] / 2}]
+  return [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]]
+}
+
+# A leaf whose registers lie on both sides of a macro column, or span more
+# than leaf_span, gets one buffer for each side and half. Every leaf buffer
+# then moves to the register nearest its registers' centre, with its dummy
+# load, so that the router does not detour the leaf around a column.
 set split 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
@@ -78,20 +121,16 @@ foreach inst [$block getInsts] {
     }
   }
   if {![llength $sinks]} continue
-  set xs [lmap sink $sinks {lindex [$sink getLocation] 0}]
-  set ys [lmap sink $sinks {lindex [$sink getLocation] 1}]
-  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($span_x, $span_y) > 30 * $unit && [llength $sinks] > 1} {
-    set axis [expr {$span_x > $span_y ? 0 : 1}]
-    set ordered [lsort -command [list apply {{axis a b} {
-      expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
-    }} $axis] $sinks]
-    set half [expr {[llength $ordered] / 2}]
-    set sinks [lrange $ordered 0 [expr {$half - 1}]]
-    set moved [lrange $ordered $half end]
-    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
-    set twin_net [odb::dbNet_create $block [$net getName]_split]
+  set groups {}
+  foreach group [column_groups $sinks $macro_spans] {
+    lappend groups {*}[halves $group [expr {$leaf_span * $unit}]]
+  }
+  set groups [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups]
+  set index 0
+  foreach moved [lrange $groups 1 end] {
+    incr index
+    set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split$index]
+    set twin_net [odb::dbNet_create $block [$net getName]_split$index]
     $twin_net setSigType CLOCK
     [$twin findITerm A] connect [[$inst findITerm A] getNet]
     [$twin findITerm Y] connect $twin_net
@@ -104,12 +143,67 @@ foreach inst [$block getInsts] {
     $twin setPlacementStatus PLACED
     incr split
   }
-  set location [nearest_to_centre $sinks]
+  set location [nearest_to_centre [lindex $groups 0]]
   foreach cell [list $inst {*}$dummies] {
     $cell setLocation {*}$location
   }
 }
-puts "leaves split $split"
+puts "leaf buffers added $split"
+
+# A register that the tree builder hung on a net above the leaves is moved to
+# the nearest leaf, so that it sees the leaves' depth and a short wire.
+proc branch_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set only_registers 1
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {$load eq $inst || [string match clkload* [$load getName]]} continue
+    if {![string match *DF* [[$load getMaster] getName]]} { set only_registers 0; break }
+  }
+  if {$only_registers} { lappend leaf_drivers $inst }
+}
+set rehung 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || $inst in $leaf_drivers} continue
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {![string match *DF* [[$load getMaster] getName]]} continue
+    lassign [$load getLocation] x y
+    set best ""
+    foreach leaf $leaf_drivers {
+      # a leaf of the same gated branch only
+      if {[branch_root [$leaf findITerm A]] ne [branch_root $iterm]} continue
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} continue
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    incr rehung
+  }
+}
+puts "registers moved to a leaf $rehung"
 
 # Each SRAM gets its own clock buffer beside its pins, driven from the net
 # above the nearest register leaf, so it is clocked with the registers and its
@@ -153,6 +247,7 @@ foreach {inst iterms} $macro_clock_pins {
   puts "$name clocked from [$best getName]"
 }
 global_connect
+puts "scan chains reordered by leaf [restitch_scan_chains]"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

@@ -16,6 +16,7 @@ check_placement -verbose
 global_connect
 write_db $out/6_final.odb
 write_def $out/6_final.def
+write_verilog $out/6_final.v
 
 # The router's patches are dropped by extraction, so the database and DEF
 # are written first.

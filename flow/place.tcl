@@ -1,6 +1,7 @@
-# Placement stage: scan chains, global placement, repair, detailed placement
+# Placement stage: spares, scan chains, global placement, repair, detailed placement
 
 source flow/common.tcl
+source flow/spares.tcl
 source flow/$::env(BLOCK)/setup.tcl
 set_thread_count $::env(THREADS)
 set out build/$block_name
@@ -14,8 +15,9 @@ set_parasitics_model
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 
-# scan chains, ordered on a rough placement
+# spares and scan chains, placed and ordered on a rough placement
 global_placement -skip_io -density $place_density
+insert_spares $spare_fraction $spare_clusters
 puts "scan flops stitched [stitch_scan_chains $scan_chains]"
 
 # port buffers; buffer_ports skips scan_en, which the SDC holds by case analysis
@@ -24,6 +26,7 @@ insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_b
 
 # global placement
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+recentre_spare_clusters $spare_clusters
 estimate_parasitics -placement
 
 # electrical and setup repair

@@ -134,12 +134,19 @@ if {$partition} {
 
 # bank: macro columns, orientation, the free M6 band and M5 over the columns
 if {$block_name eq "ipe_bank"} {
-  set columns {}
+  set owners {}
   foreach inst $macro_insts {
-    dict lappend columns [[$inst getBBox] xMin] $inst
+    regexp {^(u_update|g_lane\\?\[[0-9]+\\?\]|u_result_fifo)} [$inst getName] -> owner
+    dict lappend owners $owner $inst
+  }
+  set columns {}
+  dict for {owner insts} $owners {
+    dict set columns [tcl::mathfunc::min {*}[lmap inst $insts {[$inst getBBox] xMin}]] $insts
   }
   set order {}
   set faces {}
+  set band_low [expr {[$die yMin] + [$die dy] / 3}]
+  set band_high [expr {[$die yMin] + 2 * [$die dy] / 3}]
   foreach x [lsort -integer [dict keys $columns]] {
     set insts [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [dict get $columns $x]]
     set names [lmap inst $insts {$inst getName}]
@@ -150,6 +157,11 @@ if {$block_name eq "ipe_bank"} {
     lappend order $owner
     set sides [lmap name $names {expr {[string match *_ask* $name] ? "ask" : ([string match *_bid* $name] ? "bid" : "definitions")}}]
     check [expr {[lsearch $sides ask] < [lsearch $sides bid]}] "column $owner stands bid above ask ($sides)"
+    # the middle of the band stays open across every column
+    set open_low [expr {($band_low + $band_high) / 2 - 5 * $unit}]
+    set open_high [expr {($band_low + $band_high) / 2 + 5 * $unit}]
+    set closing [lmap inst $insts {expr {[[$inst getBBox] yMax] > $open_low && [[$inst getBBox] yMin] < $open_high ? [$inst getName] : [continue]}}]
+    check [expr {[llength $closing] == 0}] "column $owner leaves 10 um open at mid-height ($closing)"
   }
   check [expr {[lindex $order 0] eq "u_update" && [lindex $order end] eq "u_result_fifo" && [lsort -dictionary [lrange $order 1 end-1]] eq [lrange $order 1 end-1]}] \
     "columns in data-flow order ($order)"
@@ -159,8 +171,6 @@ if {$block_name eq "ipe_bank"} {
   }
   check [expr {$shared == 0}] "no two columns share a pin channel ($faces)"
 
-  set band_low [expr {[$die yMin] + [$die dy] / 3}]
-  set band_high [expr {[$die yMin] + 2 * [$die dy] / 3}]
   set blocked 0
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]

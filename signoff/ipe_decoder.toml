@@ -64,3 +64,10 @@ name = ["*"]
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# Scan flops, chains and the clock gates' test enable come in after synthesis.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops at the floorplan, stitches the chains by location and ties the clock gates' SE to scan_en"

@@ -37,3 +37,10 @@ name = "ipe_bank"
 lef = "build/ipe_bank/ipe_bank.lef"
 gds = "build/ipe_bank/6_final.gds"
 lib = { slow = "build/ipe_bank/ipe_bank_slow.lib", fast = "build/ipe_bank/ipe_bank_fast.lib", typical = "build/ipe_bank/ipe_bank_typical.lib" }
+
+# Scan flops, chains and the clock gates' test enable come in after synthesis.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops at the floorplan, stitches the chains by location and ties the clock gates' SE to scan_en"

@@ -7,8 +7,10 @@ set halo 2.0
 set margin 1.08
 
 # Macro columns, west to east: update pipeline, one per lane, implied store.
-# Each column stands ask, bid and then definitions from the south, so every
-# macro reaches M6 straps outside the band with its own M5.
+# Each column stands its ask copy at the south edge and its bid copy at the
+# north edge, so the band at mid-height stays open on M4 for wires that cross
+# the columns, where the bank has no M6. The update column's definitions
+# stand west of its bid copy, since three macros stacked would close the band.
 set roles {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -35,13 +37,23 @@ foreach role [list update {*}$lanes implied] {
   lappend columns [list $role $insts [expr {$role eq "implied" ? "MY" : "R0"}]]
 }
 
+proc size_of {inst} {
+  set master [$inst getMaster]
+  return [list [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}]]
+}
+
+# A column's width, and the height of its macros stacked, which sets the
+# least core height as before.
+set pin_gap 6.0
 proc column_size {insts} {
-  set width 0.0
+  global pin_gap
+  lassign [size_of [lindex $insts 0]] width
   set height 0.0
   foreach inst $insts {
-    set master [$inst getMaster]
-    set width [expr {max($width, [$master getWidth] / 1000.0)}]
-    set height [expr {$height + [$master getHeight] / 1000.0}]
+    set height [expr {$height + [lindex [size_of $inst] 1]}]
+  }
+  foreach inst [lrange $insts 2 end] {
+    set width [expr {$width + [lindex [size_of $inst] 0] + $pin_gap}]
   }
   return [list $width $height]
 }
@@ -72,6 +84,8 @@ foreach lane $lanes {
 set flops [flop_area_by_prefix $groups]
 set total [tcl::mathop::+ {*}[dict values $flops]]
 set free [expr {$core_width - $macro_width}]
+set south [expr {$margin + $halo}]
+set north [expr {$margin + $core_height - $halo}]
 set x [expr {$margin + $free * [dict get $flops west] / $total + $halo}]
 foreach column $columns {
   lassign $column role insts orientation
@@ -79,13 +93,22 @@ foreach column $columns {
   if {$role eq "implied"} {
     set x [expr {$margin + $core_width - $free * [dict get $flops east] / $total - $halo - $width}]
   }
-  set y [snap [expr {$margin + ($core_height - $height) / 2.0}] $row_height]
-  # place_macro puts the pins on the routing tracks, which the router needs to
-  # reach these 24 nm pins, so each macro is stacked on the one placed below.
+  # place_macro puts the pins on the routing tracks, which the router needs
+  # to reach these 24 nm pins.
+  lassign $insts ask bid
+  set copy_x [expr {$x + $width - [lindex [size_of $ask] 0]}]
+  place_macro -macro_name [$ask getName] -location [list [snap $copy_x 0.054] [snap $south $row_height]] -orientation $orientation
+  place_macro -macro_name [$bid getName] -orientation $orientation \
+    -location [list [snap $copy_x 0.054] [expr {floor(($north - [lindex [size_of $bid] 1]) / $row_height) * $row_height}]]
+  set extra_x $x
+  foreach inst [lrange $insts 2 end] {
+    lassign [size_of $inst] extra_width extra_height
+    place_macro -macro_name [$inst getName] -orientation $orientation \
+      -location [list [snap $extra_x 0.054] [expr {floor(($north - $extra_height) / $row_height) * $row_height}]]
+    set extra_x [expr {$extra_x + $extra_width + $pin_gap}]
+  }
   foreach inst $insts {
-    place_macro -macro_name [$inst getName] -location [list [snap $x 0.054] $y] -orientation $orientation
     $inst setPlacementStatus FIRM
-    set y [expr {([lindex [$inst getLocation] 1] + [[$inst getMaster] getHeight]) / double($unit) + 0.1}]
   }
   set next [lindex $columns [expr {[lsearch -exact $columns $column] + 1}] 0]
   set x [expr {$x + $width + 2 * $halo}]
@@ -123,9 +146,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# Denser M5 and wider M6 than the platform's grid, because the band's cells
-# draw their current along M5 from the straps above and below it.
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.216 -pitch 2.7 -offset 0.3
+# M5 straps run the full height, over the macros too, so that the cells in
+# the open middle of the band and the macros between it and the M6 straps
+# are fed along them. At this pitch a macro column gets more than 1 um of M5
+# a net.
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.216 -pitch 2.16 -offset 0.3
 
 # M6 straps below and above the band only
 set strap_pitch 5.4
@@ -139,10 +164,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Two M5 straps of 0.504 um for each net over every macro, so that the current
-# that crosses the band on M5 alone has at least 1 um of metal a net.
+# The macros' M4 supply pins join the core's M5 straps that pass over them.
 define_pdn_grid -name macros -macro -cells $macros -halo "$halo $halo $halo $halo" -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.504 -spacing 0.6 -pitch 4.0 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
 pdngen

@@ -21,3 +21,27 @@ set max_layer M6
 # placement
 set scan_chains {core_clk {0 1 2 3 4 5 6}}
 set place_density 0.62
+
+# spares
+# The bank grows by about 1.4 times from here through repair, the clock tree
+# and hold buffers, so 3.4% of its cells at insertion stays above 2% at the end.
+set spare_fraction 0.034
+
+# One cluster a lane, on the quantity fields of its two source records and
+# its publish flop. Its gates are LVT, because a change there lands on timed paths.
+set spare_clusters {
+  lane {^g_lane\[([0-9]+)\]\.u_lane\.(?:partner_(?:record|updated)\[(?:4[0-9]|5[0-9]|6[0-3])\]|result_publish)} {
+    NOR5xp2_ASAP7_75t_L 10
+    NOR4xp25_ASAP7_75t_L 4
+    NAND5xp2_ASAP7_75t_L 4
+    NAND4xp25_ASAP7_75t_L 4
+    NAND2xp5_ASAP7_75t_L 4
+    NOR2xp33_ASAP7_75t_L 4
+    INVx1_ASAP7_75t_L 4
+    AOI21xp5_ASAP7_75t_L 1
+    AOI22xp5_ASAP7_75t_L 1
+    AO22x1_ASAP7_75t_L 1
+    BUFx2_ASAP7_75t_L 2
+    SDFHx1_ASAP7_75t_L 2
+  }
+}

@@ -8,7 +8,7 @@ set east_gap 6.48
 
 # The decoder stands at full height on the top's west side: two bank rows,
 # the channel between them and the north register strip.
-lassign [lef_size build/ipe_bank/ipe_bank.lef] bank_width bank_height
+lassign [lef_size build/ipe_bank/outline.txt] bank_width bank_height
 set die_height [expr {2 * $bank_height + $channel_width + $north_strip}]
 set core_height [expr {$die_height - 2 * $margin}]
 
@@ -38,12 +38,13 @@ source $platform_dir/openRoad/make_tracks.tcl
 # its west. The output register sits in the gap east of it, beside ent_*.
 set x [snap [expr {$margin + $core_width - $east_gap - $halo - $column_width}] 0.054]
 set y [snap [expr {$margin + ($core_height - $column_height) / 2.0}] $row_height]
+# place_macro puts the pins on the routing tracks, which the router needs to
+# reach these 24 nm pins, so each way is stacked on the one placed below.
 foreach way [lsort -integer [dict keys $ways]] {
   set inst [dict get $ways $way]
-  $inst setOrient R0
-  $inst setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
   $inst setPlacementStatus FIRM
-  set y [expr {$y + [[$inst getMaster] getHeight] / double($unit)}]
+  set y [expr {([lindex [$inst getLocation] 1] + [[$inst getMaster] getHeight]) / double($unit) + 0.1}]
 }
 
 # rows, taps and end caps
@@ -54,8 +55,9 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # the north), entries and reset east at mid-height facing the distributor,
 # configuration east above them toward the register strip, scan east below.
 # The decoder spans the top's core height, so its north and south edges lie
-# on the die margin and carry no pins.
-place_pin -pin_name core_clk -layer M4 -location [list 0 [snap [expr {$die_height / 2.0}] 0.048]] \
+# on the die margin and carry no pins. Its clock pin is on the east edge too,
+# because the top's clock cannot cross the decoder to reach its west edge.
+place_pin -pin_name core_clk -layer M4 -location [list $die_width [snap [expr {$die_height / 2.0}] 0.048]] \
   -pin_size {0.024 0.024} -force_to_die_boundary
 set quarter [expr {$die_height / 4.0}]
 foreach channel {0 1 2 3} {

@@ -21,3 +21,8 @@ set max_layer M6
 # placement
 set scan_chains {core_clk {0 1 2 3 4}}
 set place_density 0.64
+
+# spares
+# The decoder grows by about 1.4 times from here to the end, as the bank does.
+set spare_fraction 0.034
+set spare_clusters {}

@@ -19,3 +19,42 @@ set max_layer M7
 # placement
 set scan_chains {core_clk {0 2} reg_clk {1}}
 set place_density 0.50
+
+# spares
+# Port buffers, the tree and hold buffers grow the top by up to 1.8 times
+# from here to the end, so 4.5% of its cells at insertion stays above 2%.
+set spare_fraction 0.045
+
+# Smaller grid clusters than in the partitions give the long channels more of them.
+set spare_grid_mix {
+  NAND2xp5_ASAP7_75t_R 1
+  NOR2xp33_ASAP7_75t_R 1
+  INVx1_ASAP7_75t_R 1
+  AOI21xp5_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1
+  BUFx2_ASAP7_75t_R 1
+  SDFHx1_ASAP7_75t_L 1
+}
+
+# clusters beside the status and result registers, LVT as in the bank
+set spare_clusters {
+  status {^u_registers\.(?:stall_seen|status_write)} {
+    NAND2xp5_ASAP7_75t_L 3
+    NOR2xp33_ASAP7_75t_L 3
+    INVx1_ASAP7_75t_L 2
+    AOI21xp5_ASAP7_75t_L 2
+    AOI22xp5_ASAP7_75t_L 1
+    AO22x1_ASAP7_75t_L 1
+    BUFx2_ASAP7_75t_L 1
+    SDFHx1_ASAP7_75t_L 2
+  }
+  result {^u_result_merge\.result_valid} {
+    NAND2xp5_ASAP7_75t_L 2
+    NOR2xp33_ASAP7_75t_L 2
+    INVx1_ASAP7_75t_L 2
+    AOI21xp5_ASAP7_75t_L 1
+    AO22x1_ASAP7_75t_L 1
+    BUFx2_ASAP7_75t_L 1
+    SDFHx1_ASAP7_75t_L 1
+  }
+}

@@ -1,0 +1,17 @@
+# ipe_top clock tree
+
+set clock_name core_clk
+set clock_tree_args {
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  -root_buf BUFx12f_ASAP7_75t_L
+  -sink_clustering_enable
+  -sink_clustering_size 16
+  -sink_clustering_max_diameter 20
+  -repair_clock_nets
+  -obstruction_aware
+}
+# a leaf whose registers span more than this (um) is split in two
+set leaf_span 16
+set hold_margin 15
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
