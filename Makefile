@@ -74,10 +74,11 @@ build/%/3_place.odb: build/%/place.sum
 
 # clock tree
 build/%/cts.sum: FORCE build/%/3_place.odb
-	$(call content_hash,build/$*/3_place.odb flow/cts.tcl flow/$*/setup.tcl flow/$*/clock.tcl constraints/$*.func.sdc $(COMMON_PNR))
+	$(call content_hash,build/$*/3_place.odb flow/cts.tcl flow/cts_repair.tcl flow/$*/setup.tcl flow/$*/clock.tcl constraints/$*.func.sdc $(COMMON_PNR))
 
 build/%/4_cts.odb: build/%/cts.sum
 	BLOCK=$* $(OPENROAD) flow/cts.tcl > build/$*/cts.log 2>&1 || (tail -20 build/$*/cts.log; exit 1)
+	BLOCK=$* $(OPENROAD) flow/cts_repair.tcl > build/$*/cts_repair.log 2>&1 || (tail -20 build/$*/cts_repair.log; exit 1)
 
 # global routing and repair
 build/%/grt.sum: FORCE build/%/4_cts.odb

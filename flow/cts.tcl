@@ -248,29 +248,5 @@ foreach {inst iterms} $macro_clock_pins {
 }
 global_connect
 puts "scan chains reordered by leaf [restitch_scan_chains]"
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 detailed_placement
-
-# Port budgets count from the mean arrival at the registers once the tree exists.
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_tree 4_cts_pre_repair
-
-# setup and hold at both corners, hold with the delay cells freed
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-
-write_db $out/4_cts.odb
-report_stage 4_cts
-report_clock_tree 4_cts
+write_db $out/4_1_tree.odb

@@ -15,7 +15,13 @@ read_sdc constraints/$block_name.func.sdc
 set_propagated_clock [all_clocks]
 set_parasitics_model
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+
+# The first detailed route of the bank spent 25 minutes a pass with 46% of M2
+# and 51% of M3 in use against 15 to 25% above. Less room on M2 and M3 sends
+# the longer wires up and leaves the lower layers to the pins.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-$max_layer 0.15
 
 # global route
 global_route -congestion_iterations 30 -congestion_report_file $out/reports/5_grt.congestion.rpt -verbose

@@ -8,7 +8,6 @@ set clock_tree_args {
   -sink_clustering_size 16
   -sink_clustering_max_diameter 20
   -repair_clock_nets
-  -obstruction_aware
 }
 # a leaf whose registers span more than this (um) is split in two
 set leaf_span 16
