@@ -447,7 +447,9 @@ proc restitch_scan_chains {} {
       if {$next eq ""} break
       set head $next
     }
+    # a chain of a partition passes the top without a flop of its own
     set first [scan_loads $head]
+    if {[llength $first] == 0} continue
     if {[llength $first] != 1} { error "scan_in\[$index\] reaches [llength $first] scan inputs" }
     set flops $first
     set members [dict create [lindex $first 0] 1]

@@ -113,7 +113,7 @@ switch $block_name {
     check_sides {ent_* west cfg_* west core_rst_n west core_clk west res_* east}
   }
   ipe_decoder {
-    check_sides {chan* west ent_* east cfg_* east scan_* east core_clk west}
+    check_sides {chan* west ent_* east cfg_* east scan_* east core_clk east}
   }
   ipe_top {
     check_sides {chan* west res_* east reg_* north core_clk north core_rst_n north scan_* south}
@@ -122,7 +122,7 @@ switch $block_name {
 if {$partition} {
   set clock_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
   set middle [expr {([$clock_box yMin] + [$clock_box yMax]) / 2.0}]
-  check [expr {abs($middle - ([$die yMin] + [$die yMax]) / 2.0) <= 2 * $unit}] "core_clk at the middle of the west edge"
+  check [expr {abs($middle - ([$die yMin] + [$die yMax]) / 2.0) <= 2 * $unit}] "core_clk at the middle of its edge"
   set supply_layers {}
   foreach name {VDD VSS} {
     foreach bpin [[$block findBTerm $name] getBPins] {

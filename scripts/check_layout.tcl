@@ -53,7 +53,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # DEFECT makes a bad input in memory for check-layout-bad: the east bank
-# column moved to leave a 20 um channel, or a net on M6 across the band and M7.
+# column moved to leave a 20 um channel, or a net on M6 in the band and on M7.
 switch $defect {
   "" {}
   channel {
@@ -79,9 +79,9 @@ switch $defect {
     $encoder addPoint $x $y
     $encoder addPoint [expr {$x + round(20.0 * $unit)}] $y
     $encoder addTechVia [$tech findVia VIA67]
-    $encoder addPoint [expr {$x + round(20.0 * $unit)}] [expr {$y + round(5.0 * $unit)}]
+    $encoder addRect -100 -40 100 40
     $encoder end
-    puts "defect  net layout_check_defect on M6 and M7 at mid-height"
+    puts "defect  net layout_check_defect on M6 at mid-height, with a via and a patch on M7"
   }
   default {
     error "unknown defect $defect"
@@ -332,13 +332,14 @@ proc record_via {class via y0 y1 net} {
 # Before detailed routing there are no wires, and the guides stand in for them.
 set wires_expected [expr {![regexp {^([1-4]_|5_1_)} $stage]}]
 foreach class {special signal clock "signal guide" "clock guide"} {
-  array set usage [list $class,shapes 0 $class,level 0 $class,highest none $class,above 0 $class,band 0]
+  array set usage [list $class,shapes 0 $class,patches 0 $class,level 0 $class,highest none $class,above 0 $class,band 0]
 }
 set routed_nets {signal 0 clock 0}
 set guided_nets {signal 0 clock 0}
 set iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   set type [$net getSigType]
   foreach swire [$net getSWires] {
@@ -368,6 +369,19 @@ foreach net [$block getNets] {
         }
       }
     }
+    # The path iterator leaves out the router's patches, so they are read from
+    # the wire's codes, as wide as the layer at the point they hang on.
+    $decoder begin $wire
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$code == $odb::dbWireDecoder_POINT || $code == $odb::dbWireDecoder_POINT_EXT} {
+        set anchor [lindex [$decoder getPoint] 1]
+      } elseif {$code == $odb::dbWireDecoder_RECT} {
+        set layer [$decoder getLayer]
+        set half [expr {[$layer getWidth] / 2}]
+        record $class $layer [expr {$anchor - $half}] [expr {$anchor + $half}] $net
+        incr usage($class,patches)
+      }
+    }
   }
   # A guide spans a whole routing cell, so it counts in the band only if it
   # lies wholly inside.
@@ -389,8 +403,9 @@ proc report_layers {class label} {
   }
   set above $usage($class,above)
   set example [expr {$above ? " such as $usage($class,above_net)" : ""}]
+  set patches [expr {$class in {signal clock} ? " with $usage($class,patches) patches" : ""}]
   check [expr {$above == 0}] \
-    "$label: $usage($class,shapes) shapes, highest $usage($class,highest), $above above $top_layer$example"
+    "$label: $usage($class,shapes) shapes$patches, highest $usage($class,highest), $above above $top_layer$example"
   if {[llength $band]} {
     set inside $usage($class,band)
     set example [expr {$inside ? " such as $usage($class,band_net)" : ""}]

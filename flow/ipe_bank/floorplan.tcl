@@ -148,9 +148,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # M5 straps run the full height, over the macros too, so that the cells in
 # the open middle of the band and the macros between it and the M6 straps
-# are fed along them. At this pitch a macro column gets more than 1 um of M5
-# a net.
-add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.216 -pitch 2.16 -offset 0.3
+# are fed along them. At this pitch an 8.36 um macro column gets at least four
+# straps, 1.25 um of M5, a net.
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.216 -pitch 1.92 -offset 0.3
 
 # M6 straps below and above the band only
 set strap_pitch 5.4

@@ -14,7 +14,9 @@ set clock_gate_min_width 8
 # floorplan
 set target_utilization 52.0
 set aspect_ratio [expr {80.0 / 130.0}]
-set placement_growth 0.97
+# Placement with the spares grew the synthesised cell area by 1.01 (r13), so
+# the core is sized for that to meet 52% after placement.
+set placement_growth 1.01
 set min_layer M2
 set max_layer M6
 
