@@ -444,6 +444,22 @@ the 13,700 um2 left. In the decoder the four 42.0 um hash ways stand in one
 column of 168 um, only 4 um short of the partition's height, so the decoder
 outline is set by that column as much as by utilization.
 
+Outlines
+~~~~~~~~
+
+The outlines of the first full build follow. Every level has a core margin of
+1.08 um on each side. The bank's core was widened once spares were in, since
+placement then grew the synthesised cell area by 1.01 rather than the 0.97 of
+the first floorplan, and the decoder's height follows from the bank's.
+
+===============  ==================  ==================  =======================
+Level            Die (um)            Core (um)           Utilization at placement
+===============  ==================  ==================  =======================
+``ipe_bank``     136.728 x 95.040    134.568 x 92.880    52.0%
+``ipe_decoder``  63.936 x 208.980    61.776 x 206.820    54.4%
+``ipe_top``      422.280 x 211.140   420.120 x 208.980   partitions and strips
+===============  ==================  ==================  =======================
+
 Margins
 ~~~~~~~
 
@@ -594,6 +610,16 @@ lie within 30 ps of their level's mean clock arrival. The flat timing of the
 whole hierarchy is the measure of the paths between levels. ``reg_clk`` enters
 on the north edge and reaches only the register strip.
 
+In the flow, each partition's timing view carries its insertion delay as the
+clock pin's clock-tree path, and the top's tree builder balances the pins
+against the top's registers by it. A buffer placed beside each partition's
+clock pin drives the pin, since the builder's own leaf reached two pins over
+about 100 um of wire with 160 ps of slew. The SRAMs' clock pins leave the net
+while a partition's register tree is built, and each then gets its own buffer
+beside its pins, driven from the net above the nearest register leaf, so it is
+clocked with the registers. A leaf whose registers lie on both sides of a
+macro column gets a second buffer for the far side.
+
 Scan
 ----
 
@@ -616,16 +642,31 @@ The top's reg_clk chain is much shorter than the others, because only the
 reg_clk side of the register block uses that clock. The scan ports are timed
 at 30% of the period in each mode.
 
+The chains are first stitched by location on the rough placement, in vertical
+stripes walked in rows. Once the clock tree is built, each chain is walked
+again leaf by leaf, nearest first, so that neighbours in a chain share a leaf
+buffer. A shift path between two flops of one leaf sees almost no skew, and the
+bank's hold repair then needed 3,757 buffers instead of 8,651.
+
 Spares and revision B
 ---------------------
 
 Spare cells make up at least 2% of each level's cells. They are NAND2, NOR2,
-INV, AOI and MUX2 gates, buffers and scan flops, with inputs tied. Spare flops
-are on the clock tree and the scan chains. Spares are spread over each
-partition, with clusters beside each lane's output registers in the bank and
-beside the status and result registers at the top. Each lane's cluster holds
-at least 30 gates, wide ones among them (NOR4, NOR5, NAND4, NAND5), and two
-flops.
+INV, AOI and AO22 gates, buffers and scan flops, with inputs tied low. ASAP7
+has no 2:1 mux cell, so an AO22 with a spare inverter on its select serves as
+one. Spare flops are on the clock tree and the scan chains. Spares are spread
+over each level in a grid of small clusters, with named clusters beside each
+lane's first compute stage and output-valid flop in the bank and beside the
+status and result registers at the top. Each lane's cluster holds 39 gates
+(ten NOR5, four each of NOR4, NAND5 and NAND4, and small gates) and two flops,
+in LVT because a change there lands on timed paths.
+
+Spares are placed after the rough placement, on fixed sites, so that the
+chains take in the spare flops and the tree takes their clocks. The named
+clusters are placed again after the timing-driven placement, beside their
+anchor registers. Their count is a fraction of the cells at that point (3.4%
+in the partitions, 4.5% at the top), chosen for the growth through repair, the
+tree and hold buffers, so that it stays above 2% of the final cells.
 
 Revision B makes two changes in metal only, with spare cells. Each is proved
 equivalent to the patched RTL and signed off again.

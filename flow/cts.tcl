@@ -32,6 +32,35 @@ foreach inst [$block getInsts] {
   if {[llength $iterms]} { lappend macro_clock_pins $inst $iterms }
 }
 
+# Placement repair buffers long nets, the clock too where it crosses the top,
+# and the tree builder would then take those buffers as sinks of its macro
+# tree. They are removed first.
+set clock_buffers {}
+set frontier {}
+foreach clock [all_clocks] {
+  set port [$block findBTerm [get_name $clock]]
+  if {$port ne "NULL"} { lappend frontier [$port getNet] }
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend frontier [[$inst findITerm GCLK] getNet] }
+}
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend clock_buffers [$inst getName]
+      lappend frontier [[$inst findITerm Y] getNet]
+    }
+  }
+}
+if {[llength $clock_buffers]} {
+  remove_buffers {*}$clock_buffers
+}
+puts "buffers removed from clock nets [llength $clock_buffers]"
+
 # tree
 source flow/$block_name/clock.tcl
 clock_tree_synthesis {*}$clock_tree_args
@@ -246,6 +275,21 @@ foreach {inst iterms} $macro_clock_pins {
   $buffer setPlacementStatus PLACED
   puts "$name clocked from [$best getName]"
 }
+# The tree builder balances each partition's clock pin against the top's
+# registers by the insertion delay in its timing view, but drives the pin over
+# a long wire across the channels. A buffer beside each pin takes that wire.
+foreach name $blackboxes {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $name} continue
+    set pin [$inst findITerm $clock_name]
+    lassign [$pin getAvgXY] ok x y
+    set unit [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$inst getName]/$clock_name] \
+      -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+      -buffer_name [$inst getName]_clock_buffer -net_name [$inst getName]_clock
+  }
+}
+
 global_connect
 puts "scan chains reordered by leaf [restitch_scan_chains]"
 detailed_placement

@@ -10,6 +10,18 @@ read_platform $macros [partition_lefs $blackboxes]
 read_corners $macros [partition_libs $blackboxes]
 read_db $out/5_route.odb
 
+# A net that bears the name of an instance, as each spare tie's output does,
+# breaks the Verilog netlist, so such nets are renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "nets renamed $renamed"
+
 # fill
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 check_placement -verbose

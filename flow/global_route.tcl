@@ -23,28 +23,32 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-$max_layer 0.15
 
+# At the top the router failed with GRT-0183 (heap underflow) on a clock
+# net with the tree's double-spacing rule, so the top's clock nets route with
+# the default rule.
+if {[llength $blackboxes]} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+  }
+}
+
 # global route
 global_route -congestion_iterations 30 -congestion_report_file $out/reports/5_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_grt_pre_repair
 report_clock_tree 5_grt_pre_repair
 
-# electrical repair
-global_route -start_incremental
+# Repair on the routed estimate, then route again from scratch. The
+# incremental router crashed (signal 11 in endIncremental) on the bank after
+# setup and hold repair.
 repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/5_grt.congestion_design.rpt
-estimate_parasitics -global_routing
-
-# setup and hold
-global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $out/reports/5_grt.congestion_timing.rpt
+global_route -congestion_iterations 30 -congestion_report_file $out/reports/5_grt.congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 
 write_db $out/5_1_grt.odb

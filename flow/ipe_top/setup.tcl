@@ -25,7 +25,9 @@ set place_density 0.50
 # from here to the end, so 4.5% of its cells at insertion stays above 2%.
 set spare_fraction 0.045
 
-# Smaller grid clusters than in the partitions give the long channels more of them.
+# Smaller grid clusters than in the partitions give the long channels more of
+# them. They hold no flop, because a lone flop in a channel took a clock branch
+# of its own with 190 ps of slew. The top's spare flops are in the named clusters.
 set spare_grid_mix {
   NAND2xp5_ASAP7_75t_R 1
   NOR2xp33_ASAP7_75t_R 1
@@ -33,7 +35,6 @@ set spare_grid_mix {
   AOI21xp5_ASAP7_75t_R 1
   AO22x1_ASAP7_75t_R 1
   BUFx2_ASAP7_75t_R 1
-  SDFHx1_ASAP7_75t_L 1
 }
 
 # clusters beside the status and result registers, LVT as in the bank
