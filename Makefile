@@ -21,7 +21,7 @@ PARTITION_VIEWS = build/$(1)/$(1).lef build/$(1)/$(1)_slow.lib build/$(1)/$(1)_f
 FLOOR_IN_ipe_decoder := build/ipe_bank/outline.txt
 FLOOR_IN_ipe_top := $(call PARTITION_VIEWS,ipe_bank) $(call PARTITION_VIEWS,ipe_decoder)
 
-.PHONY: all ci ci-flow check-floorplan ir-estimate images clean-build FORCE
+.PHONY: all ci ci-flow check-floorplan ir-estimate images images-final clean-build FORCE
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -131,6 +131,12 @@ build/%/3_place.png: build/%/3_place.odb scripts/layout_image.tcl scripts/layout
 	$(PYTHON_EXE) scripts/layout_image.py build/$*/3_place.def $@ $(IMAGE_LEFS) $(wildcard build/ipe_bank/ipe_bank.lef build/ipe_decoder/ipe_decoder.lef) >> build/$*/image.log 2>&1
 
 images: build/ipe_bank/3_place.png build/ipe_decoder/3_place.png build/ipe_top/3_place.png
+
+# pictures of the routed levels, from the final DEF
+build/%/6_final.png: build/%/6_final.odb scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py build/$*/6_final.def $@ $(IMAGE_LEFS) $(wildcard build/ipe_bank/ipe_bank.lef build/ipe_decoder/ipe_decoder.lef) > build/$*/image_final.log 2>&1
+
+images-final: build/ipe_bank/6_final.png build/ipe_decoder/6_final.png build/ipe_top/6_final.png
 
 # stage targets per level
 LEVELS := bank decoder top
