@@ -71,3 +71,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops at the floorplan, stitches the chains by location and ties the clock gates' SE to scan_en"
+
+# The last beat of a packet carries at least one byte, so the low byte enable
+# is always one and only bits 7 to 1 are kept.
+[[allow]]
+what = "unread_input"
+names = ["chan0_tkeep[0]", "chan1_tkeep[0]", "chan2_tkeep[0]", "chan3_tkeep[0]"]
+reason = "tkeep bit 0 is one on every beat (interface specification, channel beats), so the decoder reads only bits 7 to 1"

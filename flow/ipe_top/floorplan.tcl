@@ -21,12 +21,12 @@ initialize_floorplan -site $site -die_area "0 0 $die_width $die_height" \
   -core_area "$margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]"
 source $platform_dir/openRoad/make_tracks.tcl
 
+# place_macro puts each partition's pins on the top's routing tracks. Placed
+# by plain coordinates, the banks' pins stood half a track off (a y origin of
+# 1.08 um is 22.5 M4 pitches) and the router found no path to them.
 proc place_partition {name x y} {
-  set inst [[ord::get_db_block] findInst $name]
-  set unit [[ord::get_db_block] getDbUnitsPerMicron]
-  $inst setOrient R0
-  $inst setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
-  $inst setPlacementStatus FIRM
+  place_macro -macro_name $name -location [list $x $y] -orientation R0
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 
 # Banks 0 and 1 form the west column, 2 and 3 the east, from the south. All
