@@ -8,51 +8,54 @@ four-phase register port on its own clock. It is built in ASAP7 at 937.5 MHz
 in three levels: the top `ipe_top`, the decoder partition `ipe_decoder` and
 four copies of the bank partition `ipe_bank`.
 
-![Placed top level](runs/images/ipe_top_place.png)
+![Routed decoder partition](runs/images/ipe_decoder_final.png)
 
 ## Targets and results
 
-Figures come from the build of commit `fa56f0f` (RTL, flow and bench as
-there) and the runs named in the last column, whose records are in `runs/`. Timing is at placement, before the clock tree, at the
-slow corner with 5% OCV and 32 ps of setup uncertainty.
+Figures come from the build of commit `COMMIT` and the runs named in the last
+column, whose records are in `runs/`. Sign-off figures are from `signoff run`
+on extracted parasitics (SS and FF with 5% OCV, 32 ps of setup and 8 ps of
+hold uncertainty). SRAM timing and power rest on typical-only views and are
+estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core_clk | 937.5 MHz (1.0667 ns) at SS | placed WNS: bank +15.1 ps, decoder +10.7 ps, top +24.9 ps | r05, r06, r07 |
+| core_clk | 937.5 MHz (1.0667 ns) at SS | decoder, routed: setup -15.7 ps (one endpoint), hold +3.1 ps; bank: BANK_TIMING; top: global route -483.8 ps (not routed) | decoder and bank sign-off runs, r13, r14 |
 | Latency, last beat to first result | at most 22 cycles | 19 cycles | bench `latency` |
 | Entry rate through the merge | at least 0.98 per cycle | 1.000 | bench `workload` |
 | Result rate | at least 0.98 per cycle | 0.9996 | bench `workload` |
 | Lane rate | at least 0.98 per lane per cycle | 1.000 | bench `lanes` |
-| Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | trial: bank 27,939, decoder 26,309, top 5,864, engine 143,929 at one lane; placed: bank 27,198, decoder 27,434, top 7,126 | r01, r05 to r07 |
-| SLVT share | at most 28% of cells at each level | placed: bank 3.1%, decoder 12.4%, top 9.6% | r05 to r07 |
-| Utilization | bank 52%, decoder 54% | bank 52.5%, decoder 53.6% | r05, r06 |
-| Static IR drop | 1.5% per level (3% in all) | estimates at placement: bank 1.35% VDD, 1.20% VSS; decoder 1.23%, 1.32%; top not run | r05, r06 |
+| Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | synthesis: bank 27,939, decoder 27,830, top 5,944; routed, without fill: decoder 32,494, bank BANK_CELLS | r01, r13 |
+| SLVT share | at most 28% of cells at each level | routed: decoder 11.0%, bank BANK_SLVT; top 11.8% at global route | own layout check, r13, r14 |
+| Utilization | bank 52%, decoder 54% | after placement with spares: bank 52.0%, decoder 54.4% | r13, own layout check |
+| Spares | at least 2% of each level's cells, on clock and scan | routed: decoder 957 (2.95%), bank BANK_SPARES; top 270 at placement | own spare check, r13 |
+| Static IR drop | 1.5% per level (3% in all) | decoder passes sign-off's ir; bank BANK_IR; top not run | decoder and bank sign-off runs |
+| Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | decoder passes sign-off's clocks (42.4 ps from the mean at SS by our report); bank BANK_CLOCK; top 59 ps at global route | sign-off runs, r12 to r14 |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20; bank and decoder 29 of 30, 19 of 20 | r08 |
-| Clock tree (bank) | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | at global route: 40.3 ps, 165 ps (not met); insertion 332 ps at SS; hold +5.8 ps at FF (commit `1c4996c`) | r11 |
 | Scan shift | every chain, near 1,000 flops, one clock | flushed on the placed netlists: bank 7 chains of 961 to 962, decoder 5 of 1,023 to 1,025, top 918, 917 and 93 (reg_clk) | r10 |
 | Reset | no control output unknown after reset | none in the four-state RTL simulation | r10 |
 | Coverage | 90% of lines and branches | lines 99.5%, branches 98.8% at the top; bank 100%, 100%; decoder 99.6%, 97.6% | r08 |
-| Outline | top 2:1, channels at most 12 um | top 422.28 x 211.14 um, channels 10.8 um; bank 133.06 x 95.04, decoder 63.94 x 208.98 | r05 to r07 |
+| Outline | top 2:1, channels at most 12 um | top 422.28 x 211.14 um, channels 10.8 um; bank 136.73 x 95.04, decoder 63.94 x 208.98 | own layout check |
 | Macros | 40 at two lanes | 32 at one lane (7 a bank, 4 in the decoder) | r01 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table, the RTL of every
 unit at full size, the self-checking testbench with ten runs, the constraints
-of both modes at every level, and placement of every level with timing met at
-the slow corner before the clock tree. `signoff run --only
-lock,design,bench,coverage,mutants` passes at every level, and the early constraint
-check passes at every level.
+of both modes at every level, scan with chains reordered by clock leaf,
+spares at every level, and the decoder from synthesis to GDS with a whole
+sign-off run. That run passes 24 checks (among them bench, gatesim, equiv,
+rtl, crossings, clocks, routing, drc, lvs, grid, power and ir) and fails only
+on what `signoff/pending` lists. The own checks of the decoder (layout targets
+and spares) pass on its final database.
 
-Open: spares, clock trees (the bank's is built but misses its slew and
-port-register targets), detailed routing (the bank's first run was stopped
-in its second pass), GDS, the whole sign-off run of each level, flat timing, and the two metal-only changes of
-revision B. Hold at the fast corner is not repaired before the clock tree
-(about -10 ps in the partitions). The top's global-route estimate still
-overflows by 447, and its power-grid check only reports, because it sees the
-partitions' M6 pins as unconnected, so no drop was run at the top. Mutants
-that survive are listed with their reasons in the record r08. Nothing is
-signed off.
+Open: BANK_OPEN the top's detailed route, GDS and sign-off run, flat timing of
+the hierarchy, the scan flush and the four-state reset check on the final
+netlists, and the two metal-only changes of revision B. The top misses setup
+by 484 ps at global route on long merge nets that global routing keeps on M2
+and M3 (r14). `scan_en` has no buffer tree in the partitions, so it breaks the
+slew limit by far. The RTL is not frozen yet, since the top has not been
+through a sign-off run. Nothing is signed off.
 
 ## Layout
 
@@ -63,7 +66,7 @@ signed off.
 | `tb/` | engine testbench, reference model, and our models of the macros |
 | `constraints/` | SDC for each level in the modes `func` and `shift` |
 | `flow/` | Tcl flow over Yosys and OpenROAD, with setup and floorplan files per level |
-| `scripts/` | own checks (floorplan targets, constraint setup, IR estimate, reset simulation, scan flush, layout pictures, CI) |
+| `scripts/` | own checks (floorplan and layout targets, spares, constraint setup, IR estimate, reset simulation, scan flush, flat timing, layout pictures, CI) |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits |
 | `runs/` | table of runs, a record of each run that decided something, layout pictures |
 
@@ -76,15 +79,20 @@ Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
 
 ## Running
 
-    make bank-place decoder-place top-place   # synthesis, floorplan and placement of each level
-    make bank-cts bank-grt bank-route         # clock tree, global and detailed routing of the bank
-    make check-reset-x check-scan             # four-state reset simulation, scan flush of every chain
-    make images                                 # layout pictures
-    make ci                                     # the test command: the landing checks
+    make bank-final decoder-final top-final   # each level to GDS: synthesis, floorplan, placement, tree, routes, fill
+    make bank-abstract decoder-abstract       # partition views (LEF, Liberty one corner a session)
+    make signoff                              # every level to GDS, signoff run at each level and the own checks
+    make check-layout check-spares check-scan-final flat-timing   # own checks on the final databases
+    make check-reset-x                        # four-state reset simulation
+    make images images-final                  # layout pictures
+    make ci                                   # the test command: the landing checks
 
+`make signoff` fails if any level's run or any own check fails. Each own check
+has a `-bad` target that runs it on a broken input, where it must fail.
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at every level,
 takes the bank through placement and fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an open supply, holds the
 placed bank to its floorplan targets, and runs `signoff run --early` at every
 level. It ends with a line of passed and failed steps. `THREADS` sets the
-thread count of the flow (default 4, CI uses 8).
+thread count of the flow (default 4, CI uses 8). A stage reruns when the
+content of its inputs changes.
