@@ -2,10 +2,12 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at the slow corner
-(setup) and the fast corner (hold) with ideal clocks before the clock tree,
-5% OCV, 10% on the SRAMs and 32 ps of setup uncertainty. Overflow is the
+(setup) and the fast corner (hold), 5% OCV, 10% on the SRAMs and 32 ps of
+setup uncertainty, with ideal clocks before the tree, the flow's estimates at
+global route, and extracted parasitics in sign-off runs. Overflow is the
 global-route estimate after placement, or global routing where that was
-reached. No run has finished detailed routing, so no DRC count exists yet. Area is the standard-cell area after placement.
+reached. DRC is the detailed router's count at the end. Area is the
+standard-cell area after placement.
 
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 Run    Level        Stage reached   WNS (ps)  TNS (ps)  Hold (ps)   Overflow   DRC    Area (um2)  Decided
@@ -21,6 +23,11 @@ r08    all          bench, mutants  n/a       n/a       n/a         n/a        n
 r09    ipe_bank     placement (CI)  +15.1     0         -10.3       0          n/a    4,276       landing checks pass
 r10    all          own checks      n/a       n/a       n/a         n/a        n/a    n/a         reset and scan checks pass
 r11    ipe_bank     global route    +13.7     0         +5.8        0          n/a    n/a         macros on tracks
+r12    ipe_bank     global route    -4.1      -4.1      +15.0       0          n/a    n/a         band opened on M4
+r13    ipe_decoder  GDS             -15.7     -15.7     +3.1        0          0      4,043       spares, chains by leaf
+r13    ipe_bank     BANK_STAGE
+r14    ipe_top      global route    -635.4    -19181.7  -6.0        43         n/a    1,223       open: pin access
+r15    ipe_decoder  sign-off run    -15.7     -15.7     +3.1        0          0      4,464       two items pending
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. Pictures of each

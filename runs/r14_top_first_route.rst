@@ -81,4 +81,28 @@ The floorplan had placed the partitions by plain coordinates, and a bank's y
 origin of 1.08 um is 22.5 M4 pitches, so every horizontal pin stood half a
 track off the top's grid. The top floorplan now places the partitions with
 ``place_macro``, as the partitions place their SRAMs, and the top was started
-again from its floorplan.
+again from its floorplan. Global routing then began with no overflow (43
+gcells over after repair, from 29), and the DRT-0418 lines were gone.
+
+The second detailed route stopped in pin access::
+
+    [ERROR DRT-0073] No access point for u_decoder/core_clk (ipe_decoder).
+
+The decoder's view, written from its routed database, carries the decoder's
+own wires within 0.5 um of its edge as obstructions. At the clock pin those
+include a rectangle that overlaps the pin itself and a 0.35 um wide M4 block
+beside it, from the clock root's wide wire::
+
+    PIN core_clk  LAYER M4  RECT 63.912 104.496 63.936 104.52
+    OBS           LAYER M4  RECT 63.785 100.656 63.900 108.888
+                            RECT 63.900 104.496 63.924 104.520
+
+No other pin of either partition failed pin access. The views must leave out
+the partition's own shapes that touch a pin, or the clock root must reach its
+pin on an ordinary wire, and the top must then be routed again. The top
+therefore has no routed database, GDS or sign-off run in this build.
+
+Figures at global route in the second run: SS setup -635.4 ps, FF setup
+-173.6 ps, FF hold -6.0 ps, registers 505 to 646 ps at SS with the port
+registers 58.5 ps from the mean, and 165 ps of clock-pin slew, on views of
+the bank's global-route database.
