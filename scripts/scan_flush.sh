@@ -22,7 +22,11 @@ finish() {
 }
 
 # netlists and traced chains, partitions first for the top's stubs
-for level in ipe_bank ipe_decoder ipe_top; do
+traced=$levels
+case " $levels " in
+  *" ipe_top "*) traced="ipe_bank ipe_decoder ipe_top" ;;
+esac
+for level in $traced; do
   mkdir -p "$out/$level"
   broken=0
   if [ "$mode" = bad ] && [ "$level" = ipe_bank ]; then
@@ -63,10 +67,13 @@ EOF
 done > "$out/clock_gates.v"
 
 # the partitions are empty modules in the top's flush
-for level in ipe_bank ipe_decoder; do
-  awk '/^module/ { header = 1 } header { print } header && /^$/ { exit }' "$out/$level/$level.v"
-  echo "endmodule"
-done > "$out/partition_stubs.v"
+case " $levels " in
+  *" ipe_top "*)
+    for level in ipe_bank ipe_decoder; do
+      awk '/^module/ { header = 1 } header { print } header && /^$/ { exit }' "$out/$level/$level.v"
+      echo "endmodule"
+    done > "$out/partition_stubs.v" ;;
+esac
 
 # flush, one simulation a level, three at a time at most
 jobs=()
