@@ -22,8 +22,10 @@ foreach net [$block getNets] {
 }
 puts "nets renamed $renamed"
 
-# fill
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill of each flavour, since a gap next to an LVT or SLVT cell takes a filler
+# of the same implant.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 write_db $out/6_final.odb

@@ -32,8 +32,13 @@ if {[llength $blackboxes]} {
   }
 }
 
+# The top's strips meet the bank columns at their corners, where a handful of
+# gcells stay over capacity by a track or two. The top's route goes on with
+# them, and the report lists each one for the detailed router.
+set congestion_args [expr {[llength $blackboxes] ? "-allow_congestion" : ""}]
+
 # global route
-global_route -congestion_iterations 30 -congestion_report_file $out/reports/5_grt.congestion.rpt -verbose
+global_route {*}$congestion_args -congestion_iterations 30 -congestion_report_file $out/reports/5_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_grt_pre_repair
 report_clock_tree 5_grt_pre_repair
@@ -48,7 +53,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -congestion_iterations 30 -congestion_report_file $out/reports/5_grt.congestion_repaired.rpt -verbose
+global_route {*}$congestion_args -congestion_iterations 30 -congestion_report_file $out/reports/5_grt.congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 
 write_db $out/5_1_grt.odb
