@@ -25,7 +25,7 @@ r10    all          own checks      n/a       n/a       n/a         n/a        n
 r11    ipe_bank     global route    +13.7     0         +5.8        0          n/a    n/a         macros on tracks
 r12    ipe_bank     global route    -4.1      -4.1      +15.0       0          n/a    n/a         band opened on M4
 r13    ipe_decoder  GDS             -15.7     -15.7     +3.1        0          0      4,043       spares, chains by leaf
-r13    ipe_bank     BANK_STAGE
+r13    ipe_bank     detailed route  -29.6     -64.1     -16.4       0          30     4,386       route not finished
 r14    ipe_top      global route    -635.4    -19181.7  -6.0        43         n/a    1,223       open: pin access
 r15    ipe_decoder  sign-off run    -15.7     -15.7     +3.1        0          0      4,464       two items pending
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================

@@ -68,3 +68,20 @@ decoder                    +4.5 ps   +10.9     286 / 168 ps     40.3 / 39.7 ps  
 The decoder's port registers are 2,020 flops spread along its whole height
 (the channel beat registers on the west edge and the entry register on the
 east), and their arrivals lie up to 40 ps from the mean, against 30.
+
+Detailed route
+--------------
+
+The decoder routed in 76 minutes at six threads, from 10,024 violations after
+the first pass to none after the tenth. Its sign-off run is r15.
+
+The bank's route, at eight threads, went from 19,119 violations after the
+first pass (30 minutes) to 4,826, 4,239, 539, 81 and 37, and stood at 30 in
+its ninth pass, a stubborn-tiles pass, when the build was closed, after about
+two and a half hours. After the third pass most of what was left was M3
+(2,154 shorts and 504 spacing violations of 4,239). The bank therefore has no
+final database, GDS or sign-off run in this build. Its passes took two to
+three times as long as the decoder's at a similar cell count. The report of
+the fifth pass holds 81 markers, 52 of them M3 spacing, most in the west
+logic between x = 10 and 50 um and y = 20 and 50 um, where the update
+pipeline and dispatch sit beside the pins. We have not found the cause yet.

@@ -12,25 +12,26 @@ four copies of the bank partition `ipe_bank`.
 
 ## Targets and results
 
-Figures come from the build of commit `COMMIT` and the runs named in the last
-column, whose records are in `runs/`. Sign-off figures are from `signoff run`
-on extracted parasitics (SS and FF with 5% OCV, 32 ps of setup and 8 ps of
+Figures come from the build of commit `c3ee730` and the runs named in the
+last column, whose records are in `runs/`. The decoder's tree and global route
+ran on the flow of `7b3d40e`, whose global route still repaired incrementally.
+Sign-off figures are from `signoff run` on extracted parasitics (SS and FF with 5% OCV, 32 ps of setup and 8 ps of
 hold uncertainty). SRAM timing and power rest on typical-only views and are
 estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core_clk | 937.5 MHz (1.0667 ns) at SS | decoder, routed: setup -15.7 ps (one endpoint), hold +3.1 ps; bank: BANK_TIMING; top: global route -483.8 ps (not routed) | decoder and bank sign-off runs, r13, r14 |
+| core_clk | 937.5 MHz (1.0667 ns) at SS | decoder, routed: setup -15.7 ps (one endpoint), hold +3.1 ps; bank at global route: setup -29.6 ps, hold -16.4 ps; top: global route -635.4 ps (not routed) | r13 to r15 |
 | Latency, last beat to first result | at most 22 cycles | 19 cycles | bench `latency` |
 | Entry rate through the merge | at least 0.98 per cycle | 1.000 | bench `workload` |
 | Result rate | at least 0.98 per cycle | 0.9996 | bench `workload` |
 | Lane rate | at least 0.98 per lane per cycle | 1.000 | bench `lanes` |
-| Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | synthesis: bank 27,939, decoder 27,830, top 5,944; routed, without fill: decoder 32,494, bank BANK_CELLS | r01, r13 |
-| SLVT share | at most 28% of cells at each level | routed: decoder 11.0%, bank BANK_SLVT; top 11.8% at global route | own layout check, r13, r14 |
+| Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | synthesis: bank 27,939, decoder 27,830, top 5,944; routed, without fill: decoder 32,494; bank 35,982 at global route | r01, r13 |
+| SLVT share | at most 28% of cells at each level | routed: decoder 11.0%; bank 2.9% at global route; top 11.8% at global route | own layout check, r13, r14 |
 | Utilization | bank 52%, decoder 54% | after placement with spares: bank 52.0%, decoder 54.4% | r13, own layout check |
-| Spares | at least 2% of each level's cells, on clock and scan | routed: decoder 957 (2.95%), bank BANK_SPARES; top 270 at placement | own spare check, r13 |
-| Static IR drop | 1.5% per level (3% in all) | decoder passes sign-off's ir; bank BANK_IR; top not run | decoder and bank sign-off runs |
-| Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | decoder passes sign-off's clocks (42.4 ps from the mean at SS by our report); bank BANK_CLOCK; top 59 ps at global route | sign-off runs, r12 to r14 |
+| Spares | at least 2% of each level's cells, on clock and scan | routed: decoder 957 (2.95%); bank 954 (2.80% at global route); top 270 at placement | own spare check, r13 |
+| Static IR drop | 1.5% per level (3% in all) | decoder 0.24% (sign-off's ir); bank and top not run | r15 |
+| Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | decoder passes sign-off's clocks, but its port registers lie 42.4 ps from the mean at SS (30 asked); bank 29.3 ps, 53.7 ps of slew at global route; top 58.5 ps at global route | r12 to r15 |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20; bank and decoder 29 of 30, 19 of 20 | r08 |
 | Scan shift | every chain, near 1,000 flops, one clock | flushed on the placed netlists: bank 7 chains of 961 to 962, decoder 5 of 1,023 to 1,025, top 918, 917 and 93 (reg_clk) | r10 |
 | Reset | no control output unknown after reset | none in the four-state RTL simulation | r10 |
@@ -44,18 +45,24 @@ Closed: the specification and interface, the review table, the RTL of every
 unit at full size, the self-checking testbench with ten runs, the constraints
 of both modes at every level, scan with chains reordered by clock leaf,
 spares at every level, and the decoder from synthesis to GDS with a whole
-sign-off run. That run passes 24 checks (among them bench, gatesim, equiv,
+sign-off run. That run passes 25 checks (among them bench, gatesim, equiv,
 rtl, crossings, clocks, routing, drc, lvs, grid, power and ir) and fails only
-on what `signoff/pending` lists. The own checks of the decoder (layout targets
-and spares) pass on its final database.
+on setup (-15.7 ps on one endpoint) and the slew of `scan_en`, which
+`signoff/pending` lists. The own checks pass on the decoder's final database:
+layout targets, spares, and the scan flush of its five chains. The four-state
+reset simulation passes. `make ci` passed on a clean clone of `6463241`.
 
-Open: BANK_OPEN the top's detailed route, GDS and sign-off run, flat timing of
-the hierarchy, the scan flush and the four-state reset check on the final
-netlists, and the two metal-only changes of revision B. The top misses setup
-by 484 ps at global route on long merge nets that global routing keeps on M2
-and M3 (r14). `scan_en` has no buffer tree in the partitions, so it breaks the
-slew limit by far. The RTL is not frozen yet, since the top has not been
-through a sign-off run. Nothing is signed off.
+Open: the bank's detailed route, which reached 30 violations in its ninth
+pass after about two and a half hours at eight threads and was not finished
+in this build, and so its GDS and sign-off run. The top's detailed route,
+which stopped in pin access at the decoder's clock pin (r14), and its GDS and
+sign-off run. Flat timing of the hierarchy, the two metal-only changes of
+revision B, and the RTL freeze, which waits for the bank's and the top's
+sign-off runs. The top misses setup by 635 ps at global route on long merge
+nets that global routing keeps on M2 and M3 (r14). `scan_en` has no buffer
+tree in the partitions, so it breaks the slew limit by far. The bank misses
+setup by 29.6 ps and hold by 16.4 ps at global route, since the stage now
+routes again from scratch after repair (r13). Nothing is signed off.
 
 ## Layout
 
