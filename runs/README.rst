@@ -30,5 +30,6 @@ r14    ipe_top      global route    -635.4    -19181.7  -6.0        43         n
 r15    ipe_decoder  sign-off run    -15.7     -15.7     +3.1        0          0      4,464       two items pending
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
-Each run has a record in this folder under its number. Pictures of each
-placed level are in ``images``.
+Each run has a record in this folder under its number. ``images`` holds a
+picture of the routed decoder (r13) and of the bank and the top at global
+route (r13, r14), drawn from each level's DEF by ``scripts/layout_image.py``.
