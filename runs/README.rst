@@ -28,6 +28,7 @@ r13    ipe_decoder  GDS             -15.7     -15.7     +3.1        0          0
 r13    ipe_bank     detailed route  -29.6     -64.1     -16.4       0          30     4,386       route not finished
 r14    ipe_top      global route    -635.4    -19181.7  -6.0        43         n/a    1,223       open: pin access
 r15    ipe_decoder  sign-off run    -15.7     -15.7     +3.1        0          0      4,464       two items pending
+r16    all          own checks      n/a       n/a       n/a         n/a        n/a    n/a         decoder passes
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a
