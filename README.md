@@ -15,8 +15,8 @@ four copies of the bank partition `ipe_bank`.
 Figures come from the build of commit `c3ee730` and the runs named in the
 last column, whose records are in `runs/`. The decoder's tree and global route
 ran on the flow of `7b3d40e`, whose global route still repaired incrementally.
-Sign-off figures are from `signoff run` on extracted parasitics (SS and FF with 5% OCV, 32 ps of setup and 8 ps of
-hold uncertainty). SRAM timing and power rest on typical-only views and are
+Sign-off figures are from `signoff run` on extracted parasitics (SS and FF
+with 5% OCV, 32 ps of setup and 8 ps of hold uncertainty). SRAM timing and power rest on typical-only views and are
 estimates.
 
 | Target | Required | Measured | Run |
@@ -26,17 +26,17 @@ estimates.
 | Entry rate through the merge | at least 0.98 per cycle | 1.000 | bench `workload` |
 | Result rate | at least 0.98 per cycle | 0.9996 | bench `workload` |
 | Lane rate | at least 0.98 per lane per cycle | 1.000 | bench `lanes` |
-| Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | synthesis: bank 27,939, decoder 27,830, top 5,944; routed, without fill: decoder 32,494; bank 35,982 at global route | r01, r13 |
-| SLVT share | at most 28% of cells at each level | routed: decoder 11.0%; bank 2.9% at global route; top 11.8% at global route | own layout check, r13, r14 |
-| Utilization | bank 52%, decoder 54% | after placement with spares: bank 52.0%, decoder 54.4% | r13, own layout check |
-| Spares | at least 2% of each level's cells, on clock and scan | routed: decoder 957 (2.95%); bank 954 (2.80% at global route); top 270 at placement | own spare check, r13 |
+| Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | synthesis: bank 27,939 (trial), decoder 27,830, top 5,944; routed, without fill: decoder 32,494; bank 35,982 at global route | r01, r13 |
+| SLVT share | at most 28% of cells at each level | routed: decoder 11.0%; bank 2.9% at global route; top 11.8% at global route | r13, r14, r16 |
+| Utilization | bank 52%, decoder 54% | after placement with spares: bank 52.0%, decoder 54.4% | r13, r16 |
+| Spares | at least 2% of each level's cells, on clock and scan | routed: decoder 957 (2.95%); bank 954 (2.80% at global route); top 270 at placement | r13, r16 |
 | Static IR drop | 1.5% per level (3% in all) | decoder 0.24% (sign-off's ir); bank and top not run | r15 |
 | Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | decoder passes sign-off's clocks, but its port registers lie 42.4 ps from the mean at SS (30 asked); bank 29.3 ps, 53.7 ps of slew at global route; top 58.5 ps at global route | r12 to r15 |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20; bank and decoder 29 of 30, 19 of 20 | r08 |
-| Scan shift | every chain, near 1,000 flops, one clock | flushed on the placed netlists: bank 7 chains of 961 to 962, decoder 5 of 1,023 to 1,025, top 918, 917 and 93 (reg_clk) | r10 |
-| Reset | no control output unknown after reset | none in the four-state RTL simulation | r10 |
+| Scan shift | every chain, near 1,000 flops, one clock | decoder's final netlist: 5 chains of 1,042 flops with spares and hold buffers; placed netlists of an earlier build: bank 7 chains of 961 to 962, top 918, 917 and 93 (reg_clk) | r10, r16 |
+| Reset | no control output unknown after reset | none in the four-state RTL simulation | r10, r16 |
 | Coverage | 90% of lines and branches | lines 99.5%, branches 98.8% at the top; bank 100%, 100%; decoder 99.6%, 97.6% | r08 |
-| Outline | top 2:1, channels at most 12 um | top 422.28 x 211.14 um, channels 10.8 um; bank 136.73 x 95.04, decoder 63.94 x 208.98 | own layout check |
+| Outline | top 2:1, channels at most 12 um | top 422.28 x 211.14 um, channels 10.8 um; bank 136.73 x 95.04, decoder 63.94 x 208.98 | r16 |
 | Macros | 40 at two lanes | 32 at one lane (7 a bank, 4 in the decoder) | r01 |
 
 ## What is closed and what is open
