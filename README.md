@@ -50,7 +50,8 @@ rtl, crossings, clocks, routing, drc, lvs, grid, power and ir) and fails only
 on setup (-15.7 ps on one endpoint) and the slew of `scan_en`, which
 `signoff/pending` lists. The own checks pass on the decoder's final database:
 layout targets, spares, and the scan flush of its five chains. The four-state
-reset simulation passes. `make ci` passed on a clean clone of `41ba022` (17 minutes, 9 steps).
+reset simulation passes. `make ci` passed on a clean clone of `41ba022` in 17
+minutes (9 steps).
 
 Open: the bank's detailed route, which reached 30 violations in its ninth
 pass after about two and a half hours at eight threads and was not finished
