@@ -219,15 +219,26 @@ module ipe_bank_config
       cfg_rdata <= direct_data;
   end
 
-  // counters
+  // counters. The increments are kept as nets of their own, or synthesis
+  // merges the event into the carry chain (r17: res_ready through 17 gates).
+  (* keep *) logic [31:0] updates_next;
+  (* keep *) logic [31:0] results_next;
+  assign updates_next = updates + 32'd1;
+  assign results_next = results + 32'd1;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       updates <= '0;
       results <= '0;
       overflows <= '0;
     end else begin
-      updates <= updates + 32'(update_applied);
-      results <= results + 32'(result_published);
+      // The one-bit events select an increment that is computed from the
+      // count alone, so that res_ready, an input port, passes no carry
+      // chain on its way to the result count.
+      if (update_applied)
+        updates <= updates_next;
+      if (result_published)
+        results <= results_next;
       overflows <= overflows + 32'(overflow_count);
     end
   end
