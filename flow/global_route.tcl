@@ -32,6 +32,19 @@ if {[llength $blackboxes]} {
   }
 }
 
+# A partition's clock pin is as narrow as its signal pins. The tree's wider
+# rule on the port's own net left the wire's end over the pin, where the
+# partition's view made it an obstruction and the top's router found no
+# access to the pin (DRT-0073, r14), so that net routes with the default rule.
+if {![llength $blackboxes]} {
+  foreach clock [all_clocks] {
+    set port [[ord::get_db_block] findBTerm [get_name $clock]]
+    if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+      [$port getNet] setNonDefaultRule NULL
+    }
+  }
+}
+
 # The top's strips meet the bank columns at their corners, where a handful of
 # gcells stay over capacity by a track or two. The top's route goes on with
 # them, and the report lists each one for the detailed router.
@@ -50,6 +63,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+adopt_region_cells
 detailed_placement
 check_placement -verbose
 global_connect

@@ -29,9 +29,15 @@ global_placement -density $place_density -timing_driven -routability_driven -pad
 recentre_spare_clusters $spare_clusters
 estimate_parasitics -placement
 
-# electrical and setup repair
+# electrical and setup repair. scan_en reaches every scan flop and clock
+# gate, and with the SDC holding it by case analysis repair left it on one
+# buffer (231 ns of slew in the decoder, r15), so its tree is built with the
+# case analysis lifted.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -repair_tns 100
+adopt_region_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose
