@@ -66,11 +66,17 @@ foreach column $columns {
   set tallest [expr {max($tallest, $height)}]
 }
 
-# outline
-lassign [core_size [block_areas] $target_utilization $aspect_ratio $placement_growth \
-  0 [expr {$tallest + 2 * $halo}]] core_width core_height
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+# outline: fixed where the setup gives one, else sized for the utilization
+if {[info exists outline]} {
+  lassign $outline die_width die_height
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+} else {
+  lassign [core_size [block_areas] $target_utilization $aspect_ratio $placement_growth \
+    0 [expr {$tallest + 2 * $halo}]] core_width core_height
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin}]
+}
 initialize_floorplan -site $site -die_area "0 0 $die_width $die_height" \
   -core_area "$margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]"
 source $platform_dir/openRoad/make_tracks.tcl

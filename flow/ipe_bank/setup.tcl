@@ -17,6 +17,9 @@ set aspect_ratio [expr {80.0 / 130.0}]
 # Placement with the spares grew the synthesised cell area by 1.01 (r13), so
 # the core is sized for that to meet 52% after placement.
 set placement_growth 1.01
+# The outline is fixed at the size that the sizing above gave (r13), which
+# the specification records and the decoder's and top's floorplans follow.
+set outline {136.728 95.040}
 set min_layer M2
 set max_layer M6
 
