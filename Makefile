@@ -95,9 +95,18 @@ build/%/route.sum: FORCE build/%/5_1_grt.odb
 build/%/5_route.odb: build/%/route.sum
 	BLOCK=$* $(OPENROAD) flow/route.tcl > build/$*/route.log 2>&1 || (tail -20 build/$*/route.log; exit 1)
 
+# timing ECO on the routed database: Vt swaps chosen on extracted wires
+build/%/eco.sum: FORCE build/%/5_route.odb
+	$(call content_hash,build/$*/5_route.odb flow/eco.tcl flow/$*/setup.tcl flow/$*/clock.tcl \
+	  constraints/$*.func.sdc $(COMMON_PNR))
+
+build/%/5_2_eco.odb: build/%/eco.sum
+	BLOCK=$* $(OPENROAD) flow/eco.tcl > build/$*/eco.log 2>&1 || (tail -20 build/$*/eco.log; exit 1)
+	BLOCK=$* ECO_APPLY=1 $(OPENROAD) flow/eco.tcl > build/$*/eco_apply.log 2>&1 || (tail -20 build/$*/eco_apply.log; exit 1)
+
 # fill, final database, DEF and GDS
-build/%/finish.sum: FORCE build/%/5_route.odb
-	$(call content_hash,build/$*/5_route.odb flow/finish.tcl flow/$*/setup.tcl flow/$*/clock.tcl \
+build/%/finish.sum: FORCE build/%/5_2_eco.odb
+	$(call content_hash,build/$*/5_2_eco.odb flow/finish.tcl flow/$*/setup.tcl flow/$*/clock.tcl \
 	  constraints/$*.func.sdc $(COMMON_PNR))
 
 build/%/6_final.odb: build/%/finish.sum
