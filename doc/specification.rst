@@ -450,7 +450,9 @@ Outlines
 The outlines of the first full build follow. Every level has a core margin of
 1.08 um on each side. The bank's core was widened once spares were in, since
 placement then grew the synthesised cell area by 1.01 rather than the 0.97 of
-the first floorplan, and the decoder's height follows from the bank's.
+the first floorplan, and the decoder's height follows from the bank's. The
+bank's outline is now fixed in its setup, since the decoder and the top are
+planned on it, and small netlist changes move its utilization instead.
 
 ===============  ==================  ==================  =======================
 Level            Die (um)            Core (um)           Utilization at placement
@@ -518,7 +520,12 @@ strip along the north edge. ``u_bank0`` and ``u_bank1`` form the west column
 and ``u_bank2`` and ``u_bank3`` the east one, row 0 first. The distributor sits
 in the channel west of the banks at mid-height, and the result merge in the
 east strip. Pipeline flops for long buses and the registered reset stages sit
-in the channels. The status register is placed at the east end of the
+in the channels. The merge's registers, skid buffers included, are held in a
+placement region over the west 60% of the east strip. Left free, the placer
+put the merge's select gates in the channel between the bank rows, and their
+nets to the result registers ran 250 um on M2 and M3. Buffers that repair
+puts in or near the region join it, because the legalizer keeps every other
+cell out. The status register is placed at the east end of the
 register strip, next to the result register, so that revision B's flag can
 reach both. Every switching port of the top except the channel inputs has a
 flop beside it, with at most an enable term in between. The channel inputs are
@@ -642,11 +649,27 @@ The top's reg_clk chain is much shorter than the others, because only the
 reg_clk side of the register block uses that clock. The scan ports are timed
 at 30% of the period in each mode.
 
+``scan_en`` reaches every scan flop and clock gate of a level. Its buffer tree
+is built by the placement stage's electrical repair, run once with the
+function mode's case analysis on ``scan_en`` lifted, since repair leaves a
+constant net alone.
+
 The chains are first stitched by location on the rough placement, in vertical
 stripes walked in rows. Once the clock tree is built, each chain is walked
 again leaf by leaf, nearest first, so that neighbours in a chain share a leaf
 buffer. A shift path between two flops of one leaf sees almost no skew, and the
 bank's hold repair then needed 3,757 buffers instead of 8,651.
+
+Timing ECO
+----------
+
+After detailed routing each level goes through a timing ECO on its extracted
+wires. Every LVT or RVT gate on a path within 5 ps of a setup miss is swapped
+for its SLVT twin, which has the same layout, so no wire moves. A swap that
+leaves less than 5 ps of hold at FF through its cell is undone. Hold misses
+that remain get hold buffers. Only the new buffers move, and only the nets
+that they cut are routed again. Flops, clock gates, clock buffers, hold
+buffers and spares are never swapped.
 
 Spares and revision B
 ---------------------
