@@ -523,9 +523,10 @@ east strip. Pipeline flops for long buses and the registered reset stages sit
 in the channels. The merge's registers, skid buffers included, are held in a
 placement region over the west 60% of the east strip. Left free, the placer
 put the merge's select gates in the channel between the bank rows, and their
-nets to the result registers ran 250 um on M2 and M3. Buffers that repair
-puts in or near the region join it, because the legalizer keeps every other
-cell out. The status register is placed at the east end of the
+nets to the result registers ran 250 um on M2 and M3. The region guides the
+global placer only, and is removed before repair and legalization, because
+the legalizer keeps every other cell out of a region and hold buffers at the
+banks' result pins then found no free row. The status register is placed at the east end of the
 register strip, next to the result register, so that revision B's flag can
 reach both. Every switching port of the top except the channel inputs has a
 flop beside it, with at most an enable term in between. The channel inputs are

@@ -292,6 +292,5 @@ foreach name $blackboxes {
 
 global_connect
 puts "scan chains reordered by leaf [restitch_scan_chains]"
-adopt_region_cells
 detailed_placement
 write_db $out/4_1_tree.odb

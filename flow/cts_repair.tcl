@@ -30,7 +30,6 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 
-adopt_region_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

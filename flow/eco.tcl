@@ -60,7 +60,6 @@ if {[info exists ::env(ECO_APPLY)]} {
     global_route -start_incremental
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_guard -max_buffer_percent 2
-    adopt_region_cells
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     set cut 0

@@ -63,7 +63,6 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-adopt_region_cells
 detailed_placement
 check_placement -verbose
 global_connect

@@ -517,32 +517,3 @@ proc restitch_scan_chains {} {
   }
   return $chains
 }
-
-# The legalizer keeps every cell outside a region's group out of the region,
-# so buffers that repair or the tree put inside one, or within 5 um of its
-# edge, join its group first. Hold buffers at the banks' result pins stood
-# in the halo between a bank and the region, with no free row within reach.
-proc adopt_region_cells {} {
-  set block [ord::get_db_block]
-  set reach [expr {5 * [$block getDbUnitsPerMicron]}]
-  set adopted 0
-  foreach region [$block getRegions] {
-    set group [lindex [$region getGroups] 0]
-    if {$group eq ""} continue
-    foreach box [$region getBoundaries] {
-      set x0 [expr {[$box xMin] - $reach}]
-      set y0 [expr {[$box yMin] - $reach}]
-      set x1 [expr {[$box xMax] + $reach}]
-      set y1 [expr {[$box yMax] + $reach}]
-      foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-        lassign [$inst getLocation] x y
-        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-          $group addInst $inst
-          incr adopted
-        }
-      }
-    }
-  }
-  if {$adopted} { puts "cells adopted by regions $adopted" }
-}

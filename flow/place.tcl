@@ -27,6 +27,13 @@ insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_b
 # global placement
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 recentre_spare_clusters $spare_clusters
+
+# A placement region guides the global placer only. The legalizer keeps every
+# other cell out of a region, and hold buffers beside the top's merge then
+# found no free row within reach, so the regions go once the placer is done.
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 estimate_parasitics -placement
 
 # electrical and setup repair. scan_en reaches every scan flop and clock
@@ -37,7 +44,6 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -repair_tns 100
-adopt_region_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

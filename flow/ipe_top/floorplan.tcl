@@ -83,10 +83,10 @@ pdngen
 # The result merge and its skid buffers stand in the east strip, beside the
 # result port. Left free, the placer put the merge's select tree in the
 # channel between the bank rows, and its nets to the result registers ran
-# 250 um on M2 and M3 (650 ps on one wire, r14). The region holds the
-# merge's registers in the strip's west 60%. The placers keep every other
-# cell out of a region, so the east 40% is left to the select gates, the
-# port buffers and the repair buffers.
+# 250 um on M2 and M3 (650 ps on one wire, r14). A region holds the
+# merge's registers in the strip's west 60% during global placement. The
+# placer keeps every other cell out of a region, so the east 40% is left to
+# the select gates and the port buffers.
 set strip_x0 [expr {$east_column + $bank_width + $halo}]
 set strip_x1 [expr {$die_width - $margin}]
 set merge_x1 [snap [expr {$strip_x0 + 0.6 * ($strip_x1 - $strip_x0)}] 0.054]
