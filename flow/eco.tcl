@@ -62,19 +62,22 @@ if {[info exists ::env(ECO_APPLY)]} {
     repair_timing -hold -hold_margin $hold_guard -max_buffer_percent 2
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
-    set cut 0
+    # Connecting a pin drops its net's wire, so the nets that the buffers cut
+    # are open already. Any wire left on them is dropped too.
+    set added 0
+    set open_nets 0
     foreach inst [$block getInsts] {
       if {[dict exists $before [$inst getName]]} continue
+      incr added
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cut
-        }
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr open_nets
       }
     }
-    puts "eco hold buffers [expr {[llength [$block getInsts]] - [dict size $before]}], nets to route again $cut"
-    if {$cut} {
+    puts "eco hold buffers $added, nets to route again $open_nets"
+    if {$added} {
       global_route -end_incremental
       detailed_route -output_drc $out/reports/5_2_eco.drc.rpt -droute_end_iter 40 -verbose 1
     }
