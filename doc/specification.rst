@@ -520,13 +520,7 @@ strip along the north edge. ``u_bank0`` and ``u_bank1`` form the west column
 and ``u_bank2`` and ``u_bank3`` the east one, row 0 first. The distributor sits
 in the channel west of the banks at mid-height, and the result merge in the
 east strip. Pipeline flops for long buses and the registered reset stages sit
-in the channels. The merge's registers, skid buffers included, are held in a
-placement region over the west 60% of the east strip. Left free, the placer
-put the merge's select gates in the channel between the bank rows, and their
-nets to the result registers ran 250 um on M2 and M3. The region guides the
-global placer only, and is removed before repair and legalization, because
-the legalizer keeps every other cell out of a region and hold buffers at the
-banks' result pins then found no free row. The status register is placed at the east end of the
+in the channels. The status register is placed at the east end of the
 register strip, next to the result register, so that revision B's flag can
 reach both. Every switching port of the top except the channel inputs has a
 flop beside it, with at most an enable term in between. The channel inputs are
@@ -665,12 +659,14 @@ Timing ECO
 ----------
 
 After detailed routing each level goes through a timing ECO on its extracted
-wires. Every LVT or RVT gate on a path within 5 ps of a setup miss is swapped
-for its SLVT twin, which has the same layout, so no wire moves. A swap that
-leaves less than 5 ps of hold at FF through its cell is undone. Hold misses
-that remain get hold buffers. Only the new buffers move, and only the nets
-that they cut are routed again. Flops, clock gates, clock buffers, hold
-buffers and spares are never swapped.
+wires, made of Vt swaps only. A cell has the same layout in every flavour, so
+no wire moves. Every LVT or RVT gate on a path within 5 ps of a setup miss is
+swapped for its SLVT twin, and a swap that leaves less than 5 ps of hold at
+FF through its cell is undone. Then each path within 5 ps of a hold miss at
+FF gets slower twins (SLVT to LVT, LVT to RVT), its launching flop first,
+wherever setup through the cell keeps 10 ps. Hold buffers were tried first,
+but the router, run again on their nets, stopped on a pin of an untouched
+flop (DRT-1231). Clock gates, clock buffers and spares are never swapped.
 
 Spares and revision B
 ---------------------

@@ -1,10 +1,10 @@
-# Timing ECO on the routed database: setup misses mended by Vt swaps
+# Timing ECO on the routed database by Vt swaps
 #
-# An LVT or RVT cell on a failing path is swapped for its SLVT twin, which has
-# the same layout apart from the implant, so no wire moves. The first session
-# extracts the routed wires and chooses the swaps; the second applies them to
-# the routed database, because extraction drops the router's patches from the
-# database that it reads.
+# A cell has the same layout in every Vt flavour, so a swap moves no wire.
+# Setup misses take faster twins and hold misses slower ones. The first
+# session extracts the routed wires and chooses the swaps, and the second
+# applies them to the routed database, because extraction drops the router's
+# patches from the database that it reads.
 
 source flow/common.tcl
 source flow/$::env(BLOCK)/setup.tcl
@@ -34,54 +34,6 @@ if {[info exists ::env(ECO_APPLY)]} {
   }
   close $source
   puts "eco swaps applied $count"
-
-  # Hold misses on the extracted wires get hold buffers. Only the new cells
-  # move, and only the nets that they cut are routed again.
-  set_dont_use $dont_use_cells
-  set ::clock_tree_built 1
-  read_sdc constraints/$block_name.func.sdc
-  set_propagated_clock [all_clocks]
-  set_parasitics_model
-  set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-  foreach corner {slow fast} {
-    read_spef -corner $corner $out/5_route.spef
-  }
-  report_stage 5_2_eco_swapped
-  if {[slack_ps fast worst min] < $hold_guard} {
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    set before [dict create]
-    foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-    global_route -start_incremental
-    unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin $hold_guard -max_buffer_percent 2
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    # Connecting a pin drops its net's wire, so the nets that the buffers cut
-    # are open already. Any wire left on them is dropped too.
-    set added 0
-    set open_nets 0
-    foreach inst [$block getInsts] {
-      if {[dict exists $before [$inst getName]]} continue
-      incr added
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        incr open_nets
-      }
-    }
-    puts "eco hold buffers $added, nets to route again $open_nets"
-    if {$added} {
-      global_route -end_incremental
-      detailed_route -output_drc $out/reports/5_2_eco.drc.rpt -droute_end_iter 40 -verbose 1
-    }
-  }
   write_db $out/5_2_eco.odb
   exit
 }
@@ -106,9 +58,12 @@ for {set round 1} {$round <= 10} {incr round} {
   set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
     -slack_max $setup_guard -corner slow]
   if {![llength $ends]} break
+  # A swap rebuilds the timing graph under the paths found, so their pins are
+  # read before any swap.
+  set paths [lmap end $ends {[$end path] pins}]
   set chosen {}
-  foreach end $ends {
-    foreach pin [[$end path] pins] {
+  foreach pins $paths {
+    foreach pin $pins {
       set name [get_full_name $pin]
       if {[regexp {/(CLK|clk|rclk|wclk)$} $name]} break
       if {[get_property $pin direction] ne "output"} continue
@@ -137,6 +92,53 @@ for {set round 1} {$round <= 10} {incr round} {
   }
   puts [format "eco round %d: %d endpoints under %.0f ps, %d swaps, %d undone for hold" \
     $round [llength $ends] $setup_guard [llength $chosen] $undone]
+}
+
+# Hold misses at FF take slower twins (SLVT to LVT, LVT to RVT) on their data
+# paths, the launching register included, where setup through the cell keeps
+# twice the guard. Hold buffers added here had to be routed again, and the
+# router then stopped on a pin of an untouched flop (DRT-1231).
+set slower {SL L L R}
+for {set round 1} {$round <= 20} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $hold_guard -corner fast]
+  if {![llength $ends]} break
+  set paths [lmap end $ends {lreverse [[$end path] pins]}]
+  set chosen 0
+  foreach pins $paths {
+    set launched 0
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      if {!$launched} {
+        if {[regexp {/(CLK|clk)$} $name] || [get_property $pin is_port]} { set launched 1 }
+        continue
+      }
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+      if {$inst eq "NULL" || [string match spare* [$inst getName]]} continue
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(ICG|TIE|DHL|DLL)} $master] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} continue
+      set twin [$db findMaster $stem[dict get $slower $flavour]]
+      if {$twin eq "NULL"} continue
+      set setup [find_timing_paths -path_delay max -through $pin -corner slow]
+      if {[llength $setup] && [sta::time_sta_ui [[lindex $setup 0] slack]] < 2 * $setup_guard} continue
+      $inst swapMaster $twin
+      set setup [find_timing_paths -path_delay max -through $pin -corner slow]
+      if {[llength $setup] && [sta::time_sta_ui [[lindex $setup 0] slack]] < $setup_guard} {
+        $inst swapMaster [$db findMaster $master]
+        continue
+      }
+      set original $master
+      if {[dict exists $swaps [$inst getName]] && [llength [dict get $swaps [$inst getName]]]} {
+        set original [lindex [dict get $swaps [$inst getName]] 0]
+      }
+      dict set swaps [$inst getName] [list $original [$twin getName]]
+      incr chosen
+      break
+    }
+  }
+  puts [format "eco hold round %d: %d endpoints under %.0f ps, %d swaps" $round [llength $ends] $hold_guard $chosen]
+  if {!$chosen} break
 }
 
 set file [open $swap_file w]

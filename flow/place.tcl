@@ -27,13 +27,6 @@ insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_b
 # global placement
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 recentre_spare_clusters $spare_clusters
-
-# A placement region guides the global placer only. The legalizer keeps every
-# other cell out of a region, and hold buffers beside the top's merge then
-# found no free row within reach, so the regions go once the placer is done.
-set block [ord::get_db_block]
-foreach group [$block getGroups] { odb::dbGroup_destroy $group }
-foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 estimate_parasitics -placement
 
 # electrical and setup repair. scan_en reaches every scan flop and clock

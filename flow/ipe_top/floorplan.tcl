@@ -79,27 +79,3 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name partitions -macro -cells {ipe_bank ipe_decoder} -voltage_domains CORE -halo "$halo $halo $halo $halo"
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
-
-# The result merge and its skid buffers stand in the east strip, beside the
-# result port. Left free, the placer put the merge's select tree in the
-# channel between the bank rows, and its nets to the result registers ran
-# 250 um on M2 and M3 (650 ps on one wire, r14). A region holds the
-# merge's registers in the strip's west 60% during global placement. The
-# placer keeps every other cell out of a region, so the east 40% is left to
-# the select gates and the port buffers.
-set strip_x0 [expr {$east_column + $bank_width + $halo}]
-set strip_x1 [expr {$die_width - $margin}]
-set merge_x1 [snap [expr {$strip_x0 + 0.6 * ($strip_x1 - $strip_x0)}] 0.054]
-set merge_region [odb::dbRegion_create $block merge]
-$merge_region setRegionType EXCLUSIVE
-odb::dbBox_create $merge_region [expr {round($strip_x0 * $unit)}] [expr {round($margin * $unit)}] \
-  [expr {round($merge_x1 * $unit)}] [expr {round(($die_height - $margin) * $unit)}]
-set merge_group [odb::dbGroup_create $merge_region merge]
-set merge_registers 0
-foreach inst [$block getInsts] {
-  if {[string match u_result_merge.* [$inst getName]]} {
-    $merge_group addInst $inst
-    incr merge_registers
-  }
-}
-puts "merge registers in the east strip $merge_registers"
