@@ -62,3 +62,61 @@ if {[llength $band]} {
   odb::dbObstruction_create $block [$tech findLayer M6] $x0 $y0 $x1 $y1
 }
 write_abstract_lef $out/$block_name.lef
+
+# The writer keeps the end of a wire that overhangs its own pin as an
+# obstruction over the pin. On the decoder's 24 nm clock pin that left the top
+# no access point (DRT-0073), so an obstruction that overlaps a signal pin on
+# its layer and is no wider than the pin across the pin's track is dropped.
+set lef_file $out/$block_name.lef
+set source [open $lef_file]
+set lines [split [read $source] \n]
+close $source
+set pins {}
+set section ""
+set use ""
+foreach line $lines {
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    PIN { set section pin; set use SIGNAL }
+    OBS { set section obs }
+    USE { set use [lindex $words 1] }
+    LAYER { set layer [lindex $words 1] }
+    RECT {
+      if {$section eq "pin" && $use eq "SIGNAL"} { lappend pins [list $layer {*}[lrange $words 1 4]] }
+    }
+  }
+}
+set kept {}
+set dropped 0
+set section ""
+foreach line $lines {
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    OBS { set section obs }
+    LAYER { set layer [lindex $words 1] }
+    RECT {
+      if {$section eq "obs"} {
+        lassign [lrange $words 1 4] x0 y0 x1 y1
+        set overlap 0
+        foreach pin $pins {
+          lassign $pin pin_layer px0 py0 px1 py1
+          if {$pin_layer ne $layer || $x0 >= $px1 || $x1 <= $px0 || $y0 >= $py1 || $y1 <= $py0} continue
+          if {$px1 - $px0 >= $py1 - $py0} {
+            if {$y0 >= $py0 && $y1 <= $py1} { set overlap 1 }
+          } elseif {$x0 >= $px0 && $x1 <= $px1} {
+            set overlap 1
+          }
+        }
+        if {$overlap} {
+          incr dropped
+          continue
+        }
+      }
+    }
+  }
+  lappend kept $line
+}
+set sink [open $lef_file w]
+puts -nonewline $sink [join $kept \n]
+close $sink
+puts "obstructions over pins dropped $dropped"
