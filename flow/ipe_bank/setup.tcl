@@ -27,6 +27,12 @@ set max_layer M6
 set scan_chains {core_clk {0 1 2 3 4 5 6}}
 set place_density 0.62
 
+# routing. The router's ninth pass, on stubborn tiles, ran for 40 minutes
+# and grew to 31 GB without clearing the last 30 to 36 violations, M3 signal
+# wires against the M2 to M5 supply vias west of the update column (r13, r17),
+# so the route ends after the eighth pass and its violations are listed.
+set route_iterations 8
+
 # spares
 # The bank grows by about 1.4 times from here through repair, the clock tree
 # and hold buffers, so 3.4% of its cells at insertion stays above 2% at the end.
