@@ -49,27 +49,66 @@ foreach corner {slow fast} {
 }
 report_stage 5_route
 
+# A path's pins from its endpoint back to its startpoint, without the clock
+# tree that the path lists ahead of the startpoint.
+proc data_path {end} {
+  set start [get_full_name [get_property $end startpoint]]
+  set pins {}
+  foreach pin [[$end path] pins] {
+    if {[get_full_name $pin] eq $start} break
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# the database instance of a timing pin, NULL for a port
+proc pin_instance {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL"} { return NULL }
+  return [$iterm getInst]
+}
+
+# clock buffers and spares keep their cells
+proc swappable {inst} {
+  if {[string match spare* [$inst getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
+  }
+  return 1
+}
+
 # Endpoints within the setup guard are mended, and a swap that leaves less
-# than the hold guard at FF through its cell is undone.
+# than the hold guard at FF through its cell is undone. Misses beyond 50 ps
+# are left to the design, and swaps stop where SLVT would pass 25% of the
+# cells, against the specification's 28%.
 set setup_guard 5.0
+set setup_reach -50.0
 set skipped {^(SDF|DFF|ICG|DHL|DLL|HB|TIE|TAP|FILL|BUF.*clk)}
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAP|FILL|DECAP)} $master]} continue
+  incr logic_cells
+  if {[string match *_SL $master]} { incr slvt_cells }
+}
+set slvt_limit [expr {int(0.25 * $logic_cells)}]
 set swaps {}
 for {set round 1} {$round <= 10} {incr round} {
   set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-    -slack_max $setup_guard -corner slow]
+    -slack_max $setup_guard -slack_min $setup_reach -corner slow]
   if {![llength $ends]} break
   # A swap rebuilds the timing graph under the paths found, so their pins are
   # read before any swap.
-  set paths [lmap end $ends {[$end path] pins}]
+  set paths [lmap end $ends {data_path $end}]
   set chosen {}
   foreach pins $paths {
     foreach pin $pins {
-      set name [get_full_name $pin]
-      if {[regexp {/(CLK|clk|rclk|wclk)$} $name]} break
+      if {$slvt_cells >= $slvt_limit} break
       if {[get_property $pin direction] ne "output"} continue
-      set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-      if {$inst eq "NULL" || [dict exists $swaps [$inst getName]]} continue
-      if {[string match spare* [$inst getName]] || [string match clkbuf* [$inst getName]]} continue
+      set inst [pin_instance $pin]
+      if {$inst eq "NULL" || [dict exists $swaps [$inst getName]] || ![swappable $inst]} continue
       set master [[$inst getMaster] getName]
       if {[regexp $skipped $master] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} continue
       set twin [$db findMaster ${stem}SL]
@@ -77,6 +116,7 @@ for {set round 1} {$round <= 10} {incr round} {
       $inst swapMaster $twin
       dict set swaps [$inst getName] [list $master ${stem}SL]
       lappend chosen [list $inst $pin]
+      incr slvt_cells
     }
   }
   if {![llength $chosen]} break
@@ -88,6 +128,7 @@ for {set round 1} {$round <= 10} {incr round} {
       $inst swapMaster [$db findMaster [lindex [dict get $swaps [$inst getName]] 0]]
       dict set swaps [$inst getName] {}
       incr undone
+      incr slvt_cells -1
     }
   }
   puts [format "eco round %d: %d endpoints under %.0f ps, %d swaps, %d undone for hold" \
@@ -103,19 +144,13 @@ for {set round 1} {$round <= 20} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
     -slack_max $hold_guard -corner fast]
   if {![llength $ends]} break
-  set paths [lmap end $ends {lreverse [[$end path] pins]}]
+  set paths [lmap end $ends {lreverse [data_path $end]}]
   set chosen 0
   foreach pins $paths {
-    set launched 0
     foreach pin $pins {
-      set name [get_full_name $pin]
-      if {!$launched} {
-        if {[regexp {/(CLK|clk)$} $name] || [get_property $pin is_port]} { set launched 1 }
-        continue
-      }
       if {[get_property $pin direction] ne "output"} continue
-      set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-      if {$inst eq "NULL" || [string match spare* [$inst getName]]} continue
+      set inst [pin_instance $pin]
+      if {$inst eq "NULL" || ![swappable $inst]} continue
       set master [[$inst getMaster] getName]
       if {[regexp {^(ICG|TIE|DHL|DLL)} $master] || ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} continue
       set twin [$db findMaster $stem[dict get $slower $flavour]]

@@ -29,6 +29,11 @@ r13    ipe_bank     detailed route  -29.6     -64.1     -16.4       0          3
 r14    ipe_top      global route    -635.4    -19181.7  -6.0        43         n/a    1,223       open: pin access
 r15    ipe_decoder  sign-off run    -15.7     -15.7     +3.1        0          0      4,464       two items pending
 r16    all          own checks      n/a       n/a       n/a         n/a        n/a    n/a         decoder passes
+r17    ipe_decoder  GDS             +8.2      0         +1.8        0          0      4,079       scan_en tree, Vt ECO
+r17    ipe_bank     detailed route  +20.1     0         -29.6       0          36     4,444       route ends at pass 8
+r18    ipe_top      global route    -1103.0   -7637.5   -41.6       808        n/a    n/a         no resistance-aware route
+r18    ipe_top      global route    n/a       n/a       n/a         5,245      n/a    n/a         no merge region
+r19    ipe_decoder  sign-off run    +8.2      0         +1.8        0          0      4,516       port skew, slew
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a
