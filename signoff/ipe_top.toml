@@ -44,3 +44,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops at the floorplan, stitches the chains by location and ties the clock gates' SE to scan_en"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[179]", "res_data[180]", "res_data[181]", "res_data[182]", "res_data[183]", "res_data[184]", "res_data[185]", "res_data[186]", "res_data[187]", "res_data[188]", "res_data[189]", "res_data[190]", "res_data[191]"]
+reason = "bits 191 to 179 of a result word are zero (interface specification, results)"

@@ -12,58 +12,53 @@ four copies of the bank partition `ipe_bank`.
 
 ## Targets and results
 
-Figures come from the build of commit `c3ee730` and the runs named in the
-last column, whose records are in `runs/`. The decoder's tree and global route
-ran on the flow of `7b3d40e`, whose global route still repaired incrementally.
-Sign-off figures are from `signoff run` on extracted parasitics (SS and FF
-with 5% OCV, 32 ps of setup and 8 ps of hold uncertainty). SRAM timing and power rest on typical-only views and are
-estimates.
+Figures come from the build of this commit's flow (the partitions' and the
+top's stages of commit `3010aeb`, the top run stage by stage) and from the
+runs named in the last column, whose records are in `runs/`. Sign-off figures
+are from `signoff run` on extracted parasitics (SS and FF with 5% OCV, 32 ps
+of setup and 8 ps of hold uncertainty). SRAM timing and power rest on
+typical-only views and are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core_clk | 937.5 MHz (1.0667 ns) at SS | decoder, routed: setup -15.7 ps (one endpoint), hold +3.1 ps; bank at global route: setup -29.6 ps, hold -16.4 ps; top: global route -635.4 ps (not routed) | r13 to r15 |
+| core_clk | 937.5 MHz (1.0667 ns) at SS, hold at FF | decoder: setup +8.2 ps, hold +1.8 ps; bank: setup +28.9 ps, hold -21.9 ps (127 endpoints); top: setup -461.4 ps, hold -30.4 ps (flow's figures on extracted wires) | r17, r19 to r22 |
 | Latency, last beat to first result | at most 22 cycles | 19 cycles | bench `latency` |
 | Entry rate through the merge | at least 0.98 per cycle | 1.000 | bench `workload` |
 | Result rate | at least 0.98 per cycle | 0.9996 | bench `workload` |
 | Lane rate | at least 0.98 per lane per cycle | 1.000 | bench `lanes` |
-| Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | synthesis: bank 27,939 (trial), decoder 27,830, top 5,944; routed, without fill: decoder 32,494; bank 35,982 at global route | r01, r13 |
-| SLVT share | at most 28% of cells at each level | routed: decoder 11.0%; bank 2.9% at global route; top 11.8% at global route | r13, r14, r16 |
-| Utilization | bank 52%, decoder 54% | after placement with spares: bank 52.0%, decoder 54.4% | r13, r16 |
-| Spares | at least 2% of each level's cells, on clock and scan | routed: decoder 957 (2.95%); bank 954 (2.80% at global route); top 270 at placement | r13, r16 |
-| Static IR drop | 1.5% per level (3% in all) | decoder 0.24% (sign-off's ir); bank and top not run | r15 |
-| Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | decoder passes sign-off's clocks, but its port registers lie 42.4 ps from the mean at SS (30 asked); bank 29.3 ps, 53.7 ps of slew at global route; top 58.5 ps at global route | r12 to r15 |
+| Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | routed, without fill: bank 33,833, decoder 32,817, top 10,433; engine 178,582 | r17, r20 |
+| SLVT share | at most 28% of cells at each level | bank 2.4%, decoder 11.0%, top 16.7% | r21 |
+| Utilization | bank 52%, decoder 54% | after placement with spares: bank 52.5%, decoder 54.7% | r21 |
+| Spares | at least 2% of each level's cells, on clock and scan | bank 965 (2.85%), decoder 957 (2.92%), top 271 (2.60%), flops on the tree and in the chains | r21 |
+| Static IR drop | 1.5% per level (3% in all) | decoder 0.24%; bank and top in r22 | r19, r22 |
+| Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | port registers at SS: bank 24.9 ps, decoder 56.3 ps, top 69.4 ps; clock-pin slew 54.3, 44.4 and 35.1 ps | r17, r20 |
 | Mutants | 26 of 30, 14 of 20 | top 28 of 30, 18 of 20; bank and decoder 29 of 30, 19 of 20 | r08 |
-| Scan shift | every chain, near 1,000 flops, one clock | decoder's final netlist: 5 chains of 1,042 flops with spares and hold buffers; placed netlists of an earlier build: bank 7 chains of 961 to 962, top 918, 917 and 93 (reg_clk) | r10, r16 |
-| Reset | no control output unknown after reset | none in the four-state RTL simulation | r10, r16 |
+| Scan shift | every chain, near 1,000 flops, one clock | final netlists: bank 7 chains of 969 to 975, decoder 5 of 1,042, flushed; top in r21 | r21 |
+| Reset | no control output unknown after reset | none in the four-state RTL simulation | r21 |
 | Coverage | 90% of lines and branches | lines 99.5%, branches 98.8% at the top; bank 100%, 100%; decoder 99.6%, 97.6% | r08 |
-| Outline | top 2:1, channels at most 12 um | top 422.28 x 211.14 um, channels 10.8 um; bank 136.73 x 95.04, decoder 63.94 x 208.98 | r16 |
+| Outline | top 2:1, channels at most 12 um | top 422.28 x 211.14 um, channels 10.8 um, but the decoder stands 0.02 um over the core's north edge; bank 136.73 x 95.04, decoder 63.94 x 208.98 | r20, r21 |
 | Macros | 40 at two lanes | 32 at one lane (7 a bank, 4 in the decoder) | r01 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the review table, the RTL of every
 unit at full size, the self-checking testbench with ten runs, the constraints
-of both modes at every level, scan with chains reordered by clock leaf,
-spares at every level, and the decoder from synthesis to GDS with a whole
-sign-off run. That run passes 25 checks (among them bench, gatesim, equiv,
-rtl, crossings, clocks, routing, drc, lvs, grid, power and ir) and fails only
-on setup (-15.7 ps on one endpoint) and the slew of `scan_en`, which
-`signoff/pending` lists. The own checks pass on the decoder's final database:
-layout targets, spares, and the scan flush of its five chains. The four-state
-reset simulation passes. `make ci` passed on a clean clone of `41ba022` in 17
-minutes (9 steps).
+of both modes at every level, scan with chains reordered by clock leaf and a
+buffer tree on `scan_en`, spares at every level, and every level routed to
+GDS by the flow, with a timing ECO of Vt swaps on the routed database. The
+decoder's sign-off run passes 25 checks, setup and hold among them, and
+misses on port skew (34 port registers over the bar) and the slew of three
+pins. The own checks pass on the bank's and the decoder's final databases.
 
-Open: the bank's detailed route, which reached 30 violations in its ninth
-pass after about two and a half hours at eight threads and was not finished
-in this build, and so its GDS and sign-off run. The top's detailed route,
-which stopped in pin access at the decoder's clock pin (r14), and its GDS and
-sign-off run. Flat timing of the hierarchy, the two metal-only changes of
-revision B, and the RTL freeze, which waits for the bank's and the top's
-sign-off runs. The top misses setup by 635 ps at global route on long merge
-nets that global routing keeps on M2 and M3 (r14). `scan_en` has no buffer
-tree in the partitions, so it breaks the slew limit by far. The bank misses
-setup by 29.6 ps and hold by 16.4 ps at global route, since the stage now
-routes again from scratch after repair (r13). Nothing is signed off.
+Open, each with its figure in `signoff/pending`: the bank's detailed route
+ends with 36 violations (M3 wires against the supply vias west of the update
+column) and so with three shorts in LVS, and it misses hold at FF by 21.9 ps
+on scan paths between leaves. The top misses setup by about 460 ps on its
+result merge, whose select gates stand 90 um from the result registers, and
+needs a register stage there (r20), an RTL change that is not made yet. The
+top also misses hold by 30.4 ps and holds its port registers to 69 ps, not
+30. The RTL is therefore not frozen. The two metal-only changes of revision
+B are not started. Nothing is signed off.
 
 ## Layout
 
