@@ -660,13 +660,15 @@ Timing ECO
 
 After detailed routing each level goes through a timing ECO on its extracted
 wires, made of Vt swaps only. A cell has the same layout in every flavour, so
-no wire moves. Every LVT or RVT gate on a path within 5 ps of a setup miss is
-swapped for its SLVT twin, and a swap that leaves less than 5 ps of hold at
-FF through its cell is undone. Then each path within 5 ps of a hold miss at
-FF gets slower twins (SLVT to LVT, LVT to RVT), its launching flop first,
-wherever setup through the cell keeps 10 ps. Hold buffers were tried first,
-but the router, run again on their nets, stopped on a pin of an untouched
-flop (DRT-1231). Clock gates, clock buffers and spares are never swapped.
+no wire moves. Every LVT or RVT gate on a path that misses setup by less than
+50 ps, or meets it by less than 5 ps, is swapped for its SLVT twin, up to 25%
+SLVT at the level, and a swap that leaves less than 5 ps of hold at FF
+through its cell is undone. Then the cells on each path within 5 ps of a hold
+miss at FF get slower twins (SLVT to LVT, LVT to RVT) wherever setup through
+the cell keeps 10 ps. Hold buffers were tried first, but the router, run
+again on their nets, stopped on a pin of an untouched flop (DRT-1231). Clock
+gates, cells that drive a clock net, spares and the path's launching
+register are never swapped, and larger setup misses are left to the design.
 
 Spares and revision B
 ---------------------

@@ -34,8 +34,14 @@ r17    ipe_bank     detailed route  +20.1     0         -29.6       0          3
 r18    ipe_top      global route    -1103.0   -7637.5   -41.6       808        n/a    n/a         no resistance-aware route
 r18    ipe_top      global route    n/a       n/a       n/a         5,245      n/a    n/a         no merge region
 r19    ipe_decoder  sign-off run    +8.2      0         +1.8        0          0      4,516       port skew, slew
+r20    ipe_top      GDS             -461.4    -22041.1  -30.4       157        0      1,563       merge needs a stage
+r21    all          own checks      n/a       n/a       n/a         n/a        n/a    n/a         top: decoder 0.02 um out
+r22    ipe_bank     sign-off run    +31.3     0         -21.9       0          33     5,027       route, hold, slew
+r22    ipe_top      sign-off run    -461.4    n/a       -30.4       157        0      1,563       grid, timing, clocks
+r22    all          flat timing     -461.4    -3844.2   -30.4       n/a        n/a    n/a         top's own paths
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a
-picture of the routed decoder (r13) and of the bank and the top at global
-route (r13, r14), drawn from each level's DEF by ``scripts/layout_image.py``.
+picture of each level's final layout (r17, r20) and of the bank and the top at
+global route (r13, r14), drawn from each level's DEF by
+``scripts/layout_image.py``.

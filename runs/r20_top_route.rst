@@ -51,6 +51,11 @@ apart and then to the strip. The merge needs a register stage between the
 skid heads and the select, so that the crossing from the west bank column is
 register to register, and that is an RTL change for the next pass.
 
+The routed picture (``images/ipe_top_final.png``) shows the east-west wires
+packed into the channel between the bank rows and along the north edge over
+bank 1, while the banks' M6 bands, left free for such buses, carry few of
+them. The merge's nets follow the channel because its gates stand there.
+
 The top's hold misses lie on its own flop-to-flop paths, such as
 ``u_time.time_high[3]`` to ``u_distributor.bank_ent_time[35]``, which the
 second global route moved after the tree's repair had mended them.

@@ -88,6 +88,7 @@ value() {
 estimates=()
 rows=()
 paths=()
+danglings=()
 for session in $sessions; do
   log=$out/$session/session.log
   if [ "$(cat "$out/$session/status" 2>/dev/null)" != 0 ] || ! grep -qx done "$out/$session/result.txt" 2>/dev/null; then
@@ -107,6 +108,8 @@ for session in $sessions; do
   estimate=
   if [ "$parasitics" = spef ]; then
     [ -s "$out/$session/annotation.rpt" ] || fail "no annotation report"
+    dangling=$(value dangling_drivers) || fail "no dangling_drivers line"
+    danglings+=("$session: $dangling")
     for level in ipe_top u_decoder u_bank0 u_bank1 u_bank2 u_bank3; do
       count=$(awk -v level=$level '$1 == "unannotated" && $2 == level { print $3 }' "$out/$session/result.txt")
       if ! [[ $count =~ ^[0-9]+$ ]]; then
@@ -157,6 +160,8 @@ done
   printf '%s\n' "${rows[@]}"
   echo
   echo "Slack in ps. Untimed counts endpoints and register clock pins that no check reaches."
+  echo "Outputs that drive nothing (spares, the tree's dummy loads) have no wire to"
+  echo "annotate and are left out of the unannotated counts: ${danglings[*]:-none read}."
   echo
   echo "Worst paths:"
   printf '%s\n' "${paths[@]}"

@@ -336,15 +336,29 @@ if {!$estimate} {
       ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     fail "no driver counts in $out/annotation.rpt"
   }
+  # An output that drives nothing (a spare gate, a tree's dummy load) has no
+  # wire to annotate and is counted apart.
   set counts [dict create ipe_top 0 {*}[join [lmap {instance module} $partitions {list $instance 0}]]]
+  set listed 0
+  set dangling 0
   foreach line [split $text \n] {
-    if {![regexp {^ (\S+)$} $line -> pin]} continue
-    set owner [lindex [split $pin /] 0]
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    incr listed
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && $pin ne ""} {
+      set net [$pin net]
+      if {$net eq "NULL" || $net eq "" || ![llength [get_pins -quiet -of_objects $net -filter {direction == input}]]} {
+        incr dangling
+        continue
+      }
+    }
+    set owner [lindex [split $name /] 0]
     dict incr counts [expr {[dict exists $counts $owner] ? $owner : "ipe_top"}]
   }
-  if {[tcl::mathop::+ {*}[dict values $counts]] != $unannotated + $partial} {
+  if {$listed != $unannotated + $partial} {
     fail "the driver list in $out/annotation.rpt does not add up to its counts"
   }
+  record dangling_drivers $dangling
   dict for {level count} $counts {
     record unannotated $level $count
   }

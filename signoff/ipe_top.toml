@@ -49,3 +49,29 @@ reason = "the flow swaps flops for scan flops at the floorplan, stitches the cha
 what = "constant_output"
 names = ["res_data[179]", "res_data[180]", "res_data[181]", "res_data[182]", "res_data[183]", "res_data[184]", "res_data[185]", "res_data[186]", "res_data[187]", "res_data[188]", "res_data[189]", "res_data[190]", "res_data[191]"]
 reason = "bits 191 to 179 of a result word are zero (interface specification, results)"
+
+# Register-port crossing and resets (specification, register-port crossing)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_cross", "u_register_port.ack_cross"]
+reason = "four-phase request and acknowledge, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_write", "u_register_port.held_wdata", "u_register_port.held_addr"]
+reason = "held by the reg side while its request is high, and sampled by the core side on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.read_data"]
+reason = "held by the core side while its acknowledge is high, and loaded by the reg side on the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "asserted asynchronously, released through the two-flop reset synchronisers of core_clk and of the reg_clk side's engine reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+reason = "asserted asynchronously, released through the two-flop reset synchroniser of reg_clk"
