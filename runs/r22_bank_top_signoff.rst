@@ -36,7 +36,14 @@ the router's spacing violations between wires and supply vias.
 The top
 -------
 
-The top's run read its configuration before two of its entries were written,
+::
+
+    SIGNOFF FAIL ipe_top (not signed off): 18 passed; failed: structure, crossings, macros, grid,
+    ir, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run took 3,705 s, most of it in DRC. Bench, equivalence, gate-level
+simulation, routing, placement, power and the constraint checks pass. The
+run read its configuration before two of its entries were written,
 and structure and crossings failed on them:
 
 * 13 constant outputs, ``res_data[191:179]``, which the interface
@@ -70,6 +77,17 @@ With them, ``signoff run --only structure`` and ``--only crossings`` pass (7 of
   The top was routed on the partitions' earlier views, and the GDS merges
   their final layouts, whose wires near the edges differ. The top must be
   routed again on the final views, as ``make`` would do.
+* drc: M4 and M5 bends, spacing and width markers, most of them where the
+  top's wires meet the east banks' result pins and in the east strip::
+
+      fail rule/M4.S.1: 2695 of 'Min. vertical spacing between M4 : 24nm' at (374.17, 100.10) ...
+      fail rule/M5.AUX.3: 19722 of 'M5 may not bend' at (379.32, 100.96) ...
+
+  They lie where the merge's nets crowd the channel's mouth, on the same
+  earlier views, and were not traced further in this build.
+* ir: not judged, since VDD and VSS are not in one piece.
+* levels: the decoder's own run fails, and no bank run had judged the GDS
+  that the top's run read.
 
 Flat timing
 -----------

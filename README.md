@@ -49,8 +49,10 @@ GDS, with a timing ECO of Vt swaps on each routed database and a whole
 sign-off run of each level (r19, r22) and flat timing of the hierarchy (r22).
 The decoder passes 25 checks, setup and hold among them, and misses on port
 skew (34 port registers over the bar) and the slew of three pins. The bank
-passes 23, setup among them. The own checks pass on the bank's and the
-decoder's final databases (r21).
+passes 23, setup among them, and the top 18, among them bench, equivalence,
+gate-level simulation and routing. The own checks pass on the bank's and the
+decoder's final databases (r21). `make ci` passed on a clean clone of
+`a3942c4` in 23 minutes (9 steps).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -64,8 +66,10 @@ Open, each with its figure in `signoff/pending`:
   decoder stands 0.02 um over the core's edge, and the grid does not reach
   its supply pins. The next floorplan needs one more track.
 - The top misses hold by 30.4 ps and its port registers lie 69 ps from the
-  mean (30 asked), and it was built on the partitions' views from before
-  their ECO. Its stages were run by hand in this build, not through `make`.
+  mean (30 asked). It was routed on the partitions' views from before their
+  ECO, and its merged GDS has 31 LVS shorts and DRC markers where its wires
+  meet the east banks' pins. Its stages were run by hand in this build, not
+  through `make`.
 - The two metal-only changes of revision B are not started.
 
 Nothing is signed off.
