@@ -447,7 +447,7 @@ outline is set by that column as much as by utilization.
 Outlines
 ~~~~~~~~
 
-The outlines of the first full build follow. Every level has a core margin of
+The outlines of this build follow (r21). Every level has a core margin of
 1.08 um on each side. The bank's core was widened once spares were in, since
 placement then grew the synthesised cell area by 1.01 rather than the 0.97 of
 the first floorplan, and the decoder's height follows from the bank's. The
@@ -457,8 +457,8 @@ planned on it, and small netlist changes move its utilization instead.
 ===============  ==================  ==================  =======================
 Level            Die (um)            Core (um)           Utilization at placement
 ===============  ==================  ==================  =======================
-``ipe_bank``     136.728 x 95.040    134.568 x 92.880    52.0%
-``ipe_decoder``  63.936 x 208.980    61.776 x 206.820    54.4%
+``ipe_bank``     136.728 x 95.040    134.568 x 92.880    52.5%
+``ipe_decoder``  63.936 x 208.980    61.776 x 206.820    54.7%
 ``ipe_top``      422.280 x 211.140   420.120 x 208.980   partitions and strips
 ===============  ==================  ==================  =======================
 
