@@ -93,7 +93,8 @@ plan as written. S2 held for a first draft of the register crossing.
      - medium
      - Channel ports are buffered into the beat registers, the hash is
        computed in the pick cycle, and one distributor register drives both
-       bank columns, 19 of 22.
+       bank columns, 19 of 22; the result stage register added for the
+       top's timing (r20) brings it to 20 of 22.
      - ``latency`` (``FIGURE latency_cycles``, an entry to each bank)
    * - S1
      - With the result FIFO full, queued recomputes wait while updates go on.

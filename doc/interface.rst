@@ -294,9 +294,9 @@ Latency and rates
 ~~~~~~~~~~~~~~~~~
 
 Without contention, the first result of an entry is valid at ``res_valid``
-19 cycles after the cycle in which the entry's last beat is accepted, and
+20 cycles after the cycle in which the entry's last beat is accepted, and
 never more than 22. The decoder takes 6 of them, the top's distributor 1, the
-bank 10 and the top's merge and result register 2. The merge takes one entry
+bank 10 and the top's result stage, merge and result registers 3. The merge takes one entry
 per cycle, and each bank's update pipeline one update per cycle. Each of a
 bank's implied lanes (``LANES`` of them, 1 in this revision) retires one
 recompute per cycle while the bank's

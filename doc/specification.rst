@@ -212,8 +212,13 @@ reserved M6 band within the cycle. A credit spent in one cycle is back in the
 counter 6 cycles later, so 8 credits keep a bank fed at one entry per cycle
 with 2 to spare.
 
-Each bank's result output goes into a two-entry skid buffer at the top, and a
-round-robin pick moves one result per cycle onto the result register.
+Each bank's result output goes through a stage register into a three-entry
+buffer at the top, and a round-robin pick moves one result per cycle from the
+buffer heads onto the result register. The stage register breaks the wire from
+each bank's port to the east strip (the top's first route missed setup by
+461 ps where the select stood 90 um from the result register, r20). The
+buffer's ready is registered and counts the word in the stage register, so a
+bank keeps the full rate with one word held and one in flight.
 ``res_ready`` drives the load enable of the result register directly. A
 registered ready would learn of a refusal one cycle late, so the result
 register would either lose a word or have to idle every other cycle.
@@ -365,12 +370,13 @@ Cycle  Level        Stage
 15     bank         first compute stage
 16     bank         second compute stage
 17     bank         result FIFO (bypassed) and bank output register
-18     top          skid buffer and merge register
-19     top          result register, ``res_valid``
+18     top          result stage register
+19     top          result buffer head (merge register)
+20     top          result register, ``res_valid``
 =====  ===========  ============================================================
 
-That is 6 cycles in the decoder, 1 in the distributor, 10 in the bank and 2 in
-the merge and result register, 19 against a limit of 22.
+That is 6 cycles in the decoder, 1 in the distributor, 10 in the bank and 3 in
+the stage, merge and result registers, 20 against a limit of 22.
 
 Index reuse
 -----------
@@ -744,8 +750,9 @@ Known risks
    in the next cycle, so the path from the U3 register through the data mux,
    the 40-bit compare and the quantity select back to U3 must close in one
    cycle.
-2. Latency. The pipeline uses 19 of the 22 cycles. Any stage added for timing
-   comes out of the 3 left.
+2. Latency. The pipeline uses 20 of the 22 cycles, after the result stage
+   register added for the top's timing (r20). Any further stage comes out of
+   the 2 left.
 3. The write broadcast. Writes go to the quote macros under a reduced M6 and
    crowd the banks' macro channels. The west-end register and its mid-column
    repeat keep each net to three macros, and a column's pin channel carries

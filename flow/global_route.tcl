@@ -59,7 +59,9 @@ report_clock_tree 5_grt_pre_repair
 # Repair on the routed estimate, then route again from scratch. The
 # incremental router crashed (signal 11 in endIncremental) on the bank after
 # setup and hold repair.
-repair_design -slew_margin 10 -cap_margin 10
+# The bank's 31 and the decoder's 3 slew misses after extraction (r19, r22)
+# were long nets that met the limit on this estimate with a 10% margin.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
@@ -68,6 +70,29 @@ check_placement -verbose
 global_connect
 global_route {*}$congestion_args -congestion_iterations 30 -congestion_report_file $out/reports/5_grt.congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
+
+# Routing again from scratch moves the clock wires, and with them the leaves'
+# arrivals: the bank's hold went from +15 ps after repair to -29.6 ps at FF
+# after this route (r22), and stayed there after the detailed route. So
+# setup and hold are repaired again on the new routes and the design routed
+# once more, up to two rounds, until both are met at both corners.
+proc worst_ps {min_max} {
+  return [expr {min([slack_ps slow worst $min_max], [slack_ps fast worst $min_max])}]
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set setup [worst_ps max]
+  set hold [worst_ps min]
+  puts [format "round %d: setup wns %.1f ps, hold wns %.1f ps" $round $setup $hold]
+  if {$setup >= 0 && $hold >= 0} { break }
+  repair_timing -setup -setup_margin 10 -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route {*}$congestion_args -congestion_iterations 30 -congestion_report_file $out/reports/5_grt.congestion_round$round.rpt -verbose
+  estimate_parasitics -global_routing
+}
+puts [format "after the rounds: setup wns %.1f ps, hold wns %.1f ps" [worst_ps max] [worst_ps min]]
 
 write_db $out/5_1_grt.odb
 report_stage 5_grt

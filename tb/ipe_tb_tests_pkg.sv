@@ -567,7 +567,7 @@ package ipe_tb_tests_pkg;
           foreach (env.entry_log[i]) begin
             longint latency;
             latency = env.entry_log[i].first_result_cycle - env.entry_log[i].accept_cycle + 1;
-            if (env.entry_log[i].results_seen == 0 || latency != 19)
+            if (env.entry_log[i].results_seen == 0 || latency != 20)
               env.error($sformatf("streamed entry %0d of channel %0d, header shift %0d: latency %0d cycles", i, c,
                                   shift, latency));
           end

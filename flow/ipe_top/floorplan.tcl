@@ -10,7 +10,11 @@ set halo 1.08
 # to the west strip of channel port buffers and the east strip of the merge.
 lassign [lef_size build/ipe_bank/ipe_bank.lef] bank_width bank_height
 lassign [lef_size build/ipe_decoder/ipe_decoder.lef] decoder_width decoder_height
-set die_height [expr {$decoder_height + 2 * $margin}]
+# place_macro puts the decoder on the M4 track grid, 0.02 um above its
+# planned place. With the die exactly the decoder and two margins tall, that
+# stood it over the core's north edge, where the grid reached none of its
+# supply pins (r20), so the die has a pair of rows more.
+set die_height [expr {$decoder_height + 2 * $margin + 2 * $row_height}]
 set die_width [snap [expr {2.0 * $die_height}] 0.216]
 set strips [expr {$die_width - 2 * $margin - $decoder_width - 2 * $bank_width - 2 * $channel_width}]
 set west_strip [snap [expr {max(6.48, 0.25 * $strips)}] 0.216]

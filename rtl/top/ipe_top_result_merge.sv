@@ -1,7 +1,8 @@
-// Result merge: each bank's results enter a two-entry skid buffer, and a round-robin pick among the buffer
-// heads loads the result register on the result port. The skid buffers are the merge stage, so a result
-// leaves two cycles after its bank offers it. res_ready is the result register's load enable, so the port
-// carries one word per cycle, and the buffers absorb the words that a low res_ready holds back.
+// Result merge: each bank's results pass a stage register into a three-entry buffer, and a round-robin
+// pick among the buffer heads loads the result register on the result port. The stage register breaks the
+// wire from the bank's port to the east strip, and the buffer is the merge stage, so a result leaves three
+// cycles after its bank offers it. res_ready is the result register's load enable, so the port carries one
+// word per cycle, and the buffers absorb the words that a low res_ready holds back.
 module ipe_top_result_merge
   import ipe_pkg::*;
 (

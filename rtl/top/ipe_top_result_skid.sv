@@ -1,4 +1,17 @@
-// Two-entry skid buffer with a registered ready
+// Result buffer of one bank: a stage register at the bank's port, then a
+// three-entry buffer whose head is a register.
+//
+// The stage register takes the bank's word on every accepted beat with no
+// select in front of it, so the wire from a bank's port to the merge in the
+// east strip is broken by a register and the placer can put it midway. A
+// word in the stage register always has room in the buffer, because the
+// registered ready counts it: ready stays high while the entries held next
+// cycle plus the word in flight leave room for one more. With one word taken
+// each cycle, one entry held and one in flight, ready stays high and a bank
+// keeps the full rate.
+//
+// The entries form a shift register toward the head, so the head, which
+// feeds the merge's select, comes straight from a register.
 module ipe_top_result_skid #(
   parameter int WIDTH = 1
 ) (
@@ -14,71 +27,69 @@ module ipe_top_result_skid #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             head_valid;
-  logic             tail_valid;
-  logic [WIDTH-1:0] head_data;
-  logic [WIDTH-1:0] tail_data;
-  logic             push;
-  logic             head_load;
-  logic             head_from_tail;
-  logic             tail_load;
-  logic             head_valid_next;
-  logic             tail_valid_next;
+  localparam int DEPTH = 3;
 
-  assign push = in_valid && in_ready;
+  logic                        stage_valid;
+  logic [WIDTH-1:0]            stage_data;
+  logic [1:0]                  count;
+  logic [1:0]                  count_next;
+  logic [1:0]                  count_kept;
+  logic                        accept;
+  logic                        take;
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
 
-  // next fill
-  always_comb begin
-    head_load = 1'b0;
-    head_from_tail = 1'b0;
-    tail_load = 1'b0;
-    head_valid_next = head_valid;
-    tail_valid_next = tail_valid;
+  assign accept = in_valid && in_ready;
+  assign take = out_take && (count != 2'd0);
 
-    if (out_take) begin
-      if (tail_valid) begin
-        head_from_tail = 1'b1;
-        tail_valid_next = 1'b0;
-      end else begin
-        head_load = push;
-        head_valid_next = push;
-      end
-    end else if (push) begin
-      if (head_valid) begin
-        tail_load = 1'b1;
-        tail_valid_next = 1'b1;
-      end else begin
-        head_load = 1'b1;
-        head_valid_next = 1'b1;
-      end
-    end
-  end
-
-  // ready is low only while both entries are full
+  // stage register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      tail_valid <= 1'b0;
-      in_ready <= 1'b0;
+      stage_valid <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
-      tail_valid <= tail_valid_next;
-      in_ready <= !tail_valid_next;
+      stage_valid <= accept;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_from_tail) begin
-      head_data <= tail_data;
-    end else if (head_load) begin
-      head_data <= in_data;
-    end
-    if (tail_load) begin
-      tail_data <= in_data;
+    stage_data <= in_data;
+  end
+
+  // fill: the entries left after a take, then the stage word behind them
+  assign count_kept = count - 2'(take);
+  assign count_next = count_kept + 2'(stage_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 2'd0;
+      in_ready <= 1'b0;
+    end else begin
+      count <= count_next;
+      in_ready <= (3'(count_next) + 3'(accept)) < 3'(DEPTH);
     end
   end
 
-  assign out_valid = head_valid;
-  assign out_data = head_data;
+  // entries shift one place toward the head on a take; the stage word
+  // lands in the first free place
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (stage_valid && count_kept == 2'(i)) begin
+        entry[i] <= stage_data;
+      end else if (take && i < DEPTH - 1) begin
+        entry[i] <= entry[i + 1];
+      end
+    end
+  end
+
+  assign out_valid = count != 2'd0;
+  assign out_data = entry[0];
+
+`ifndef SYNTHESIS
+  // the registered ready leaves room for every word in flight
+  always_ff @(posedge clk) begin
+    if (rst_n && stage_valid && count_kept == 2'(DEPTH)) begin
+      $error("result buffer overflow");
+    end
+  end
+`endif
 
 endmodule

@@ -22,7 +22,7 @@ typical-only views and are estimates.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | core_clk | 937.5 MHz (1.0667 ns) at SS, hold at FF | sign-off: decoder setup +8.2 ps, hold +1.8 ps; bank +31.3 ps, hold -21.9 ps (69 endpoints); top -461.4 ps, hold -30.4 ps; flat: -461.4 ps and -30.4 ps | r19, r22 |
-| Latency, last beat to first result | at most 22 cycles | 19 cycles | bench `latency` |
+| Latency, last beat to first result | at most 22 cycles | 20 cycles | bench `latency` |
 | Entry rate through the merge | at least 0.98 per cycle | 1.000 | bench `workload` |
 | Result rate | at least 0.98 per cycle | 0.9996 | bench `workload` |
 | Lane rate | at least 0.98 per lane per cycle | 1.000 | bench `lanes` |
