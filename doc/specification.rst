@@ -219,9 +219,15 @@ each bank's port to the east strip (the top's first route missed setup by
 461 ps where the select stood 90 um from the result register, r20). The
 buffer's ready is registered and counts the word in the stage register, so a
 bank keeps the full rate with one word held and one in flight.
-``res_ready`` drives the load enable of the result register directly. A
-registered ready would learn of a refusal one cycle late, so the result
-register would either lose a word or have to idle every other cycle.
+
+``res_ready`` is the load enable of the result register and of a spare
+register beside it, and reaches nothing else. Its budget is half a cycle from
+the mean clock arrival, and the clock gates of the buffers sit early on the
+tree, so through the pick it missed by 214 ps at the clock-tree stage (trial
+of the stage register). The pick runs while the spare is empty, which is a
+register. A word picked in a cycle in which ``res_ready`` is low waits in the
+spare and goes out next, so the port carries one word per cycle and loses
+none.
 
 Update pipeline
 ~~~~~~~~~~~~~~~

@@ -1,8 +1,10 @@
 // Result merge: each bank's results pass a stage register into a three-entry buffer, and a round-robin
 // pick among the buffer heads loads the result register on the result port. The stage register breaks the
 // wire from the bank's port to the east strip, and the buffer is the merge stage, so a result leaves three
-// cycles after its bank offers it. res_ready is the result register's load enable, so the port carries one
-// word per cycle, and the buffers absorb the words that a low res_ready holds back.
+// cycles after its bank offers it. res_ready is the load enable of the result register and of a spare
+// register beside it, and of nothing else: the pick runs while the spare is empty, which is a register, and
+// a word picked in a cycle in which res_ready is low waits in the spare and goes out next. So the port
+// carries one word per cycle, loses none, and res_ready, whose budget is half a cycle, meets no select.
 module ipe_top_result_merge
   import ipe_pkg::*;
 (
@@ -35,10 +37,15 @@ module ipe_top_result_merge
   logic [BANK_W-1:0]               grant_bank;
   logic [BANK_W-1:0]               last_bank;
   logic                            any_valid;
+  logic                            pick;
   logic                            result_valid;
   logic                            load;
   logic [PAYLOAD_W-1:0]            picked;
   logic [SEQ_W-1:0]                sequence_next;
+
+  logic                            spare_valid;
+  logic [PAYLOAD_W-1:0]            spare_data;
+  logic [BANK_W-1:0]               spare_bank;
 
   logic [TIME_W-1:0]               result_time;
   logic [BANK_W-1:0]               result_bank;
@@ -49,7 +56,7 @@ module ipe_top_result_merge
   logic [INDEX_W-1:0]              result_spread_index;
   logic [SEQ_W-1:0]                result_sequence;
 
-  // skid buffers
+  // stage registers and buffers
   for (genvar b = 0; b < BANKS; b++) begin : g_skid
     ipe_top_result_skid #(
       .WIDTH(PAYLOAD_W)
@@ -61,7 +68,7 @@ module ipe_top_result_merge
       .in_data  ({bank_res_time[b], bank_res_index[b], bank_res_side[b], bank_res_price[b], bank_res_qty[b],
                   bank_res_spread_index[b]}),
       .out_valid(head_valid[b]),
-      .out_take (grant[b] && load),
+      .out_take (grant[b] && pick),
       .out_data (head_data[b])
     );
   end
@@ -89,27 +96,46 @@ module ipe_top_result_merge
   end
 
   assign any_valid = |head_valid;
+  // the pick waits while the spare holds a word
+  assign pick = any_valid && !spare_valid;
   assign load = res_ready || !result_valid;
   assign sequence_next = result_count + SEQ_W'(result_valid);
 
-  // result register
+  // result register and its spare
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
+      spare_valid <= 1'b0;
       last_bank <= BANK_W'(BANKS - 1);
-    end else if (load) begin
-      result_valid <= any_valid;
-      if (any_valid) begin
+    end else begin
+      if (load) begin
+        result_valid <= spare_valid || pick;
+        spare_valid <= 1'b0;
+      end else if (pick) begin
+        spare_valid <= 1'b1;
+      end
+      if (pick) begin
         last_bank <= grant_bank;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load && any_valid) begin
+    if (load && spare_valid) begin
+      {result_time, result_index, result_side, result_price, result_qty, result_spread_index} <= spare_data;
+      result_bank <= spare_bank;
+      result_sequence <= sequence_next;
+    end else if (load && pick) begin
       {result_time, result_index, result_side, result_price, result_qty, result_spread_index} <= picked;
       result_bank <= grant_bank;
       result_sequence <= sequence_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!load && pick) begin
+      spare_data <= picked;
+      spare_bank <= grant_bank;
     end
   end
 
