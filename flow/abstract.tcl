@@ -61,6 +61,81 @@ if {[llength $band]} {
 } else {
   odb::dbObstruction_create $block [$tech findLayer M6] $x0 $y0 $x1 $y1
 }
+
+# The band between those obstructions and the edge is not free: the
+# partition's own wires use it (183 segments on M2 to M6 in the decoder's
+# final layout), and the top, which saw it as free, routed over them and
+# gave 31 shorts in the merged GDS (r22). So the band is obstructed too on
+# each layer, except for a window at each pin on that layer, as wide as the
+# pin and 0.05 um each side, which leaves the top one wire on the pin's track
+# and keeps its neighbours at spacing. On M6 the band rows stay open.
+set clearance [expr {round(0.05 * $unit)}]
+set windows {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict lappend windows [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+# the parts of [from, to] that no window in the list covers along the axis
+proc open_spans {from to cuts} {
+  set spans {}
+  set at $from
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut low high
+    if {$high <= $at} continue
+    if {$low > $at} { lappend spans [list $at [expr {min($low, $to)}]] }
+    set at [expr {max($at, $high)}]
+    if {$at >= $to} break
+  }
+  if {$at < $to} { lappend spans [list $at $to] }
+  return $spans
+}
+set band_rects 0
+foreach layer {M1 M2 M3 M4 M5 M6} {
+  set tech_layer [$tech findLayer $layer]
+  set pins [expr {[dict exists $windows $layer] ? [dict get $windows $layer] : {}}]
+  # west and east bands run the full height, south and north between them
+  foreach side {west east south north} {
+    set cuts {}
+    foreach pin $pins {
+      lassign $pin px0 py0 px1 py1
+      switch $side {
+        west  { set touches [expr {$px0 < $x0}] }
+        east  { set touches [expr {$px1 > $x1}] }
+        south { set touches [expr {$py0 < $y0}] }
+        north { set touches [expr {$py1 > $y1}] }
+      }
+      if {!$touches} continue
+      if {$side in {west east}} {
+        lappend cuts [list [expr {$py0 - $clearance}] [expr {$py1 + $clearance}]]
+      } else {
+        lappend cuts [list [expr {$px0 - $clearance}] [expr {$px1 + $clearance}]]
+      }
+    }
+    if {$layer eq "M6" && [llength $band] && $side in {west east}} {
+      lappend cuts $band
+    }
+    if {$side in {west east}} {
+      set spans [open_spans [$die yMin] [$die yMax] $cuts]
+    } else {
+      set spans [open_spans $x0 $x1 $cuts]
+    }
+    foreach span $spans {
+      lassign $span low high
+      if {$high - $low < 2 * $clearance} continue
+      switch $side {
+        west  { odb::dbObstruction_create $block $tech_layer [$die xMin] $low $x0 $high }
+        east  { odb::dbObstruction_create $block $tech_layer $x1 $low [$die xMax] $high }
+        south { odb::dbObstruction_create $block $tech_layer $low [$die yMin] $high $y0 }
+        north { odb::dbObstruction_create $block $tech_layer $low $y1 $high [$die yMax] }
+      }
+      incr band_rects
+    }
+  }
+}
+puts "edge band obstructions $band_rects"
 write_abstract_lef $out/$block_name.lef
 
 # The writer keeps the end of a wire that overhangs its own pin as an
