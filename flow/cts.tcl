@@ -128,9 +128,15 @@ proc halves {sinks span_limit} {
 }
 
 # A leaf whose registers lie on both sides of a macro column, or span more
-# than leaf_span, gets one buffer for each side and half. Every leaf buffer
+# than leaf_span, gets one buffer for each side and half. Where a level sets
+# split_clock_gates, a clock gate counts as a register here: at the top, one
+# leaf fed three gates in the east strip and one 150 um west of them in the
+# channel between the bank columns, whose output then took 258 ps at FF after
+# global routing and left its registers 180 ps after their neighbours
+# (trial of the stage register). Every leaf buffer
 # then moves to the register nearest its registers' centre, with its dummy
 # load, so that the router does not detour the leaf around a column.
+if {![info exists split_clock_gates]} { set split_clock_gates 0 }
 set split 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
@@ -143,6 +149,8 @@ foreach inst [$block getInsts] {
     if {[string match clkload* [$load getName]]} {
       lappend dummies $load
     } elseif {[string match *DF* [[$load getMaster] getName]]} {
+      lappend sinks $load
+    } elseif {$split_clock_gates && [string match ICG* [[$load getMaster] getName]]} {
       lappend sinks $load
     } else {
       set sinks {}

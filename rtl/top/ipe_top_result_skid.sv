@@ -84,9 +84,14 @@ module ipe_top_result_skid #(
   assign out_data = entry[0];
 
 `ifndef SYNTHESIS
-  // the registered ready leaves room for every word in flight
+  // The registered ready leaves room for every word in flight. The check
+  // starts at the first reset, since a gate-level run may start its
+  // registers at ones.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n && stage_valid && count_kept == 2'(DEPTH)) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && stage_valid && count_kept == 2'(DEPTH)) begin
       $error("result buffer overflow");
     end
   end
