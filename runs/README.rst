@@ -39,6 +39,8 @@ r21    all          own checks      n/a       n/a       n/a         n/a        n
 r22    ipe_bank     sign-off run    +31.3     0         -21.9       0          33     5,027       route, hold, slew
 r22    ipe_top      sign-off run    -461.4    n/a       -30.4       157        0      1,563       grid, timing, clocks
 r22    all          flat timing     -461.4    -3844.2   -30.4       n/a        n/a    n/a         top's own paths
+r23    ipe_bank     sign-off run    +29.3     0         +4.8        0          31     5,044       hold and slew pass
+r23    ipe_decoder  sign-off run    +13.1     0         -1.0        0          0      4,531       port skew 66.8 ps
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a
