@@ -459,19 +459,23 @@ outline is set by that column as much as by utilization.
 Outlines
 ~~~~~~~~
 
-The outlines of this build follow (r21). Every level has a core margin of
-1.08 um on each side. The bank's core was widened once spares were in, since
-placement then grew the synthesised cell area by 1.01 rather than the 0.97 of
-the first floorplan, and the decoder's height follows from the bank's. The
-bank's outline is now fixed in its setup, since the decoder and the top are
-planned on it, and small netlist changes move its utilization instead.
+The outlines of this build follow (r21 for the partitions, r24 for the top).
+Every level has a core margin of 1.08 um on each side. The bank's core was
+widened once spares were in, since placement then grew the synthesised cell
+area by 1.01 rather than the 0.97 of the first floorplan, and the decoder's
+height follows from the bank's. The bank's outline is now fixed in its setup,
+since the decoder and the top are planned on it, and small netlist changes
+move its utilization instead. The top's die is the decoder's height, two
+margins and one pair of rows (r24): ``place_macro`` moves the decoder 0.02 um
+north onto the track grid, and without the extra rows that stood it over the
+core's north edge (r20).
 
 ===============  ==================  ==================  =======================
 Level            Die (um)            Core (um)           Utilization at placement
 ===============  ==================  ==================  =======================
 ``ipe_bank``     136.728 x 95.040    134.568 x 92.880    52.5%
 ``ipe_decoder``  63.936 x 208.980    61.776 x 206.820    54.7%
-``ipe_top``      422.280 x 211.140   420.120 x 208.980   partitions and strips
+``ipe_top``      423.360 x 211.680   421.200 x 209.520   partitions and strips
 ===============  ==================  ==================  =======================
 
 Margins
@@ -574,18 +578,18 @@ orientation, so their pins and bands line up.
 Pins and layers
 ~~~~~~~~~~~~~~~
 
-===============  ============================  ============================  ===========================  ==========
-Level            West edge                     East edge                     North edge                   South edge
-===============  ============================  ============================  ===========================  ==========
-``ipe_top``      ``chanN_*`` (300 pins)        ``res_*`` (194 pins)          ``reg_*``, ``core_clk``,     ``scan_*``
-                                                                             ``core_rst_n`` (87 pins)     (73 pins)
-``ipe_decoder``  ``chanN_*``                   ``ent_*``, ``cfg_*``,
-                                               ``core_rst_n``, ``core_clk``,
-                                               ``scan_*``
-``ipe_bank``     ``ent_*``, ``cfg_*``,         ``res_*``, ``scan_out``
+===============  ===============================  ===============================  ===========================  ==========
+Level            West edge                        East edge                        North edge                   South edge
+===============  ===============================  ===============================  ===========================  ==========
+``ipe_top``      ``chanN_*`` (300 pins)           ``res_*`` (194 pins)             ``reg_*``, ``core_clk``,     ``scan_*``
+                                                                                   ``core_rst_n`` (87 pins)     (73 pins)
+``ipe_decoder``  ``chanN_*``                      ``ent_*``, ``cfg_*``,
+                                                  ``core_rst_n``, ``core_clk``,
+                                                  ``scan_*``
+``ipe_bank``     ``ent_*``, ``cfg_*``,            ``res_*``, ``scan_out``
                  ``core_rst_n``, ``core_clk``,
                  ``scan_en``, ``scan_in``
-===============  ============================  ============================  ===========================  ==========
+===============  ===============================  ===============================  ===========================  ==========
 
 In a bank the entry pins and ``res_*`` lie in the band, ``cfg_*`` above it and
 the scan pins below it. In the decoder the entry pins lie within 24 um of
@@ -616,13 +620,14 @@ Clock tree
 
 ``core_clk`` enters at the middle of the north edge. Each bank has its clock
 pin at the middle of its west edge and the decoder at the middle of its east
-edge, and each builds a tree from there to a stated insertion delay. The top's tree drives each partition's clock pin early
-by that delay and balances the pins against the top's flops, which are few and
-sit near the partition edges. So a bank built to an insertion delay D gets its
-clock pin driven D ahead of the top's leaf flops. Flops on partition ports must
-lie within 30 ps of their level's mean clock arrival. The flat timing of the
-whole hierarchy is the measure of the paths between levels. ``reg_clk`` enters
-on the north edge and reaches only the register strip.
+edge, and each builds a tree from there to a stated insertion delay. The top's
+tree drives each partition's clock pin early by that delay and balances the
+pins against the top's flops, which are few and sit near the partition edges.
+So a bank built to an insertion delay D gets its clock pin driven D ahead of
+the top's leaf flops. Flops on partition ports must lie within 30 ps of their
+level's mean clock arrival. The flat timing of the whole hierarchy is the
+measure of the paths between levels. ``reg_clk`` enters on the north edge and
+reaches only the register strip.
 
 In the flow, each partition's timing view carries its insertion delay as the
 clock pin's clock-tree path, and the top's tree builder balances the pins
@@ -633,6 +638,15 @@ while a partition's register tree is built, and each then gets its own buffer
 beside its pins, driven from the net above the nearest register leaf, so it is
 clocked with the registers. A leaf whose registers lie on both sides of a
 macro column gets a second buffer for the far side.
+
+The builder's own balance left the partitions' pins 254 to 389 ps after the
+edge at SS while the top's registers were at 659 ps on average (r24, first
+trial), so the clock-tree stage then adds buffers ahead of each pin's buffer
+until the pin stands at the top registers' mean arrival less the middle of
+the partition view's insertion range, both at SS. At the top, a clock gate on
+a leaf counts as a register when the leaf is split, so that a gate far from
+the leaf's other sinks gets its own buffer (one such gate took 258 ps at FF
+after global routing in a trial, r24).
 
 Scan
 ----

@@ -9,7 +9,7 @@ check-scan: build/ipe_bank/3_place.odb build/ipe_decoder/3_place.odb build/ipe_t
 	scripts/scan_flush.sh
 
 # Each check once on a bad input made at run time, where it must fail: the
-# result skid without the reset of its valid flop, and the bank with one
+# result buffer without the reset of its fill count, and the bank with one
 # flop left out of a chain.
 check-reset-x-bad:
 	scripts/reset_x_check.sh bad

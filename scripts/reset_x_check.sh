@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# "bad" removes the reset of the result skid's valid flop, which must fail
+# "bad" removes the reset of the result buffer's fill count, which must fail
 mode=${1:-good}
 out=build/checks/reset_x_$mode
 rm -rf "$out"
@@ -34,13 +34,13 @@ for file in "$out"/rtl/*.sv; do
 done
 
 if [ "$mode" = bad ]; then
-  sed -i '/head_valid <= 1.b0;/d' "$out/rtl/ipe_top_result_skid.sv"
+  sed -i '/count <= 2.d0;/d' "$out/rtl/ipe_top_result_skid.sv"
   if cmp -s "$out/rtl/ipe_top_result_skid.sv" rtl/top/ipe_top_result_skid.sv; then
-    echo "bad input not made: no reset of head_valid in ipe_top_result_skid"
+    echo "bad input not made: no reset of count in ipe_top_result_skid"
     finish FAIL
     exit
   fi
-  echo "bad input: reset of head_valid removed from ipe_top_result_skid"
+  echo "bad input: reset of count removed from ipe_top_result_skid"
 elif [ "$mode" != good ]; then
   echo "unknown mode $mode"
   finish FAIL
