@@ -41,9 +41,13 @@ r22    ipe_top      sign-off run    -461.4    n/a       -30.4       157        0
 r22    all          flat timing     -461.4    -3844.2   -30.4       n/a        n/a    n/a         top's own paths
 r23    ipe_bank     sign-off run    +29.3     0         +4.8        0          31     5,044       hold and slew pass
 r23    ipe_decoder  sign-off run    +13.1     0         -1.0        0          0      4,531       port skew 66.8 ps
+r24    ipe_top      global route    n/a       n/a       n/a         n/a        n/a    n/a         merge stage, pins, gates
+r24    ipe_top      global route    -627.9    -105281   -805.6      67         n/a    n/a         band views taken back
+r24    ipe_top      sign-off run    -20.4     -82.2     -5.0        0          0      2,624       grid in two pieces
+r24    all          flat timing     -20.8     -86.6     -20.9       n/a        n/a    n/a         bank to stage hold
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a
-picture of each level's final layout (r17, r20) and of the bank and the top at
+picture of each level's final layout (r23, r24) and of the bank and the top at
 global route (r13, r14), drawn from each level's DEF by
 ``scripts/layout_image.py``.

@@ -74,4 +74,80 @@ the band left free.
 This build
 ----------
 
-RESULTS
+The second build through ``make`` took 83 minutes from the floorplan to the
+GDS: placement 6, the tree and its repair 8, global routing with its rounds
+28, the detailed route 38 (clean after its fourth guides pass), and the ECO,
+fill and streaming the rest. The flow's reports, SS setup and FF hold, in ps:
+
+==========================  ==========  =========  ====================
+Stage                       SS setup    FF hold    Port registers (SS)
+==========================  ==========  =========  ====================
+Placement                   +138.2      -35.6      ideal
+Clock tree, repaired        +18.9       +11.7      59.9 ps
+Global route, first         -129.0      -33.4      51.9 ps
+Global route, round 1       -51.4       -4.7       n/a
+Global route, round 2       -28.8       -5.8       n/a
+Global route, after rounds  -65.8       +1.1       73.9 ps
+Detailed route, extracted   -48.7       -14.9      n/a
+Timing ECO                  +17.6       -12.5      79.4 ps
+==========================  ==========  =========  ====================
+
+The partitions' pins were brought to 271.9 to 286.4 ps at SS with one to three
+buffers each, and hold repair after the tree took 3,687 buffers. The repair
+rounds after global routing added 339 and 169 hold buffers. The ECO swapped
+14 cells to SLVT for setup and 302 to slower twins for hold; 295 endpoints
+stayed under its 5 ps guard. Routed, without fill: 18,940 logic cells, SLVT
+11.5%.
+
+Sign-off run
+------------
+
+``signoff run signoff/ipe_top.toml --record -j 12`` on this build, with the
+pending rows of r22, which this build had outgrown:
+
+SIGNOFF_LINE
+
+* slack: setup -20.4 ps at SS on 11 of 7,588 endpoints, ``res_ready`` into
+  ``u_result_merge.result_count[31]``; hold -5.0 ps at FF on 2 scan paths in
+  the merge. r20 read -461.4 ps and -30.4 ps.
+* electrical: slew on 59 pins at SS (worst ``_09380_/B`` at 0.972 ns, 111 pins
+  and 1.885 ns in r20) and capacitance on one pin (23.6 fF against 23.04).
+* clocks: port skew 0.0794 ns on 2 of 217 port registers (110 of 801 in r20);
+  clock-pin slew 131.2 ps on 3 pins at TT.
+* grid, macros, ir: the decoder's column is still cut off. The via count of
+  the top's M6 to M7 connections in 10 um bins of x has none between x 70 and
+  90 um, no top M6 strap runs in the channel east of the decoder, and that
+  channel's rows are open (PSM-0039). The 0.02 um of r20 was not the cause,
+  and the fix is a floorplan change for the next build.
+* lvs: 1 short (31 in r22), VDD to VSS to ``_00028_`` to ``_00051_`` on M4 at
+  (1.380, 105.810) um, where the database has no metal.
+* bench, equivalence, gate-level simulation, routing, crossings, structure,
+  coverage and mutants pass.
+
+Flat timing
+-----------
+
+``make flat-timing`` over the final netlists and parasitics of every level::
+
+    mode   corner     setup WNS     setup TNS      hold WNS      hold TNS  untimed
+    func   slow           -20.8         -86.6          11.1           0.0        0
+    func   fast           176.1           0.0         -20.9        -910.5        0
+    shift  slow          4245.6           0.0          11.1           0.0        0
+    shift  fast          5047.4           0.0         -20.9        -910.5        0
+
+The worst hold runs from ``u_bank2/u_result_fifo.res_time[6]`` to the top's
+stage register: the bank's own clock reaches that register later than its
+view tells the top. The worst setup is the top's ``res_ready`` path.
+
+Own checks
+----------
+
+On the final databases: the top's layout check passes (outline 2:1, every
+channel 10.8 um, pins on their sides, no signal wire above M7, SLVT 11.5%),
+and so do its spares (427, 2.25% of 18,940 cells, the status and result
+clusters in place). The scan flush passes on the bank (7 chains) and the
+decoder (5 chains) and fails on the top: 2,501 of its 3,225 scan flops traced
+onto chains and 725 traces failed, among them the merge's ``result_sequence``
+flops, which lie on no chain. Its cause was not found in this build. The
+four-state reset simulation passes on the RTL, and its bad input (the result
+buffer's fill count without reset) fails it.
