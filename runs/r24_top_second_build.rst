@@ -105,7 +105,13 @@ Sign-off run
 ``signoff run signoff/ipe_top.toml --record -j 12`` on this build, with the
 pending rows of r22, which this build had outgrown:
 
-SIGNOFF_LINE
+    SIGNOFF FAIL ipe_top (not signed off): 20 passed; failed: clocks,
+    electrical; open: macros, grid, ir, drc, lvs, slack, levels
+
+clocks and electrical failed on items that r22's rows did not name (clock-pin
+slew, capacitance). The rows were then written for this build, and a run of
+``--only slack,electrical,clocks,grid,macros,ir`` found each of those groups
+OPEN under them.
 
 * slack: setup -20.4 ps at SS on 11 of 7,588 endpoints, ``res_ready`` into
   ``u_result_merge.result_count[31]``; hold -5.0 ps at FF on 2 scan paths in
@@ -114,15 +120,23 @@ SIGNOFF_LINE
   and 1.885 ns in r20) and capacitance on one pin (23.6 fF against 23.04).
 * clocks: port skew 0.0794 ns on 2 of 217 port registers (110 of 801 in r20);
   clock-pin slew 131.2 ps on 3 pins at TT.
-* grid, macros, ir: the decoder's column is still cut off. The via count of
-  the top's M6 to M7 connections in 10 um bins of x has none between x 70 and
-  90 um, no top M6 strap runs in the channel east of the decoder, and that
-  channel's rows are open (PSM-0039). The 0.02 um of r20 was not the cause,
-  and the fix is a floorplan change for the next build.
+* grid, macros, ir: the decoder is still cut off. Counted in 10 um bins of
+  x, the top's M6 to M7 vias on VDD are 39 in each bin over the decoder (its
+  M6 pins) and none between x 70 and 90 um; the top's own M6 straps start at
+  x 82.5 um, east of the decoder's column, so the M7 straps over the decoder
+  join nothing else. Rows of the channel east of the decoder are reported
+  open too (PSM-0039 at x 82.78 um). The 0.02 um of r20 was not the cause;
+  the fix is a floorplan change for the next build.
 * lvs: 1 short (31 in r22), VDD to VSS to ``_00028_`` to ``_00051_`` on M4 at
   (1.380, 105.810) um, where the database has no metal.
+* drc: M4 and M5 bend, spacing and width markers (M4.W.3 10,193, M5.AUX.3
+  21,257, M4.S.1 2,479, M4.AUX.3 1,076, M4.S.2 554 in the 190 windows drawn),
+  all in a strip about 0.3 um wide at x 379.3 to 379.6 um, y 96.6 to
+  105.0 um, where the merge's nets leave the channel between the east banks
+  for the east strip. The detailed router reported no violation there.
+* levels: the partitions' runs say OPEN.
 * bench, equivalence, gate-level simulation, routing, crossings, structure,
-  coverage and mutants pass.
+  coverage, mutants, power and goals pass.
 
 Flat timing
 -----------
@@ -146,8 +160,10 @@ On the final databases: the top's layout check passes (outline 2:1, every
 channel 10.8 um, pins on their sides, no signal wire above M7, SLVT 11.5%),
 and so do its spares (427, 2.25% of 18,940 cells, the status and result
 clusters in place). The scan flush passes on the bank (7 chains) and the
-decoder (5 chains) and fails on the top: 2,501 of its 3,225 scan flops traced
-onto chains and 725 traces failed, among them the merge's ``result_sequence``
-flops, which lie on no chain. Its cause was not found in this build. The
+decoder (5 chains) and fails on the top: its trace of chain 0 stops after 842
+flops, where a net reaches two scan inputs through buffers, and 725 of the
+top's 3,225 scan flops are then reported on no chain (chains 1 and 2 trace,
+93 and 1,566 flops). No net of the final database has two scan inputs
+directly; the fork's cause was not found in this build. The
 four-state reset simulation passes on the RTL, and its bad input (the result
 buffer's fill count without reset) fails it.

@@ -33,7 +33,7 @@ estimates.
 | Static IR drop | 1.5% per level (3% in all) | bank and decoder pass; top not judged while the decoder is cut off from its grid | r23, r24 |
 | Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | port registers at SS: bank 24.2 ps, decoder 66.8 ps, top 79.4 ps; clock-pin slew 49.8, 44.5 and 138.6 ps | r23, r24 |
 | Mutants | 26 of 30, 14 of 20 | passes at every level | r23, r24 |
-| Scan shift | every chain, near 1,000 flops, one clock | final netlists flushed: bank 7 chains of 969 to 975, decoder 5 of 1,042; the top's trace fails (725 of 3,225 flops) | r24 |
+| Scan shift | every chain, near 1,000 flops, one clock | final netlists flushed: bank 7 chains of 969 to 975, decoder 5 of 1,042; the top's chain 0 forks after 842 flops and the trace stops | r24 |
 | Reset | no control output unknown after reset | none in the four-state RTL simulation | r24 |
 | Coverage | 90% of lines and branches | passes at every level | r23, r24 |
 | Outline | top 2:1, channels at most 12 um | top 423.36 x 211.68 um, channels 10.8 um; bank 136.73 x 95.04, decoder 63.94 x 208.98 | r23, r24 |
@@ -46,13 +46,17 @@ unit at full size, the self-checking testbench with ten runs, the constraints
 of both modes at every level, scan with chains reordered by clock leaf and a
 buffer tree on `scan_en`, spares at every level, every level routed to GDS
 through `make` with a timing ECO of Vt swaps, a whole sign-off run of each
-level (r23, r24) and flat timing of the hierarchy (r24). The bank passes 25
-checks, setup, hold and slew among them; the decoder 25, setup and slew among
-them. The top's result merge now has a stage register and a spare beside the
-result register, and the top meets setup in the flow (+17.6 ps after the ECO)
-where r20 missed by 461 ps. The own checks pass on the bank's and the
-decoder's final databases, and the top's layout and spare checks pass.
-`make ci` passed on a clean clone of `bb5942c` in 22 minutes (9 steps).
+level (r23, r24) and flat timing of the hierarchy (r24). Every level was built
+through the Makefile's stage targets in this build; `make signoff` as one
+command from a clean checkout (about five hours) was not run. The bank passes
+25 checks, setup, hold and slew among them; the decoder 25, setup and slew
+among them; the top 20, among them bench, equivalence, gate-level simulation,
+routing and mutants. The top's result merge now has a stage register and a
+spare beside the result register, and the top meets setup in the flow (+17.6
+ps after the ECO) where r20 missed by 461 ps. The own checks pass on the
+bank's and the decoder's final databases, and the top's layout and spare
+checks pass. `make ci` passed on a clean clone of `bb5942c` in 22 minutes (9
+steps).
 
 RTL freeze: the RTL is frozen at commit `f2ca4fa`. The top's last setup miss,
 20 ps from `res_ready` into the word counter, is left to placement and the
@@ -66,15 +70,19 @@ Open, each with its figure in `signoff/pending`:
   and 2 in LVS.
 - The decoder misses hold by 1.0 ps on one scan path, and its port registers
   lie 66.8 ps from the mean on one leaf with a long input wire.
-- The top's grid is in two pieces: no M6 strap joins the decoder's column to
-  the banks' grid across the channel east of it, so the decoder's supplies,
-  and with them IR drop at the top, stay open. This needs a floorplan change.
+- The top's grid is in two pieces: the M7 straps over the decoder join only
+  its own M6 pins, and the top's M6 straps start east of its column, so the
+  decoder's supplies, and with them IR drop at the top, stay open. This needs
+  a floorplan change.
 - The top misses setup by 20.4 ps and hold by 5.0 ps, slew on 59 pins,
   clock-pin slew on 3 and port skew on 2; flat timing reads -20.8 ps of setup
-  and -20.9 ps of hold. The top's scan flush fails on 725 traces.
+  and -20.9 ps of hold. The top's scan flush stops where its chain 0 forks.
+- The top's GDS has M4 and M5 bend, spacing and width markers in a strip
+  0.3 um wide at x 379.3 to 379.6 um, where the merge's nets leave the
+  channel between the east banks; the detailed router reported none.
 - The free 0.5 um band at each partition's edge lets the top route over the
   partitions' own wires there; obstructing it cost the top 67 overflowing
-  gcells (r24), so the merged GDS's LVS shorts stay open.
+  gcells (r24), so the merged GDS's one LVS short (31 in r22) stays open.
 - The two metal-only changes of revision B are not started.
 
 Nothing is signed off.
