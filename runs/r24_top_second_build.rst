@@ -161,9 +161,12 @@ channel 10.8 um, pins on their sides, no signal wire above M7, SLVT 11.5%),
 and so do its spares (427, 2.25% of 18,940 cells, the status and result
 clusters in place). The scan flush passes on the bank (7 chains) and the
 decoder (5 chains) and fails on the top: its trace of chain 0 stops after 842
-flops, where a net reaches two scan inputs through buffers, and 725 of the
-top's 3,225 scan flops are then reported on no chain (chains 1 and 2 trace,
-93 and 1,566 flops). No net of the final database has two scan inputs
-directly; the fork's cause was not found in this build. The
+flops, and 725 of the top's 3,225 scan flops are then reported on no chain
+(chains 1 and 2 trace, 93 and 1,566 flops). A trace of that chain on the final
+database found the fork: ``spare_result_9_qn``, the output of a spare flop in
+the result cluster, reaches ``result_count[0]`` SI directly and
+``result_valid`` SI through five repair buffers (``wire3208`` to
+``wire3210``, ``place3156``, ``place3157``). How the second branch came to
+stay on that net was not traced back through the stages in this build. The
 four-state reset simulation passes on the RTL, and its bad input (the result
 buffer's fill count without reset) fails it.

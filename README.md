@@ -33,7 +33,7 @@ estimates.
 | Static IR drop | 1.5% per level (3% in all) | bank and decoder pass; top not judged while the decoder is cut off from its grid | r23, r24 |
 | Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | port registers at SS: bank 24.2 ps, decoder 66.8 ps, top 79.4 ps; clock-pin slew 49.8, 44.5 and 138.6 ps | r23, r24 |
 | Mutants | 26 of 30, 14 of 20 | passes at every level | r23, r24 |
-| Scan shift | every chain, near 1,000 flops, one clock | final netlists flushed: bank 7 chains of 969 to 975, decoder 5 of 1,042; the top's chain 0 forks after 842 flops and the trace stops | r24 |
+| Scan shift | every chain, near 1,000 flops, one clock | final netlists flushed: bank 7 chains of 969 to 975, decoder 5 of 1,042; the top's chain 0 forks after 842 flops at a spare flop's output, and the trace stops | r24 |
 | Reset | no control output unknown after reset | none in the four-state RTL simulation | r24 |
 | Coverage | 90% of lines and branches | passes at every level | r23, r24 |
 | Outline | top 2:1, channels at most 12 um | top 423.36 x 211.68 um, channels 10.8 um; bank 136.73 x 95.04, decoder 63.94 x 208.98 | r23, r24 |
