@@ -55,7 +55,7 @@ routing and mutants. The top's result merge now has a stage register and a
 spare beside the result register, and the top meets setup in the flow (+17.6
 ps after the ECO) where r20 missed by 461 ps. The own checks pass on the
 bank's and the decoder's final databases, and the top's layout and spare
-checks pass. `make ci` passed on a clean clone of `bb5942c` in 22 minutes (9
+checks pass. `make ci` passed on a clean clone of `a2db4e8` in 17 minutes (9
 steps).
 
 RTL freeze: the RTL is frozen at commit `f2ca4fa`. The top's last setup miss,
