@@ -115,7 +115,7 @@ build/%/6_final.odb: build/%/finish.sum
 PARTITIONS_ipe_top := ipe_bank ipe_decoder
 GDS_IN_ipe_top := build/ipe_bank/6_final.gds build/ipe_decoder/6_final.gds
 
-build/%/6_final.gds: build/%/6_final.odb scripts/stream.sh $$(GDS_IN_$$*)
+build/%/6_final.gds: build/%/6_final.odb scripts/stream.sh scripts/gds_prefix.py $$(GDS_IN_$$*)
 	BLOCK=$* PARTITIONS="$(PARTITIONS_$*)" scripts/stream.sh > build/$*/stream.log 2>&1 || (tail -20 build/$*/stream.log; exit 1)
 
 # abstract views of a routed partition, one corner a session

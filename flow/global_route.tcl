@@ -3,6 +3,10 @@
 source flow/common.tcl
 source flow/$::env(BLOCK)/setup.tcl
 source flow/$::env(BLOCK)/clock.tcl
+# Hold repair leaves each path's setup slack at least this (ps): at the top six
+# hold buffers on res_ready's shared wire took the word counter's enable path
+# to -20.4 ps after extraction (r24).
+if {![info exists hold_setup_margin]} { set hold_setup_margin 0 }
 set_thread_count $::env(THREADS)
 set out build/$block_name
 
@@ -64,7 +68,7 @@ report_clock_tree 5_grt_pre_repair
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 global_connect
@@ -79,20 +83,32 @@ estimate_parasitics -global_routing
 proc worst_ps {min_max} {
   return [expr {min([slack_ps slow worst $min_max], [slack_ps fast worst $min_max])}]
 }
+# Where a level sets round_repair_design, each round repairs slew and
+# capacitance again as well: at the top the new routes left long nets behind
+# the rounds' buffers, up to 0.97 ns of slew after extraction (r24). The
+# partitions met their limits without it (r23).
+proc electrical_violations {} {
+  if {![info exists ::round_repair_design] || !$::round_repair_design} { return 0 }
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
 for {set round 1} {$round <= 2} {incr round} {
   set setup [worst_ps max]
   set hold [worst_ps min]
-  puts [format "round %d: setup wns %.1f ps, hold wns %.1f ps" $round $setup $hold]
-  if {$setup >= 0 && $hold >= 0} { break }
+  set electrical [electrical_violations]
+  puts [format "round %d: setup wns %.1f ps, hold wns %.1f ps, %d slew or capacitance violations" $round $setup $hold $electrical]
+  if {$setup >= 0 && $hold >= 0 && $electrical == 0} { break }
+  if {[info exists round_repair_design] && $round_repair_design} {
+    repair_design -slew_margin 20 -cap_margin 10
+  }
   repair_timing -setup -setup_margin 10 -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 10
   detailed_placement
   check_placement -verbose
   global_connect
   global_route {*}$congestion_args -congestion_iterations 30 -congestion_report_file $out/reports/5_grt.congestion_round$round.rpt -verbose
   estimate_parasitics -global_routing
 }
-puts [format "after the rounds: setup wns %.1f ps, hold wns %.1f ps" [worst_ps max] [worst_ps min]]
+puts [format "after the rounds: setup wns %.1f ps, hold wns %.1f ps, %d slew or capacitance violations" [worst_ps max] [worst_ps min] [electrical_violations]]
 
 write_db $out/5_1_grt.odb
 report_stage 5_grt

@@ -393,7 +393,12 @@ proc report_clock_tree {stage} {
 # flops in it taken nearest first. Buffers that repair put on a flop's output
 # stay with the functional loads, and each scan input is joined to the flop's
 # output net itself.
+# The scan inputs that a net reaches, through any number of buffers. Repair
+# buffers a long scan wire as it likes: a limit of five buffers once cut a
+# chain of the top short at a spare flop, and the restitch then gave that
+# flop's output a second scan load (the top's scan flush, r24).
 proc scan_loads {net {depth 0}} {
+  if {$depth > 256} { error "scan path from [$net getName] runs through more than 256 buffers" }
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -401,11 +406,26 @@ proc scan_loads {net {depth 0}} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
       lappend found $inst
-    } elseif {$depth < 4 && [string match BUF* $master]} {
+    } elseif {[string match BUF* $master]} {
       lappend found {*}[scan_loads [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
     }
   }
   return $found
+}
+
+# Whether a net reaches a pin through buffers only.
+proc scan_reaches {net target {depth 0}} {
+  if {$depth > 256} { return 0 }
+  if {[$target getNet] eq $net} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] &&
+        [scan_reaches [[$inst findITerm Y] getNet] $target [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc nearest_first {insts x y} {
@@ -468,6 +488,11 @@ proc restitch_scan_chains {} {
     foreach iterm [$port_net getITerms] {
       if {[$iterm isOutputSignal]} { set end [[$iterm getInst] findITerm A] }
     }
+    # the trace must have reached the chain's end, or flops behind it would
+    # keep their old scan input and fork the chain when it is stitched anew
+    if {![scan_reaches [[[lindex $flops end] findITerm QN] getNet] $end]} {
+      error "chain $index: the trace stops at [[lindex $flops end] getName] after [llength $flops] flops, short of scan_out\[$index\]"
+    }
 
     set leaves {}
     foreach inst $flops {
@@ -505,14 +530,19 @@ proc restitch_scan_chains {} {
     $end connect $previous
     incr chains
   }
-  # buffers left with no load
-  foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
+  # buffers left with no load, and then the buffers that fed only those
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      }
     }
   }
   return $chains

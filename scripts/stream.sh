@@ -9,9 +9,13 @@ lefs="$platform/lef/asap7_tech_1x_201209.lef $platform/lef/asap7sc7p5t_28_L_1x_2
   $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeram7_128x64.lef $platform/lef/fakeram_256x64.lef"
 layouts="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_R_220121a.gds \
   $platform/gds/asap7sc7p5t_28_SL_220121a.gds"
+libraries=$layouts
 for partition in $PARTITIONS; do
   lefs="$lefs $(pwd)/build/$partition/$partition.lef"
-  layouts="$layouts $(pwd)/build/$partition/6_final.gds"
+  # the partition's own cells renamed, so that its vias stay its own
+  klayout -zz -rd in_file=build/$partition/6_final.gds -rd out_file=$out/$partition.prefixed.gds \
+    -rd top=$partition -rd libraries="$libraries" -r scripts/gds_prefix.py
+  layouts="$layouts $(pwd)/$out/$partition.prefixed.gds"
 done
 
 # KLayout reads the LEFs relative to the DEF's folder.

@@ -65,7 +65,11 @@ place_pin -pin_name core_clk -layer M5 -location [list [snap [expr {$die_width /
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # Power grid: rails and M5/M6 straps in the strips and channels, M7 straps
-# over the whole die joined to the partitions' M6 supply pins.
+# over the whole die joined to the partitions' M6 supply pins, and a core ring
+# of M6 and M7 in the margin. The decoder stands over the core's full height,
+# so no M6 strap of the top crosses it: without the ring its M7 straps joined
+# nothing but its own pins, and the grid fell into pieces west and east of it
+# (the power-grid check of r24). The ring's M6 sides run under every M7 strap.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -75,11 +79,14 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_ring -grid core -layers {M6 M7} -widths {0.288 0.288} -spacings {0.096 0.096} -core_offsets {0.12 0.12}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-define_pdn_grid -name partitions -macro -cells {ipe_bank ipe_decoder} -voltage_domains CORE -halo "$halo $halo $halo $halo"
+# The partitions' grid halo is narrow at their south and north edges, where
+# the ring's M6 sides pass in the margin; the full halo cut them there.
+define_pdn_grid -name partitions -macro -cells {ipe_bank ipe_decoder} -voltage_domains CORE -halo "$halo 0.1 $halo 0.1"
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
