@@ -113,18 +113,31 @@ proc column_groups {sinks macro_spans} {
   return $groups
 }
 
-proc halves {sinks span_limit} {
+# Splits a leaf's sinks until each part spans no more than span_limit, at most
+# three times over: at the largest gap along the longer side where that gap is
+# more than half the limit, else at the middle. A single cut by count had left
+# one part of a register-port leaf at the top spanning 100 um (131 ps of
+# clock-pin slew at TT, r24).
+proc halves {sinks span_limit {depth 0}} {
   set xs [lmap sink $sinks {lindex [$sink getLocation] 0}]
   set ys [lmap sink $sinks {lindex [$sink getLocation] 1}]
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($span_x, $span_y) <= $span_limit || [llength $sinks] < 2} { return [list $sinks] }
+  if {max($span_x, $span_y) <= $span_limit || [llength $sinks] < 2 || $depth >= 3} { return [list $sinks] }
   set axis [expr {$span_x > $span_y ? 0 : 1}]
   set ordered [lsort -command [list apply {{axis a b} {
     expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
   }} $axis] $sinks]
-  set half [expr {[llength $ordered] / 2}]
-  return [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]]
+  set cut [expr {[llength $ordered] / 2}]
+  set widest 0
+  for {set i 1} {$i < [llength $ordered]} {incr i} {
+    set gap [expr {[lindex [[lindex $ordered $i] getLocation] $axis] - [lindex [[lindex $ordered [expr {$i - 1}]] getLocation] $axis]}]
+    if {$gap > $widest} { set widest $gap; set at $i }
+  }
+  if {$widest > $span_limit / 2} { set cut $at }
+  incr depth
+  return [list {*}[halves [lrange $ordered 0 [expr {$cut - 1}]] $span_limit $depth] \
+    {*}[halves [lrange $ordered $cut end] $span_limit $depth]]
 }
 
 # A leaf whose registers lie on both sides of a macro column, or span more
