@@ -5,10 +5,6 @@
 source flow/common.tcl
 source flow/$::env(BLOCK)/setup.tcl
 source flow/$::env(BLOCK)/clock.tcl
-# Hold repair leaves each path's setup slack at least this (ps): at the top six
-# hold buffers on res_ready's shared wire took the word counter's enable path
-# to -20.4 ps after extraction (r24).
-if {![info exists hold_setup_margin]} { set hold_setup_margin 0 }
 set_thread_count $::env(THREADS)
 set out build/$block_name
 
@@ -101,7 +97,7 @@ report_clock_tree 4_cts_pre_repair
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 
 detailed_placement
 optimize_mirroring

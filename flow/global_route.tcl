@@ -3,10 +3,6 @@
 source flow/common.tcl
 source flow/$::env(BLOCK)/setup.tcl
 source flow/$::env(BLOCK)/clock.tcl
-# Hold repair leaves each path's setup slack at least this (ps): at the top six
-# hold buffers on res_ready's shared wire took the word counter's enable path
-# to -20.4 ps after extraction (r24).
-if {![info exists hold_setup_margin]} { set hold_setup_margin 0 }
 set_thread_count $::env(THREADS)
 set out build/$block_name
 
@@ -68,7 +64,7 @@ report_clock_tree 5_grt_pre_repair
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 global_connect
@@ -101,7 +97,7 @@ for {set round 1} {$round <= 2} {incr round} {
     repair_design -slew_margin 20 -cap_margin 10
   }
   repair_timing -setup -setup_margin 10 -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent 10
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
   detailed_placement
   check_placement -verbose
   global_connect

@@ -85,8 +85,15 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-# The partitions' grid halo is narrow at their south and north edges, where
-# the ring's M6 sides pass in the margin; the full halo cut them there.
-define_pdn_grid -name partitions -macro -cells {ipe_bank ipe_decoder} -voltage_domains CORE -halo "$halo 0.1 $halo 0.1"
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+# The decoder's grid halo is narrow at its south and north edges, where the
+# ring's M6 sides pass it in the margin; the full halo cut them there. The
+# banks keep the full halo, so the core's straps in the channels between
+# them stay as they were: the clock and the merge's nets share those
+# channels, and a trial with the narrow halo at every partition sent a clock
+# wire of the east strip round the die's south margin (registers 926 ps late
+# at the first global route).
+define_pdn_grid -name banks -macro -cells ipe_bank -voltage_domains CORE -halo $halo
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
+define_pdn_grid -name decoder -macro -cells ipe_decoder -voltage_domains CORE -halo "$halo 0.1 $halo 0.1"
+add_pdn_connect -grid decoder -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
