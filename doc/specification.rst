@@ -611,8 +611,11 @@ macros, so that the cells in the open middle of the band and the macros
 between it and the M6 straps are fed along them. Their
 supply pins are the M6 straps. The top has vertical M7 straps over the whole
 die, joined to the partitions' M6 straps and to the top's M5 and M6 straps in
-the channels and strips. The engine's supply pins are the M7 straps, which the
-chip's grid contacts from M8. The IR budget and the extra M5 over the macro
+the channels and strips, and a core ring of M6 and M7 in the 1.08 um margin
+to which the M7 straps run. The decoder spans the core's full height, so no
+M6 strap of the top crosses it; the ring's M6 sides pass under it and tie its
+M7 straps to the rest of the grid. The engine's supply pins are the M7
+straps, which the chip's grid contacts from M8. The IR budget and the extra M5 over the macro
 columns are derived under Sizes and margins.
 
 Clock tree

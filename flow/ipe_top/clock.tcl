@@ -11,10 +11,12 @@ set clock_tree_args {
 }
 # a leaf whose registers span more than this (um) is split in two
 set leaf_span 16
-# Hold is repaired to 20 ps at the top: the partitions' views read 20.9 ps
-# more hold slack into the stage register than the flat timing of r24. Each
-# global-route round repairs slew and capacitance again.
-set hold_margin 20
+# Hold is repaired to 15 ps. At 20 ps (against the 20.9 ps by which the
+# partitions' views read more hold slack into the stage register than the flat
+# timing of r24) repair after the tree ran into its cap of 30% buffers, mostly
+# on scan paths, and stopped. Each global-route round repairs slew and
+# capacitance again.
+set hold_margin 15
 set round_repair_design 1
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
