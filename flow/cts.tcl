@@ -200,6 +200,45 @@ foreach inst [$block getInsts] {
 }
 puts "leaf buffers added $split"
 
+# Where a level sets clock_repeaters_at_loads, each repeater that the tree
+# builder put on a clock net (wire*) moves to the edge of its loads' box
+# nearest its driver, so that the long wire is the driver's and runs straight
+# at the driver's height. At the top the repeater between the tree's channel
+# buffer and the east strip's leaves stood in the channel between the east
+# banks, whose mouth the merge's nets fill, and the global router took that
+# wire round the die's south margin: bank 2's stage registers up to 857 ps
+# against a mean of 597 ps, hold -143 ps after the repair rounds. Moved to the
+# east strip at the driver's height, the wire crosses bank 2 in its free M6
+# band, and the first global route read at most 638 ps (port registers within
+# 45.6 ps of their mean).
+if {[info exists clock_repeaters_at_loads] && $clock_repeaters_at_loads} {
+  set repeaters 0
+  foreach inst [$block getInsts] {
+    if {![string match wire* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || ![string match clknet* [$input getName]]} continue
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set xs {}
+    set ys {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {![llength $xs]} continue
+    set x [expr {min(max($dx, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+    set y [expr {min(max($dy, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr repeaters
+  }
+  puts "clock repeaters moved beside their loads $repeaters"
+}
+
 # A register that the tree builder hung on a net above the leaves is moved to
 # the nearest leaf, so that it sees the leaves' depth and a short wire.
 proc branch_root {iterm} {

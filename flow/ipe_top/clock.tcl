@@ -22,3 +22,5 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # a clock gate on a leaf is split off with the leaf's registers (see the tree stage)
 set split_clock_gates 1
+# the tree's repeaters stand beside their loads (see the tree stage)
+set clock_repeaters_at_loads 1
