@@ -5,9 +5,13 @@
 # the like) with different enclosures; merged by name, the top's vias took the
 # bank's larger M4 pads (M4 spacing markers and a VDD-VSS short in the top's
 # merged GDS, r24). The partition's top cell and the library cells keep their
-# names.
+# names, and so do the cells matching keep_pattern (the SRAMs, whose layout
+# the merge leaves empty by that name).
 #
-# klayout -zz -rd in_file=A.gds -rd out_file=B.gds -rd top=NAME -rd libraries="L1.gds L2.gds" -r gds_prefix.py
+# klayout -zz -rd in_file=A.gds -rd out_file=B.gds -rd top=NAME -rd libraries="L1.gds L2.gds" \
+#   -rd keep_pattern='fake.*' -r gds_prefix.py
+import re
+
 import pya
 
 keep = set()
@@ -22,7 +26,7 @@ if layout.cell(top) is None:  # noqa: F821
     raise SystemExit(f"{in_file}: no cell {top}")  # noqa: F821
 renamed = 0
 for cell in layout.each_cell():
-    if cell.name == top or cell.name in keep:  # noqa: F821
+    if cell.name == top or cell.name in keep or re.fullmatch(keep_pattern, cell.name):  # noqa: F821
         continue
     cell.name = f"{top}__{cell.name}"  # noqa: F821
     renamed += 1

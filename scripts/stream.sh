@@ -14,7 +14,7 @@ for partition in $PARTITIONS; do
   lefs="$lefs $(pwd)/build/$partition/$partition.lef"
   # the partition's own cells renamed, so that its vias stay its own
   klayout -zz -rd in_file=build/$partition/6_final.gds -rd out_file=$out/$partition.prefixed.gds \
-    -rd top=$partition -rd libraries="$libraries" -r scripts/gds_prefix.py
+    -rd top=$partition -rd libraries="$libraries" -rd keep_pattern='fake.*' -r scripts/gds_prefix.py
   layouts="$layouts $(pwd)/$out/$partition.prefixed.gds"
 done
 
