@@ -45,9 +45,14 @@ r24    ipe_top      global route    n/a       n/a       n/a         n/a        n
 r24    ipe_top      global route    -627.9    -105281   -805.6      67         n/a    n/a         band views taken back
 r24    ipe_top      sign-off run    -20.4     -82.2     -5.0        0          0      2,624       grid in two pieces
 r24    all          flat timing     -20.8     -86.6     -20.9       n/a        n/a    n/a         bank to stage hold
+r25    ipe_top      global route    n/a       n/a       -251.6      0          n/a    n/a         no setup floor in hold repair
+r25    ipe_top      global route    n/a       n/a       -143.1      0          n/a    n/a         repeaters beside their loads
+r25    ipe_top      sign-off run    -58.7     -1568.0   -16.1       0          0      2,692       grid, LVS, scan pass
+r25    ipe_bank     detailed route  +14.2     0         +8.2        0          2      4,444       M5 pitch 5.76 um (trial)
+r25    all          flat timing     -27.9     -367.2    -16.1       n/a        n/a    n/a         top's own paths
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a
-picture of each level's final layout (r23, r24) and of the bank and the top at
+picture of each level's final layout (r23, r25) and of the bank and the top at
 global route (r13, r14), drawn from each level's DEF by
 ``scripts/layout_image.py``.
