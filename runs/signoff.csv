@@ -52,7 +52,7 @@ ipe_top,exceptions,18
 ipe_top,hold_slack_ns,-0.016069
 ipe_top,max_delays_ns,17.4667
 ipe_top,period_ns,1.0667
-ipe_top,power_mw,4.13013
+ipe_top,power_mw,262.388
 ipe_top,setup_slack_ns,-0.058692
 ipe_top,synth_cells,9386
 ipe_top,timed_endpoints,15694

@@ -30,7 +30,7 @@ estimates.
 | SLVT share | at most 28% of cells at each level | bank 2.4%, decoder 11.0%, top 9.7% | r23, r25 |
 | Utilization | bank 52%, decoder 54% | after placement with spares: bank 52.5%, decoder 54.7% | r23 |
 | Spares | at least 2% of each level's cells, on clock and scan | bank 965 (2.83%), decoder 957 (2.90%), top 427 (2.16%), flops on the tree and in the chains | r23, r25 |
-| Static IR drop | 1.5% per level (3% in all) | pass at every level; the top's grid in one piece | r23, r25 |
+| Static IR drop | 1.5% per level (3% in all) | bank 0.22%, decoder passes; top 2.09% (VDD) and 2.15% (VSS) over a bank's band, the grid in one piece | r23, r25 |
 | Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | port registers at SS: bank 24.2 ps, decoder 66.8 ps, top 67.0 ps; clock-pin slew 49.8, 44.5 and 37.6 ps | r23, r25 |
 | Mutants | 26 of 30, 14 of 20 | passes at every level | r23, r24 |
 | Scan shift | every chain, near 1,000 flops, one clock | final netlists flushed: bank 7 chains of 969 to 975, decoder 5 of 1,042, top 3 (1,566, 93 on `reg_clk`, 1,566) | r25 |
@@ -46,16 +46,17 @@ unit at full size, the self-checking testbench with ten runs, the constraints
 of both modes at every level, scan with chains reordered by clock leaf and a
 buffer tree on `scan_en`, spares at every level, every level routed to GDS
 through `make` with a timing ECO of Vt swaps, a whole sign-off run of each
-level (r23 for the partitions, r25 for the top) and flat timing of the
-hierarchy (r25). The bank passes 25 checks, setup, hold and slew among them;
-the decoder 25, setup and slew among them; the top 24 of its groups in r25,
-among them grid, IR drop, macros, LVS, routing, bench, equivalence and
-gate-level simulation. The top's grid is in one piece since a core ring joins
+level (r25; the partitions' runs repeated on their GDS streamed again, with
+r23's figures) and flat timing of the hierarchy (r25). The bank passes 25 checks, setup, hold and slew among them;
+the decoder 25, setup and slew among them; the top 23 in r25,
+among them grid, macros, LVS, routing, bench, equivalence and gate-level
+simulation. The top's grid is in one piece since a core ring joins
 the M7 straps over the decoder to the rest (r25), its merged GDS keeps each
 partition's vias apart from its own (r24's DRC markers and LVS short came
 from cells merged by name), and its scan chains are whole. The own checks
-pass on every level's final database: layout, spares, scan flush; the reset
-simulation passes. `make ci` passed on a clean clone of `7842aa1` (9 steps).
+pass on every level's final database: layout, spares, scan flush (r25); the
+reset simulation passed in r24, and the RTL has not changed since. `make ci` passed on a clean clone of `2e74e47` (9 steps);
+later commits change only the records, the README and the pending rows.
 
 The partitions' databases are those of r23. Flow changes since then (the
 scan restitch, the tree stage's leaf split, the GDS merge) would rebuild them
@@ -81,6 +82,9 @@ Open, each with its figure in `signoff/pending`:
   port's wire), and hold by 16.1 ps from the merge's stage registers into its
   buffers; slew on 46 pins (a clock gate's scan enable among them), port skew
   on 2 registers. Flat timing reads -27.9 ps of setup and -16.1 ps of hold.
+- The top's static drop is 2.09% on VDD and 2.15% on VSS against 1.5%,
+  over the middle of a bank, where the bank's band leaves it no M6 supply
+  pins; its M7 straps need more copper or a closer pitch.
 - The top's DRC run draws 16 M4 width markers inside the west bank's
   layout, at its own M4 to M5 via pads on an SRAM's supply pin, where the
   bank's own run drew no window.
