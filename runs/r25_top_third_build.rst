@@ -3,9 +3,9 @@ r25: the top's third build: one grid, vias of its own, whole scan chains
 
 The top was built again from its floorplan to GDS through ``make`` at eight
 threads on the partitions' views of r23, after five changes that r24's
-sign-off run and own checks asked for. Two settings were tried on the way and
-taken back; each trial is described below with the report lines that decided
-it.
+sign-off run and own checks asked for. Three settings were tried on the way
+and taken back, and a fourth trial became a step of the tree stage; each is
+described below with the report lines that decided it.
 
 What r24 asked for, and the change made
 ---------------------------------------
@@ -56,30 +56,34 @@ Trials that were taken back
 
 * A setup floor of 30 ps in hold repair (to keep hold buffers off
   ``res_ready``'s shared wire) let hold repair after the tree place 7 buffers
-  where r24 placed 3,687: a launching register's QN carries its functional
-  paths too, so their setup slack kept the buffer off its scan load. The first
+  where r24 placed 3,687. The cause was not traced; a likely one is that a
+  launching register's QN also carries its functional paths, whose setup
+  slack the floor holds against a buffer on the scan load. The first
   global route read hold -251.6 ps at FF.
-* The narrow grid halo at every partition extended the core's M5 straps in
-  the channels between the banks, and a clock wire from the tree's channel
-  buffer ``clkbuf_3_5_0`` to the east strip went round the die's south margin
-  (its guides run along y 0.6 um from x 237 to 376 um): bank 2's stage
-  registers up to 926 ps against a mean of 582 ps.
+* With the narrow grid halo at every partition (and the other changes of
+  that trial), a clock wire from the tree's channel buffer ``clkbuf_3_5_0``
+  to the east strip went round the die's south margin (its guides run along
+  y 0.6 um from x 237 to 376 um): bank 2's stage registers up to 926 ps
+  against a mean of 582 ps. The banks got their full halo back; the next
+  item shows that the halo was not what sent the wire round.
 * A hold margin of 20 ps (against the 20.9 ps by which flat timing read less
   hold than the views in r24) ran hold repair after the tree into its cap of
   30% buffers (5,554 inserted, RSZ-0060) and stopped the stage.
 * With the narrow halo at the decoder only, the same clock wire still detoured
   after the repair rounds (registers up to 857 ps, hold -143 ps). Its repeater
   (``wire3288``) stood in the channel between the east banks; moved to the
-  east strip at the driver's height in a trial global route, the wire crossed
-  bank 2 in its free M6 band and the registers read at most 638 ps (port
-  registers within 45.6 ps of their mean). The tree stage now does this for
+  east strip at the driver's height in a trial global route, the registers
+  read at most 638 ps (port registers within 45.6 ps of their mean); the new
+  route of that wire was not drawn. The tree stage now does this for
   every repeater that the tree builder puts on a clock net, where a level sets
   ``clock_repeaters_at_loads`` (the top: 6 moved).
 
 This build
 ----------
 
-The build through ``make build/ipe_top/6_final.gds THREADS=8`` took the tree
+The build through the top's stage targets (``make build/ipe_top/6_final.odb``
+and ``build/ipe_top/6_final.gds`` at ``THREADS=8``, the partitions' files
+taken as they stood) took the tree
 8 minutes, global routing with its rounds 34, the detailed route 45 (clean
 after its fourth optimization pass), the ECO, fill and streaming the rest,
 with a bank trial at six threads beside it. The flow's reports, SS setup and
@@ -154,8 +158,9 @@ Then the top's whole run again, ``signoff run signoff/ipe_top.toml --record
   lifted, the rounds do not.
 * slack: setup -58.7 ps at SS on 91 endpoints, ``res_ready`` into
   ``u_result_merge.result_price[3]``; hold -16.1 ps at FF on 269 endpoints,
-  from the merge's stage registers into its buffers' entries, whose gated
-  leaves arrive up to 130 ps after the stage's at FF. The run counts
+  from the merge's stage registers into its buffers' entries (on the worst
+  such path in the global-route estimate, the entry's clock came 130 ps
+  after the stage register's at FF). The run counts
   ``res_ready``'s budget from ``g_skid[3].entry[184]``, the register nearest
   the mean arrival, at 0.625 ns at SS, and four hold buffers (about 110 ps)
   stand on the port's shared wire. The flow's ECO read +10.7 ps on the same
