@@ -142,7 +142,8 @@ Then the top's whole run again, ``signoff run signoff/ipe_top.toml --record
   58.6 mW of its own run: mid-height of the bank, where its band leaves it
   no M6 supply pins, and the top's M7 straps (0.544 um at a pitch of 10.8 um)
   reach its pins only below and above the band. The first run's IR pass
-  counted the partitions from Liberty alone.
+  counted the partitions from Liberty alone. With its pending row written,
+  ``signoff run signoff/ipe_top.toml --only ir -j 8`` found the group OPEN.
 * lvs: no short (1 in r24, 31 in r22).
 * drc: 16 markers of M4.W.3 in the 190 windows drawn (r24: about 35,000 in
   five M4 and M5 rules), all at x 154.56 to 154.70 um, y 196.8 to 197.6 um,
