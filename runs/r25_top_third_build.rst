@@ -163,9 +163,11 @@ Then the top's whole run again, ``signoff run signoff/ipe_top.toml --record
   such path in the global-route estimate, the entry's clock came 130 ps
   after the stage register's at FF). The run counts
   ``res_ready``'s budget from ``g_skid[3].entry[184]``, the register nearest
-  the mean arrival, at 0.625 ns at SS, and four hold buffers (about 110 ps)
-  stand on the port's shared wire. The flow's ECO read +10.7 ps on the same
-  database; why its reference stood earlier was not traced in this build.
+  the mean arrival, at 0.625 ns at SS, 42 ps after the mean of the flow's
+  clock report on the final database (0.583 ns), and four hold buffers
+  (about 110 ps) stand on the port's shared wire. The flow's ECO read +10.7
+  ps on the same database; where the two references part was not traced in
+  this build.
 * levels: the partitions' runs say OPEN.
 * bench, design, size, structure, equivalence, coverage, parasitics,
   placement, corners, crossings, gate-level simulation, RTL, constrained,

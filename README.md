@@ -78,8 +78,8 @@ Open, each with its figure in `signoff/pending`:
   lie 66.8 ps from the mean on one leaf with a long input wire.
 - The top misses setup by 58.7 ps on `res_ready`'s paths (the flow read +10.7
   ps on the same database: the sign-off run counts the port's budget from a
-  register 33 ps later than the flow's, and four hold buffers stand on the
-  port's wire), and hold by 16.1 ps from the merge's stage registers into its
+  register at 0.625 ns, 42 ps after the mean in the flow's clock report, and
+  four hold buffers stand on the port's wire), and hold by 16.1 ps from the merge's stage registers into its
   buffers; slew on 46 pins (a clock gate's scan enable among them), port skew
   on 2 registers. Flat timing reads -27.9 ps of setup and -16.1 ps of hold.
 - The top's static drop is 2.09% on VDD and 2.15% on VSS against 1.5%,
