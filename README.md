@@ -55,7 +55,7 @@ the M7 straps over the decoder to the rest (r25), its merged GDS keeps each
 partition's vias apart from its own (r24's DRC markers and LVS short came
 from cells merged by name), and its scan chains are whole. The own checks
 pass on every level's final database: layout, spares, scan flush (r25); the
-reset simulation passed in r24, and the RTL has not changed since. `make ci` passed on a clean clone of `2e74e47` (9 steps);
+reset simulation passed in r24, and the RTL has not changed since. `make ci` passed on clean clones of `2e74e47` and `0a54142` (9 steps each);
 later commits change only the records, the README and the pending rows.
 
 The partitions' databases are those of r23. Flow changes since then (the
