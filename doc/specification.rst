@@ -606,11 +606,11 @@ Power grid
 
 Partitions have M1 and M2 rails, vertical M5 straps that also reach the macros'
 M4 supply pins, and horizontal M6 straps outside the reserved band. In a bank
-the M5 straps (0.312 um at a pitch of 2.16 um) run the full height over the
+the M5 straps (0.312 um at a pitch of 1.92 um) run the full height over the
 macros, so that the cells in the open middle of the band and the macros
 between it and the M6 straps are fed along them. Their
-supply pins are the M6 straps. The top has vertical M7 straps over the whole
-die, joined to the partitions' M6 straps and to the top's M5 and M6 straps in
+supply pins are the M6 straps. The top has vertical M7 straps (0.544 um, a
+pair at a pitch of 5.4 um) over the whole die, joined to the partitions' M6 straps and to the top's M5 and M6 straps in
 the channels and strips, and a core ring of M6 and M7 in the 1.08 um margin
 to which the M7 straps run. The decoder spans the core's full height, so no
 M6 strap of the top crosses it; the ring's M6 sides pass under it and tie its

@@ -1,30 +1,51 @@
 # Whole build and sign-off of every level, with the project's own checks
+#
+# Each sign-off run and own check leaves its exit status in
+# build/status/NAME, so that with 'make -j' the partitions' runs go on beside
+# the top's build and a failure stops nothing else. 'make signoff' then fails
+# if any status is not 0. SIGNOFF_JOBS is the cores of each signoff run.
 
 SIGNOFF_LEVELS := ipe_bank ipe_decoder ipe_top
+SIGNOFF_JOBS ?= 4
 FINAL_GDS := $(foreach level,$(SIGNOFF_LEVELS),build/$(level)/6_final.gds)
 OWN_CHECKS := check-reset-x check-scan-final check-layout check-spares flat-timing
+SIGNOFF_STATUS := $(addprefix build/status/signoff-,$(SIGNOFF_LEVELS)) $(addprefix build/status/,$(OWN_CHECKS))
 
 .PHONY: signoff signoff-runs own-checks check-scan-final $(addprefix signoff-,$(SIGNOFF_LEVELS))
 
 check-scan-final: $(foreach level,$(SIGNOFF_LEVELS),build/$(level)/6_final.odb) | $(LIB_STAMP)
 	STAGE=6_final scripts/scan_flush.sh
 
-# Partitions first: the top's run needs their runs' verdicts.
 signoff-ipe_bank: build/ipe_bank/6_final.gds
-	signoff run signoff/ipe_bank.toml
+	signoff run signoff/ipe_bank.toml -j $(SIGNOFF_JOBS)
 
 signoff-ipe_decoder: build/ipe_decoder/6_final.gds
-	signoff run signoff/ipe_decoder.toml
+	signoff run signoff/ipe_decoder.toml -j $(SIGNOFF_JOBS)
 
+# The top's run reads the partitions' verdicts, so it waits for their runs.
 signoff-ipe_top: build/ipe_top/6_final.gds $(call PARTITION_VIEWS,ipe_bank) $(call PARTITION_VIEWS,ipe_decoder) \
   build/ipe_bank/ipe_bank_typical.lib build/ipe_decoder/ipe_decoder_typical.lib
-	signoff run signoff/ipe_top.toml
+	signoff run signoff/ipe_top.toml -j $(SIGNOFF_JOBS)
 
-# Every check runs, and the target fails at the end if any of them failed.
-signoff: $(FINAL_GDS)
+# A status file is written whatever the run's outcome, and every status is
+# made again on each 'make signoff'.
+build/status/signoff-ipe_bank: build/ipe_bank/6_final.gds FORCE
+build/status/signoff-ipe_decoder: build/ipe_decoder/6_final.gds FORCE
+build/status/signoff-ipe_top: build/ipe_top/6_final.gds build/ipe_bank/ipe_bank_typical.lib \
+  build/ipe_decoder/ipe_decoder_typical.lib FORCE | build/status/signoff-ipe_bank build/status/signoff-ipe_decoder
+build/status/check-reset-x: FORCE
+build/status/check-scan-final build/status/check-layout build/status/check-spares build/status/flat-timing: $(FINAL_GDS) FORCE
+
+build/status/%:
+	@mkdir -p $(@D)
+	@status=0; $(MAKE) --no-print-directory $* > build/status/$*.log 2>&1 || status=$$?; \
+	  echo $$status > $@; tail -n 5 build/status/$*.log; echo "$*: exit status $$status"
+
+signoff: $(SIGNOFF_STATUS)
 	@failed=""; \
-	for target in $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	for name in $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(OWN_CHECKS); do \
+	  test -s build/status/$$name || { echo "$$name: no status"; failed="$$failed $$name"; continue; }; \
+	  test "$$(cat build/status/$$name)" = 0 || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every run and check passed"

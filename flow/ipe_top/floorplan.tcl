@@ -80,7 +80,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_ring -grid core -layers {M6 M7} -widths {0.288 0.288} -spacings {0.096 0.096} -core_offsets {0.12 0.12}
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0 -extend_to_core_ring
+# M7 pairs at 5.4 um: at 10.8 um the static drop over the west banks read
+# 2.09% (VDD) in the sign-off run of r25, and 0.92% with the grid of that
+# database redrawn at 5.4 um and the same powers; 1.088 um straps at 10.8 um
+# read 1.77%. The bank's current enters its M6 pins only where M7 crosses them.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
