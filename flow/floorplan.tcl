@@ -17,6 +17,7 @@ puts "scan flops [swap_scan_flops]"
 puts "clock gates on scan_en [connect_clock_gate_enables]"
 
 source flow/$block_name/floorplan.tcl
+puts "SRAM supply pads widened [widen_macro_pin_pads]"
 
 # The drop analysis reads the partitions' M6 pins as open at the top, though
 # their M6 to M7 vias are in place, so there the check only reports.

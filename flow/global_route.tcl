@@ -56,12 +56,32 @@ estimate_parasitics -global_routing
 report_stage 5_grt_pre_repair
 report_clock_tree 5_grt_pre_repair
 
+# Where a level sets round_repair_design (the top), the SDC's case analysis
+# holds scan_en at 0 and repair_design left its nets alone: a clock gate's
+# scan enable 140 um from its branch read 0.634 ns of slew at sign-off
+# (r25), which checks the pin in func mode all the same. On r25's
+# global-route database (placement estimate) repair_design with scan_en held
+# left that net at 351 ps, and with scan_en free buffered it and left no slew
+# or capacitance miss. There the repair and the count of misses run with
+# scan_en free.
+proc with_scan_en_free {script} {
+  set port {}
+  if {[info exists ::round_repair_design] && $::round_repair_design} { set port [get_ports -quiet scan_en] }
+  if {[llength $port]} { unset_case_analysis $port }
+  set result [uplevel 1 $script]
+  if {[llength $port]} { set_case_analysis 0 $port }
+  return $result
+}
+proc repair_design_here {} {
+  with_scan_en_free { repair_design -slew_margin 20 -cap_margin 10 }
+}
+
 # Repair on the routed estimate, then route again from scratch. The
 # incremental router crashed (signal 11 in endIncremental) on the bank after
 # setup and hold repair.
 # The bank's 31 and the decoder's 3 slew misses after extraction (r19, r22)
 # were long nets that met the limit on this estimate with a 10% margin.
-repair_design -slew_margin 20 -cap_margin 10
+repair_design_here
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
@@ -85,7 +105,7 @@ proc worst_ps {min_max} {
 # partitions met their limits without it (r23).
 proc electrical_violations {} {
   if {![info exists ::round_repair_design] || !$::round_repair_design} { return 0 }
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  return [with_scan_en_free { expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]} }]
 }
 for {set round 1} {$round <= 2} {incr round} {
   set setup [worst_ps max]
@@ -94,7 +114,7 @@ for {set round 1} {$round <= 2} {incr round} {
   puts [format "round %d: setup wns %.1f ps, hold wns %.1f ps, %d slew or capacitance violations" $round $setup $hold $electrical]
   if {$setup >= 0 && $hold >= 0 && $electrical == 0} { break }
   if {[info exists round_repair_design] && $round_repair_design} {
-    repair_design -slew_margin 20 -cap_margin 10
+    repair_design_here
   }
   repair_timing -setup -setup_margin 10 -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10

@@ -547,3 +547,49 @@ proc restitch_scan_chains {} {
   }
   return $chains
 }
+
+# The SRAMs' M4 supply pins are 0.096 um tall, a width that the M4 width
+# table leaves out (0.024, 0.12, 0.216, ...), and the SRAMs' layouts are
+# empty, so each M4 pad of an M4-M5 supply via on them stands alone in the
+# GDS, 0.096 um tall (M4.W.3 in the top's sign-off run of r25, inside a bank).
+# Each such pad gets an M4 box 0.120 um tall about the via's centre. Returns
+# the number of pads widened.
+proc widen_macro_pin_pads {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set m4 [$tech findLayer M4]
+  set half [expr {round(0.060 * [$block getDbUnitsPerMicron])}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[string match fake* [[$inst getMaster] getName]]} { lappend macros [$inst getBBox] }
+  }
+  set count 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      set boxes {}
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} continue
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL" || $via eq ""} { set via [$sbox getTechVia] }
+        if {[[$via getBottomLayer] getName] ne "M4" || [[$via getTopLayer] getName] ne "M5"} continue
+        lassign [$sbox getViaXY] x y
+        set inside 0
+        foreach box $macros {
+          if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} { set inside 1; break }
+        }
+        if {!$inside} continue
+        foreach shape [$via getBoxes] {
+          if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "M4"} {
+            lappend boxes [list [expr {$x + [$shape xMin]}] [expr {$x + [$shape xMax]}] [expr {$y - $half}] [expr {$y + $half}]]
+          }
+        }
+      }
+      foreach box $boxes {
+        lassign $box x0 x1 y0 y1
+        odb::dbSBox_create $swire $m4 $x0 $y0 $x1 $y1 STRIPE
+        incr count
+      }
+    }
+  }
+  return $count
+}
