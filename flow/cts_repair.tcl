@@ -18,10 +18,16 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 
 # Port budgets count from the mean arrival at the registers once the tree exists.
+# at_mean_arrival picks the register nearest the mean clock arrival when the
+# SDC is read, and the port budgets count from that register's arrival. Read
+# before any parasitics, it picked by ideal wires: r25's timing ECO read the
+# top at +10.7 ps, while the same database with the SDC read after its SPEF
+# read -53.9 ps on res_ready's paths (-58.7 ps with the slow corner alone, as
+# the sign-off run read). So the SDC is read after the parasitics.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # A partition's clock tree, seen from the top, runs from its pin to its
 # registers over the insertion range that its timing view gives. The top's

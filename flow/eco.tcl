@@ -38,15 +38,21 @@ if {[info exists ::env(ECO_APPLY)]} {
   exit
 }
 
-set ::clock_tree_built 1
-read_sdc constraints/$block_name.func.sdc
-set_propagated_clock [all_clocks]
+# at_mean_arrival picks the register nearest the mean clock arrival when the
+# SDC is read, and the port budgets count from that register's arrival. Read
+# before any parasitics, it picked by ideal wires: r25's timing ECO read the
+# top at +10.7 ps, while the same database with the SDC read after its SPEF
+# read -53.9 ps on res_ready's paths (-58.7 ps with the slow corner alone, as
+# the sign-off run read). So the SDC is read after the parasitics.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/5_route.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/5_route.spef
 }
+set ::clock_tree_built 1
+read_sdc constraints/$block_name.func.sdc
+set_propagated_clock [all_clocks]
 report_stage 5_route
 
 # A path's pins from its endpoint back to its startpoint, without the clock

@@ -34,14 +34,15 @@ write_verilog $out/6_final.v
 
 # The router's patches are dropped by extraction, so the database and DEF
 # are written first.
-set ::clock_tree_built 1
-read_sdc constraints/$block_name.func.sdc
-set_propagated_clock [all_clocks]
+# The SDC is read after the parasitics (see the timing ECO).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/6_final.spef
 }
+set ::clock_tree_built 1
+read_sdc constraints/$block_name.func.sdc
+set_propagated_clock [all_clocks]
 report_stage 6_final
 report_clock_tree 6_final

@@ -10,10 +10,17 @@ read_platform $macros [partition_lefs $blackboxes]
 read_corners $macros [partition_libs $blackboxes]
 read_db $out/4_cts.odb
 set_dont_use $dont_use_cells
+# at_mean_arrival picks the register nearest the mean clock arrival when the
+# SDC is read, and the port budgets count from that register's arrival. Read
+# before any parasitics, it picked by ideal wires: r25's timing ECO read the
+# top at +10.7 ps, while the same database with the SDC read after its SPEF
+# read -53.9 ps on res_ready's paths (-58.7 ps with the slow corner alone, as
+# the sign-off run read). So the SDC is read after the parasitics.
+set_parasitics_model
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/$block_name.func.sdc
 set_propagated_clock [all_clocks]
-set_parasitics_model
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
 # The first detailed route of the bank spent 25 minutes a pass with 46% of M2

@@ -116,13 +116,16 @@ Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
 
     make bank-final decoder-final top-final   # each level to GDS: synthesis, floorplan, placement, tree, routes, timing ECO, fill
     make bank-abstract decoder-abstract       # partition views (LEF, Liberty one corner a session)
-    make signoff                              # every level to GDS, signoff run at each level and the own checks
+    make -j3 THREADS=7 signoff                # every level to GDS, signoff run at each level and the own checks
     make check-layout check-spares check-scan-final flat-timing   # own checks on the final databases
     make check-reset-x                        # four-state reset simulation
     make images images-final                  # layout pictures
     make ci                                   # the test command: the landing checks
 
-`make signoff` fails if any level's run or any own check fails. Each own check
+`make signoff` fails if any level's run or any own check fails. Each run and
+check leaves its exit status and log in `build/status/`, so that with `-j3` the
+partitions build side by side and their sign-off runs go on beside the top's
+build (`SIGNOFF_JOBS`, default 4, sets each run's cores). Each own check
 has a `-bad` target that runs it on a broken input, where it must fail.
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at every level,
 takes the bank through placement and fails on an unconstrained endpoint, a
