@@ -552,13 +552,17 @@ proc restitch_scan_chains {} {
 # table leaves out (0.024, 0.12, 0.216, ...), and the SRAMs' layouts are
 # empty, so each M4 pad of an M4-M5 supply via on them stands alone in the
 # GDS, 0.096 um tall (M4.W.3 in the top's sign-off run of r25, inside a bank).
-# Each such pad gets an M4 box 0.120 um tall about the via's centre. Returns
-# the number of pads widened.
+# Each such pad gets an M4 box 0.120 um tall about the via's centre. Pads
+# of other heights keep their shape: the 1x5 arrays' pads are 0.024 um tall,
+# a width in the table, and widened to 0.120 um they broke M4.AUX.3 ('M4 may
+# not bend') at their corners in the bank's sign-off run of r26, at (95.85,
+# 36.48) and (96.13, 36.48) um. Returns the number of pads widened.
 proc widen_macro_pin_pads {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set m4 [$tech findLayer M4]
   set half [expr {round(0.060 * [$block getDbUnitsPerMicron])}]
+  set pin_height [expr {round(0.096 * [$block getDbUnitsPerMicron])}]
   set macros {}
   foreach inst [$block getInsts] {
     if {[string match fake* [[$inst getMaster] getName]]} { lappend macros [$inst getBBox] }
@@ -580,6 +584,7 @@ proc widen_macro_pin_pads {} {
         if {!$inside} continue
         foreach shape [$via getBoxes] {
           if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "M4"} {
+            if {[$shape yMax] - [$shape yMin] != $pin_height} continue
             lappend boxes [list [expr {$x + [$shape xMin]}] [expr {$x + [$shape xMax]}] [expr {$y - $half}] [expr {$y + $half}]]
           }
         }
