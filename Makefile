@@ -30,10 +30,14 @@ all: top-place images
 
 # A stage reruns when the hash of its inputs' content changes. Each .sum file
 # is rewritten only then, so make compares dates of content, not of files.
+# The sub-makes of 'make -j signoff' hash the same files at once: with one
+# shared temporary name one of them found it gone, failed, and make deleted
+# the .sum, so the next sub-make synthesized the bank again (r26). Each
+# writes a temporary file of its own and moves it in whole.
 define content_hash
 	@mkdir -p $(@D)
-	@sha256sum $(1) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sum="$$(sha256sum $(1) | sha256sum)"; \
+	  if [ "$$sum" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$sum" > $@.new.$$$$ && mv -f $@.new.$$$$ $@; fi
 endef
 
 # run-time copy of the Liberty files
