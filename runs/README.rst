@@ -50,9 +50,14 @@ r25    ipe_top      global route    n/a       n/a       -143.1      0          n
 r25    ipe_top      sign-off run    -58.7     -1568.0   -16.1       0          0      2,692       grid, LVS, scan pass
 r25    ipe_bank     detailed route  +14.2     0         +8.2        0          2      4,444       M5 pitch 5.76 um (trial)
 r25    all          flat timing     -27.9     -367.2    -16.1       n/a        n/a    n/a         top's own paths
+r26    ipe_decoder  sign-off run    +9.2      0         +5.9        0          0      4,517       signed off
+r26    ipe_bank     sign-off run    +38.3     0         +5.1        0          27     5,085       route, pads, LVS
+r26    ipe_top      sign-off run    -132.9    -132.9    -46.8       0          0      2,675       long wires at GRT
+r26    all          flat timing     -132.9    -4209.2   -32.2       n/a        n/a    n/a         top's own paths
+r26    ipe_bank     ECO (trial)     n/a       n/a       n/a         n/a        n/a    n/a         reroute is a full route
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a
-picture of each level's final layout (r23, r25) and of the bank and the top at
+picture of each level's final layout (r26) and of the bank and the top at
 global route (r13, r14), drawn from each level's DEF by
 ``scripts/layout_image.py``.
