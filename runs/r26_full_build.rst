@@ -253,7 +253,7 @@ and passed design, size, structure, equiv, crossings, placement, bench,
 grid, rtl, parasitics, corners, power, coverage, routing, macros,
 constrained, exceptions, sdc and gatesim. Its DRC had run 52 of its 190
 windows after 32 minutes, at three at a time, when it was stopped at 03:59:
-at that pace it would have ended after the session's time. The pending rows
+at that pace it would have run about 75 minutes more. The pending rows
 were rewritten from these lines (the IR row and r25's M4.W.3 row removed,
 rows added for capacitance and the LVS short), and the top's run was made
 again on the same build with ``-j 12``:
