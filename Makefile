@@ -28,7 +28,8 @@ FLOOR_IN_ipe_top := $(call PARTITION_VIEWS,ipe_bank) $(call PARTITION_VIEWS,ipe_
 
 all: top-place images
 
-# A stage reruns when the hash of its inputs' content changes. Each .sum file
+# A stage reruns when the hash of its inputs' content changes. A level's
+# hooks (flow/LEVEL/hooks/STAGE_*.tcl) count for its own stages only. Each .sum file
 # is rewritten only then, so make compares dates of content, not of files.
 # The sub-makes of 'make -j signoff' hash the same files at once: with one
 # shared temporary name one of them found it gone, failed, and make deleted
@@ -78,7 +79,8 @@ build/%/3_place.odb: build/%/place.sum
 
 # clock tree
 build/%/cts.sum: FORCE build/%/3_place.odb
-	$(call content_hash,build/$*/3_place.odb flow/cts.tcl flow/cts_repair.tcl flow/$*/setup.tcl flow/$*/clock.tcl constraints/$*.func.sdc $(COMMON_PNR))
+	$(call content_hash,build/$*/3_place.odb flow/cts.tcl flow/cts_repair.tcl flow/$*/setup.tcl flow/$*/clock.tcl constraints/$*.func.sdc $(COMMON_PNR) \
+	  $(wildcard flow/$*/hooks/cts_*.tcl))
 
 build/%/4_cts.odb: build/%/cts.sum
 	BLOCK=$* $(OPENROAD) flow/cts.tcl > build/$*/cts.log 2>&1 || (tail -20 build/$*/cts.log; exit 1)
@@ -87,7 +89,7 @@ build/%/4_cts.odb: build/%/cts.sum
 # global routing and repair
 build/%/grt.sum: FORCE build/%/4_cts.odb
 	$(call content_hash,build/$*/4_cts.odb flow/global_route.tcl flow/$*/setup.tcl flow/$*/clock.tcl \
-	  constraints/$*.func.sdc $(COMMON_PNR))
+	  constraints/$*.func.sdc $(COMMON_PNR) $(wildcard flow/$*/hooks/grt_*.tcl))
 
 build/%/5_1_grt.odb: build/%/grt.sum
 	BLOCK=$* $(OPENROAD) flow/global_route.tcl > build/$*/global_route.log 2>&1 || (tail -20 build/$*/global_route.log; exit 1)

@@ -63,6 +63,7 @@ puts "buffers removed from clock nets [llength $clock_buffers]"
 
 # tree
 source flow/$block_name/clock.tcl
+source_hooks cts_before_tree
 clock_tree_synthesis {*}$clock_tree_args
 
 # leaf buffers beside their registers
@@ -338,7 +339,10 @@ foreach {inst iterms} $macro_clock_pins {
 # The tree builder balances each partition's clock pin against the top's
 # registers by the insertion delay in its timing view, but drives the pin over
 # a long wire across the channels. A buffer beside each pin takes that wire.
-foreach name $blackboxes {
+# A level that sets partition_clock_hop builds each pin's branch itself, in
+# its own steps after the tree (flow/LEVEL/hooks).
+if {[info exists partition_clock_hop]} { set blackbox_pins {} } else { set blackbox_pins $blackboxes }
+foreach name $blackbox_pins {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $name} continue
     set pin [$inst findITerm $clock_name]
@@ -350,6 +354,7 @@ foreach name $blackboxes {
   }
 }
 
+source_hooks cts_after_tree
 global_connect
 puts "scan chains reordered by leaf [restitch_scan_chains]"
 detailed_placement

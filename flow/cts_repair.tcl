@@ -98,6 +98,7 @@ if {[llength $blackboxes]} {
   estimate_parasitics -placement
 }
 report_clock_tree 4_cts_pre_repair
+source_hooks cts_before_repair
 
 # setup and hold at both corners, hold with the delay cells freed
 repair_design -slew_margin 10 -cap_margin 10
@@ -111,6 +112,7 @@ check_placement -verbose
 global_connect
 estimate_parasitics -placement
 
+source_hooks cts_after_repair
 write_db $out/4_cts.odb
 report_stage 4_cts
 report_clock_tree 4_cts

@@ -54,6 +54,7 @@ set ::clock_tree_built 1
 read_sdc constraints/$block_name.func.sdc
 set_propagated_clock [all_clocks]
 report_stage 5_route
+report_clock_tree 5_route
 
 # A path's pins from its endpoint back to its startpoint, without the clock
 # tree that the path lists ahead of the startpoint.

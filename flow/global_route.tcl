@@ -58,6 +58,7 @@ if {![llength $blackboxes]} {
 set congestion_args [expr {[llength $blackboxes] ? "-allow_congestion" : ""}]
 
 # global route
+source_hooks grt_before_route
 global_route {*}$congestion_args -congestion_iterations 30 -congestion_report_file $out/reports/5_grt.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_grt_pre_repair
@@ -79,8 +80,13 @@ proc with_scan_en_free {script} {
   if {[llength $port]} { set_case_analysis 0 $port }
   return $result
 }
+# Where a level sets repair_max_wire_length (um), no repaired net keeps a
+# longer wire: the top's setup miss of r26 ended on a 72.9-fF wire of 365 ps
+# (1.09 ns of slew) that the rounds had left.
 proc repair_design_here {} {
-  with_scan_en_free { repair_design -slew_margin 20 -cap_margin 10 }
+  set args {-slew_margin 20 -cap_margin 10}
+  if {[info exists ::repair_max_wire_length]} { lappend args -max_wire_length $::repair_max_wire_length }
+  with_scan_en_free { repair_design {*}$args }
 }
 
 # Repair on the routed estimate, then route again from scratch. The
@@ -114,7 +120,9 @@ proc electrical_violations {} {
   if {![info exists ::round_repair_design] || !$::round_repair_design} { return 0 }
   return [with_scan_en_free { expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]} }]
 }
-for {set round 1} {$round <= 2} {incr round} {
+# A level may set grt_rounds for more or fewer rounds.
+if {![info exists grt_rounds]} { set grt_rounds 2 }
+for {set round 1} {$round <= $grt_rounds} {incr round} {
   set setup [worst_ps max]
   set hold [worst_ps min]
   set electrical [electrical_violations]
@@ -133,6 +141,7 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 puts [format "after the rounds: setup wns %.1f ps, hold wns %.1f ps, %d slew or capacitance violations" [worst_ps max] [worst_ps min] [electrical_violations]]
 
+source_hooks grt_after_rounds
 write_db $out/5_1_grt.odb
 report_stage 5_grt
 report_clock_tree 5_grt

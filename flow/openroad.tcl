@@ -14,6 +14,19 @@ proc read_platform {macros {extra_lefs {}}} {
   }
 }
 
+# A level's own steps at named points of a stage: each file
+# flow/BLOCK/hooks/STAGE_POINT.tcl that exists is sourced there, at global
+# level. The stage's hash holds the level's hooks of that stage, so a hook
+# reruns its own level only.
+proc source_hooks {name} {
+  global block_name
+  set file flow/$block_name/hooks/$name.tcl
+  if {[file exists $file]} {
+    puts "hook $file"
+    uplevel #0 [list source $file]
+  }
+}
+
 proc read_corners {macros {extra_libs {}}} {
   global corner_names
   define_corners slow fast
@@ -381,6 +394,16 @@ proc report_clock_tree {stage} {
     set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
   }
   puts $summary [format "clock-pin slew, worst corner %.1f ps" $worst_slew]
+  # each partition's clock pin, whose arrival the top's tree sets
+  global blackboxes
+  sta::worst_slack_cmd max
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $blackboxes} continue
+    set pin [get_pins [$inst getName]/$clock_name]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    puts $summary [format "partition clock pin %s/%s arrival slow %.1f ps fast %.1f ps" [$inst getName] $clock_name \
+      [expr {[dict get $times $clock_name slow] * 1e12}] [expr {[dict get $times $clock_name fast] * 1e12}]]
+  }
   close $summary
   puts [read [set file [open $dir/$stage.clock]]][close $file]
   report_clock_skew -setup -digits 1 >> $dir/$stage.clock

@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.032]
+
+# Outline: the bank's outline at the specification's 52% utilization of the frozen RTL's placed area (136.73 x 95.04 um at 52.5%), with one percent for the placement grid.
+[[goal]]
+figure = "die_area_um2"
+max = 13120

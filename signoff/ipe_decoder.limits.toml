@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.032]
+
+# Outline: the decoder's outline at the specification's 54% utilization of the frozen RTL's placed area (63.94 x 208.98 um at 54.7%), with one percent for the placement grid.
+[[goal]]
+figure = "die_area_um2"
+max = 13500

@@ -74,3 +74,8 @@ max = 22
 [[goal]]
 figure = "bench_lane_rate"
 min = 0.98
+
+# Outline: the 2:1 top outline that holds the decoder and the four banks at their utilization with channels of at most 12 um (423.36 x 211.68 um), with one percent for the placement grid.
+[[goal]]
+figure = "die_area_um2"
+max = 90500

@@ -152,11 +152,53 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 straps run the full height, over the macros too, so that the cells in
-# the open middle of the band and the macros between it and the M6 straps
-# are fed along them. At this pitch an 8.36 um macro column gets at least four
-# straps, 1.25 um of M5, a net.
-add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.216 -pitch 1.92 -offset 0.3
+# M5 pairs stand on one grid of 1.92 um. Over the macro columns every slot
+# of it holds a pair: the band takes the M6 away there, and the macros and
+# the cells beside them in the band are fed along these straps, at least
+# 1 um of M5 a net over each column (the specification's rule for the macro
+# columns). Over the logic between the columns only every third slot does
+# ($logic_m5_pitch um): the dense pairs of r13 to r26 over the whole bank,
+# with an M2-to-M5 via stack at every rail they cross, took about 40% of the
+# M5 tracks and stood where the bank's M3 wires met the supplies (25 routing
+# violations, 14 shorts and two LVS shorts in r26, 17 of them at the entry
+# pins in the west logic). The straps stay whole from south to north, so
+# that those in the band between a column's two macros reach the M6 straps.
+set m5_pitch 1.92
+set m5_offset 0.3
+set m5_pair [expr {2 * 0.312 + 0.216}]
+set logic_every [expr {round($logic_m5_pitch / $m5_pitch)}]
+set core_x [expr {[[$block getCoreArea] xMin] / double($unit)}]
+set column_spans {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend column_spans [list [expr {[$box xMin] / double($unit) - $halo}] [expr {[$box xMax] / double($unit) + $halo}]]
+}
+set slots {}
+for {set k 0} {$core_x + $m5_offset + $k * $m5_pitch + $m5_pair <= $core_x + $core_width} {incr k} {
+  set x0 [expr {$core_x + $m5_offset + $k * $m5_pitch}]
+  set x1 [expr {$x0 + $m5_pair}]
+  set over_column 0
+  foreach span $column_spans {
+    if {$x1 > [lindex $span 0] && $x0 < [lindex $span 1]} { set over_column 1 }
+  }
+  if {$over_column || $k % $logic_every == 0} { lappend slots $k }
+}
+# one stripe command for each run of neighbouring slots
+set runs {}
+foreach k $slots {
+  if {[llength $runs] && [lindex $runs end 1] == $k - 1} {
+    lset runs end 1 $k
+  } else {
+    lappend runs [list $k $k]
+  }
+}
+foreach run $runs {
+  lassign $run first last
+  add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.216 -pitch $m5_pitch \
+    -offset [expr {$m5_offset + $first * $m5_pitch}] -number_of_straps [expr {$last - $first + 1}]
+}
+puts "M5 supply pairs: [llength $slots] on [llength $runs] runs"
 
 # M6 straps below and above the band only
 set strap_pitch 5.4

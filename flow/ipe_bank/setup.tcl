@@ -20,6 +20,9 @@ set placement_growth 1.01
 # The outline is fixed at the size that the sizing above gave (r13), which
 # the specification records and the decoder's and top's floorplans follow.
 set outline {136.728 95.040}
+# M5 supply pairs over the logic between the macro columns, which are
+# dense over the columns themselves (floorplan)
+set logic_m5_pitch 5.76
 set min_layer M2
 set max_layer M6
 

@@ -24,3 +24,12 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set split_clock_gates 1
 # the tree's repeaters stand beside their loads (see the tree stage)
 set clock_repeaters_at_loads 1
+# Each partition's clock pin gets a branch of its own from the clock port,
+# a buffer every this many um (see the tree stage). At SS a BUFx12f drives
+# 40 um of the clock's M5 wire in about 10 ps of wire delay.
+set partition_clock_hop 40
+# Longest wire that the global-route stage's repair leaves, in um. At SS a
+# BUFx2 (about 4 kOhm) driving 100 um of the platform's signal wire (32 Ohm
+# and 0.173 fF an um) and a pin gives about 0.21 ns of slew at the far end,
+# against the limit of 0.32 ns; at 200 um about 0.55 ns.
+set repair_max_wire_length 100
