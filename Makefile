@@ -190,3 +190,4 @@ clean-build:
 	rm -rf $(addprefix build/,ipe_bank ipe_decoder ipe_top)
 
 include flow/checks.mk flow/flat.mk flow/layout_checks.mk flow/signoff.mk
+include eco/revb.mk

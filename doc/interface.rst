@@ -9,6 +9,10 @@ registers of ``ipe_top``, and the ports of the two partitions, fully enough to
 verify the engine from. Every figure is in core_clk cycles unless it says
 otherwise.
 
+The engine exists in two revisions. Revision B is a metal-only change of
+revision A that drops implied prices of quantity 0 and adds the RESULT_WAIT
+flag to STATUS. Everything else is the same in both.
+
 Ports of ipe_top
 ----------------
 
@@ -238,8 +242,27 @@ Q(S), Q(A) and Q(B) are the quantities of the two records that the row uses.
 The arithmetic is exact (43 bits of price and 26 of quantity are enough). A
 quantity above 2^24 - 1 is published as 2^24 - 1. A recompute publishes a
 result only when both of its records are valid. A price outside the 40-bit
-signed range is not published and is counted in the bank's ``OVERFLOWS``. A
-zero quantity is published like any other.
+signed range is not published and is counted in the bank's ``OVERFLOWS``.
+
+The implied quantity is 0 when the spread's quantity is 0, or when the leg's
+quantity shifted right by its ratio code is 0 (a leg quantity of 3 at a ratio
+of 4, for example). The two revisions treat such a result differently, and
+both take the quantity from the records that the recompute uses (see Which
+values a result uses).
+
+===========================  ===============================  ===============================
+Implied quantity 0           Revision A                       Revision B
+===========================  ===============================  ===============================
+result word                  sent, with quantity 0            none
+sequence number              used                             not used
+``RESULTS``                  counted                          not counted
+``IMPLIED_BID``, ``_ASK``    written with quantity 0          keep the last published word
+price out of range           counted in ``OVERFLOWS``         counted in ``OVERFLOWS``
+===========================  ===============================  ===============================
+
+A recompute that publishes nothing (an invalid record, a price out of range
+or, in revision B, a quantity of 0) still retires at the lane's rate and
+takes no place in the result FIFO.
 
 Which values a result uses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -327,7 +350,7 @@ Top registers
 Address  Name          Access  Use
 =======  ============  ======  ==========================================================
 0x0000   ID            RO      0x49504501
-0x0001   STATUS        mixed   bit 0 CREDIT_STALL (W1C), bit 1 reserved, reads 0, bit 2 READY (RO)
+0x0001   STATUS        mixed   bit 0 CREDIT_STALL (W1C), bit 1 RESULT_WAIT (W1C), bit 2 READY (RO)
 0x0002   TIME_LO       RW      engine time, low half
 0x0003   TIME_HI       RW      engine time, high half
 0x0004   RESULT_COUNT  RO      result words sent, the next sequence number
@@ -339,6 +362,26 @@ CREDIT_STALL is set in every cycle in which the decoder holds an entry for a
 bank that has no credit. A write with bit 0 set clears it. A clear and a set
 in one cycle leave it set. READY is 1 once the decoder and every bank have
 cleared their tables after core reset.
+
+RESULT_WAIT tells software that the consumer has held back a result since the
+flag was last cleared. It differs between the revisions as follows.
+
+===========================  ==================  =========================================
+STATUS bit 1                 Revision A          Revision B
+===========================  ==================  =========================================
+read                         0                   RESULT_WAIT
+set                          never               one cycle after every cycle in which
+                                                 ``res_valid`` is high and ``res_ready``
+                                                 is low
+write with bit 1 set         no effect           clears it, unless a set falls in the
+                                                 same cycle
+core reset                   nothing to clear    clears it
+register reset alone         nothing to clear    leaves it as it is
+===========================  ==================  =========================================
+
+The set lags the wait by one cycle because the wait is registered at the
+result port first. So a wait in the cycle just before a clear takes effect
+still leaves the flag set.
 
 A read of TIME_LO returns the low half of the engine time and saves the high
 half, which a read of TIME_HI then returns. A write of TIME_LO saves the value.
@@ -456,6 +499,7 @@ queued recompute and a write of its own record     the recompute carries the wri
 results of different banks                         order free, round robin
 two channels with an entry in one cycle            round robin among channels
 write of STATUS bit 0 and a credit stall           bit stays set
+write of STATUS bit 1 and a set of RESULT_WAIT     bit stays set (revision B)
 TIME_HI write and the count                        the loaded value stands in the next cycle
 register access and core reset                     access executed again after the reset
 register access and register reset                 abandoned, completed silently by the core side

@@ -723,21 +723,32 @@ Revision B makes two changes in metal only, with spare cells. Each is proved
 equivalent to the patched RTL and signed off again.
 
 1. Zero-quantity suppression. Each lane drops an implied price whose spread or
-   leg quantity is zero. Both source quantities are registered in the lane's
-   first compute stage, where they feed the quantity minimum. The change
-   zero-tests them there with wide spares, carries the flag one stage in a
-   spare flop, and gates the output-valid term, about 15 gates and one flop.
-   Testing two 24-bit fields with two-input gates would take about 48 gates,
-   which is why the clusters hold wide ones. Note that the test is on the
-   source quantities, so a leg quantity smaller than its ratio (1 on a leg of
-   ratio 4) still gives a result of quantity 0.
-2. RESULT_WAIT. STATUS bit 1 becomes a sticky flag, set in every cycle in
-   which ``res_valid`` is high and ``res_ready`` is low, and cleared by a
-   write with bit 1 set. A clear and a set in one cycle leave it set, as for
-   CREDIT_STALL. In revision A the bit reads 0. STATUS already has
-   write-one-to-clear bits, so the decoded write strobe exists, and a spare
-   flop and a few gates beside the status and result registers make the
-   change.
+   leg quantity is zero. The lane's first compute stage registers the quantity
+   minimum (``sum_qty``), which is zero exactly when the published quantity is,
+   because the later shift by the ratio code loses no bit. The change
+   zero-tests those 24 bits with wide spares (NOR or NAND, as the polarity of
+   each flop's output falls in the netlist) and gates only the D input of
+   ``result_publish``, about eight gates and no flop. The test starts at
+   flops, so only its last gate lands on the path of the price-fit test.
+   ``result_valid`` is left as it is, because the result FIFO returns a
+   result credit for every valid result that is not published. Gating it too
+   would keep the credit of each dropped price, and the bank would stop
+   issuing after eight of them. Since the test is on the minimum, a leg
+   quantity smaller than its ratio (1 on a leg of ratio 4) is dropped too, and
+   a price out of range is still counted in ``OVERFLOWS`` whatever its
+   quantity.
+2. RESULT_WAIT. STATUS bit 1 becomes a sticky flag, set one cycle after every
+   cycle in which ``res_valid`` is high and ``res_ready`` is low, and cleared
+   by a write with bit 1 set. A clear and a set in one cycle leave it set, as
+   for CREDIT_STALL. In revision A the bit reads 0. The wait term is
+   registered in a spare flop of the cluster beside the result register,
+   because the paths from ``res_ready`` have no slack for a run to the status
+   register (they missed their budget in r25). That flop needs no reset,
+   since ``res_valid`` is low in the last cycles of every core reset. A second
+   spare flop beside the status register holds the flag, with the core reset
+   as the last term of its D input, so a core reset clears it. STATUS already
+   has write-one-to-clear bits, so the decoded write strobe exists, and the
+   change takes two flops and a few gates.
 
 Sizing parameter
 ----------------

@@ -13,6 +13,7 @@ package ipe_model_pkg;
   localparam logic [15:0] REG_SCRATCH = 16'h0006;
   localparam logic [31:0] ID_VALUE = 32'h4950_4501;
   localparam int STATUS_CREDIT_STALL = 0;
+  localparam int STATUS_RESULT_WAIT = 1;
   localparam int STATUS_READY = 2;
 
   // decoder offsets
@@ -551,6 +552,9 @@ package ipe_model_pkg;
     longint serial;
     int entry_ids;
 
+    // revision B drops implied prices of quantity 0 and has RESULT_WAIT
+    bit revision_b;
+
     function new();
       reset();
     endfunction
@@ -758,8 +762,13 @@ package ipe_model_pkg;
       end
     endfunction
 
+    // A price out of range still counts as an overflow in revision B, whatever its quantity.
     function outcome_t outcome_of(Recompute item, record_t spread, record_t leg);
-      return implied_outcome(item.target_leg_b, item.implied_side, item.ratio_a, item.ratio_b, spread, leg);
+      outcome_t outcome;
+      outcome = implied_outcome(item.target_leg_b, item.implied_side, item.ratio_a, item.ratio_b, spread, leg);
+      if (revision_b && outcome.kind == OUTCOME_PUBLISH && outcome.qty == 0)
+        outcome.kind = OUTCOME_NONE;
+      return outcome;
     endfunction
 
     function outcome_t outcome_at(Recompute item, longint at_serial);

@@ -22,7 +22,8 @@ package ipe_tb_env_pkg;
     READY_HIGH,
     READY_LOW,
     READY_RANDOM,
-    READY_STRETCHES
+    READY_STRETCHES,
+    READY_LOW_UNTIL
   } ready_mode_e;
 
   typedef enum int {
@@ -294,6 +295,8 @@ package ipe_tb_env_pkg;
     // results
     ready_mode_e ready_mode;
     int ready_percent;
+    longint ready_low_until;
+    longint last_wait_cycle;
     int stretch_left;
     bit stretch_high;
     bit ready_driven;
@@ -354,6 +357,8 @@ package ipe_tb_env_pkg;
       verbose = $test$plusargs("verbose");
       ready_mode = READY_HIGH;
       ready_percent = 50;
+      ready_low_until = 0;
+      last_wait_cycle = -1;
       stretch_left = 0;
       stretch_high = 1;
       ready_driven = 0;
@@ -440,6 +445,8 @@ package ipe_tb_env_pkg;
       for (int c = 0; c < 4; c++)
         if (offered[c] && ready_seen[c])
           accept_beat(c);
+      if (result_offered && !ready_driven)
+        last_wait_cycle = cycle;
       if (result_offered && ready_driven)
         take_result(result_held, result_first_cycle);
       else if (result_offered && vif.core_rst_n) begin
@@ -616,6 +623,7 @@ package ipe_tb_env_pkg;
         READY_HIGH: ready = 1;
         READY_LOW: ready = 0;
         READY_RANDOM: ready = ($urandom_range(0, 99) < ready_percent);
+        READY_LOW_UNTIL: ready = (cycle >= ready_low_until);
         default: begin
           if (stretch_left <= 0) begin
             stretch_high = !stretch_high;

@@ -67,6 +67,8 @@ package ipe_tb_tests_pkg;
         "resets": test_resets();
         "updates": test_updates();
         "indexes": test_indexes();
+        "zero_quantity": test_zero_quantity();
+        "result_wait": test_result_wait();
         default: env.error({"unknown test ", name});
       endcase
     endtask
@@ -1171,14 +1173,14 @@ package ipe_tb_tests_pkg;
         entries.push_back(random_update(2, 32));
       send_entries(0, entries);
       env.wait_cycles(400);
-      env.expect_read(REG_STATUS, 32'h5, "STATUS in stall");
+      env.expect_read(REG_STATUS, 32'h5 | result_wait(1), "STATUS in stall");
       env.reg_write(REG_STATUS, 32'h1);
-      env.expect_read(REG_STATUS, 32'h5, "STATUS cleared in stall");
+      env.expect_read(REG_STATUS, 32'h5 | result_wait(1), "STATUS cleared in stall");
       env.ready_mode = READY_HIGH;
       settle("stall");
-      env.expect_read(REG_STATUS, 32'h5, "STATUS after stall");
+      env.expect_read(REG_STATUS, 32'h5 | result_wait(1), "STATUS after stall");
       env.reg_write(REG_STATUS, 32'h0);
-      env.expect_read(REG_STATUS, 32'h5, "STATUS after writing zero");
+      env.expect_read(REG_STATUS, 32'h5 | result_wait(1), "STATUS after writing zero");
       env.reg_write(REG_STATUS, 32'hFFFF_FFFE);
       env.expect_read(REG_STATUS, 32'h5, "STATUS after writing other bits");
       env.reg_write(REG_STATUS, 32'h1);
@@ -1800,7 +1802,7 @@ package ipe_tb_tests_pkg;
       entries.push_back(quote(0, s, SIDE_BID, 0, 15, 1000));
       send_entries(2, entries);
       env.wait_cycles(300);
-      env.expect_read(REG_STATUS, 32'h5, "STATUS with the queue full");
+      env.expect_read(REG_STATUS, 32'h5 | result_wait(1), "STATUS with the queue full");
       env.ready_mode = READY_HIGH;
       settle("queued recompute");
       if (count_logged(0, x, SIDE_BID, 115) != 0)
@@ -2062,6 +2064,305 @@ package ipe_tb_tests_pkg;
           end
         end
       env.log_results = 0;
+    endtask
+
+    // run: zero_quantity
+
+    function book_entry_t at_level(int bank, int index, int side, longint qty);
+      return quote(bank, index, side, 1, level[bank][index][side], qty);
+    endfunction
+
+    // results of one spread in the result log, of quantity 0 or not
+    function int spread_results(int bank, int spread, bit zero);
+      int count;
+      count = 0;
+      foreach (env.result_log[i])
+        if (env.result_log[i].value.bank == bank && env.result_log[i].value.spread_index == spread &&
+            (env.result_log[i].value.qty == 0) == zero)
+          count++;
+      return count;
+    endfunction
+
+    // Revision A publishes the zero quantities of a case and revision B none,
+    // while the other results are the same in both. With held set the entries
+    // meet a full result FIFO, because res_ready stays low for a while.
+    task zero_case(string phase, family_t family, book_entry_t entries[$], int zero_count, int other_count,
+                   bit held = 0);
+      int zero_seen;
+      int other_seen;
+      env.result_log.delete();
+      if (held)
+        env.ready_mode = READY_LOW;
+      send_entries(0, entries);
+      if (held) begin
+        env.wait_cycles(300);
+        env.ready_mode = READY_HIGH;
+      end
+      settle(phase);
+      zero_seen = spread_results(family.bank, family.spread, 1);
+      other_seen = spread_results(family.bank, family.spread, 0);
+      if (zero_count >= 0 && zero_seen != (env.model.revision_b ? 0 : zero_count))
+        env.error($sformatf("%s: %0d results of quantity 0, expected %0d", phase, zero_seen,
+                            env.model.revision_b ? 0 : zero_count));
+      if (other_count >= 0 && other_seen != other_count)
+        env.error($sformatf("%s: %0d results of other quantities, expected %0d", phase, other_seen, other_count));
+      env.check_implied(family.bank, family.leg_a, phase);
+      env.check_implied(family.bank, family.leg_b, phase);
+    endtask
+
+    task test_zero_quantity();
+      family_t plain;
+      family_t quartered;
+      family_t queued;
+      family_t filler;
+      family_t long_run;
+      book_entry_t entries[$];
+      int overflows;
+      int zero_seen;
+      int other_seen;
+
+      env.note("CASE zero quantity: implied prices whose spread or leg quantity is zero");
+      power_up();
+      plain = plan_spread(1, 2, 0, 1, 0, 0);
+      quartered = plan_spread(1, 12, 10, 11, 0, 2);
+      queued = plan_spread(2, 22, 20, 21, 0, 0);
+      filler = plan_spread(2, 32, 30, 31, 0, 0);
+      long_run = plan_spread(3, 42, 40, 41, 1, 0);
+      commit();
+      seed_quotes(1, 1, '{0, 1, 2, 10, 11, 12});
+      seed_quotes(2, 2, '{20, 21, 22, 30, 31, 32});
+      seed_quotes(3, 3, '{40, 41, 42});
+      settle("seed");
+      env.log_results = 1;
+
+      env.note("CASE zero spread quantity");
+      zero_case("zero spread", plain, '{at_level(1, plain.spread, SIDE_BID, 0)}, 2, 0);
+      zero_case("spread restored", plain, '{at_level(1, plain.spread, SIDE_BID, 500)}, 0, 2);
+
+      env.note("CASE zero leg quantity");
+      zero_case("zero leg B", plain, '{at_level(1, plain.leg_b, SIDE_BID, 0)}, 1, 0);
+      zero_case("zero leg A", plain, '{at_level(1, plain.leg_a, SIDE_ASK, 0)}, 1, 0);
+
+      env.note("CASE zero spread and leg quantities");
+      zero_case("zero spread and legs", plain, '{at_level(1, plain.spread, SIDE_BID, 0)}, 2, 0);
+      zero_case("spread restored, legs at 0", plain, '{at_level(1, plain.spread, SIDE_BID, 500)}, 2, 0);
+      zero_case("leg B restored", plain, '{at_level(1, plain.leg_b, SIDE_BID, 300)}, 0, 1);
+      zero_case("leg A restored", plain, '{at_level(1, plain.leg_a, SIDE_ASK, 400)}, 0, 1);
+
+      // Leg B has the ratio 4, so its quantity is shifted right by two before the minimum.
+      env.note("CASE leg below its ratio: leg B of ratio 4 at quantities 3 and 4");
+      zero_case("leg B of 3", quartered, '{at_level(1, quartered.leg_b, SIDE_BID, 3)}, 1, 0);
+      zero_case("spread over leg B of 3", quartered, '{at_level(1, quartered.spread, SIDE_BID, 900)}, 1, 1);
+      zero_case("leg B of 4", quartered, '{at_level(1, quartered.leg_b, SIDE_BID, 4)}, 0, 1);
+
+      // Leg A's implied bid is out of range and not published in either revision, leg B's ask is in range.
+      env.note("CASE zero quantity and a price out of range");
+      overflows = int'(env.model.bank_overflows[1]);
+      zero_case("zero spread out of range", plain, '{quote(1, plain.spread, SIDE_BID, 1, PRICE_MAX, 0)}, 1, 0);
+      if (int'(env.model.bank_overflows[1]) != overflows + 1)
+        env.error("bench: the out-of-range case gave no overflow");
+      env.expect_read(env.bank_address(1, BANK_OVERFLOWS), env.model.bank_overflows[1],
+                      "OVERFLOWS after a zero quantity out of range");
+      zero_case("spread back in range", plain, '{at_level(1, plain.spread, SIDE_BID, 500)}, 0, 2);
+
+      env.note("CASE zero quantity queued behind a full result FIFO");
+      entries.delete();
+      for (int k = 0; k < 12; k++)
+        entries.push_back(random_update(2, filler.spread));
+      entries.push_back(at_level(2, queued.spread, SIDE_BID, 0));
+      zero_case("zero queued", queued, entries, 2, 0, 1);
+      other_seen = spread_results(2, filler.spread, 0);
+      if (other_seen != 24)
+        env.error($sformatf("zero queued: %0d results ahead of it, expected 24", other_seen));
+
+      // The first update's recomputes wait while the second writes quantity 0 into the record they carry.
+      env.note("CASE zero quantity refreshed into queued recomputes");
+      entries.delete();
+      for (int k = 0; k < 12; k++)
+        entries.push_back(random_update(2, filler.spread));
+      entries.push_back(at_level(2, queued.spread, SIDE_ASK, 900));
+      entries.push_back(at_level(2, queued.spread, SIDE_ASK, 0));
+      zero_case("zero refreshed", queued, entries, -1, -1, 1);
+      zero_seen = spread_results(2, queued.spread, 1);
+      other_seen = spread_results(2, queued.spread, 0);
+      env.note($sformatf("zero refreshed: %0d results of quantity 0, %0d of others", zero_seen, other_seen));
+      if (env.model.revision_b ? (zero_seen != 0 || other_seen > 2) : (zero_seen < 2 || zero_seen + other_seen != 4))
+        env.error("zero refreshed: results do not fit the revision");
+
+      // Each suppressed recompute must return its result credit, or the bank stops after eight of them.
+      env.note("CASE zero run: 48 zero-quantity recomputes in one bank, then 12 updates that must all publish");
+      entries.delete();
+      for (int k = 0; k < 24; k++)
+        entries.push_back(at_level(3, long_run.spread, k % 2, 0));
+      for (int k = 0; k < 12; k++)
+        entries.push_back(quote(3, long_run.spread, k % 2, 1, level[3][long_run.spread][k % 2] + k, 100 + k));
+      zero_case("zero run", long_run, entries, 48, 24);
+
+      env.log_results = 0;
+      env.check_counters("zero quantity");
+    endtask
+
+    // run: result_wait
+
+    // STATUS bit 1 as the revision reads it, for a RESULT_WAIT that the case has set or not
+    function logic [31:0] result_wait(bit set);
+      return (set && env.model.revision_b) ? 32'h2 : 32'h0;
+    endfunction
+
+    // two results of the spread held at the port by res_ready low
+    task hold_results(family_t family);
+      book_entry_t entries[$];
+      env.ready_mode = READY_LOW;
+      entries.push_back(random_update(family.bank, family.spread));
+      send_entries(0, entries);
+      env.wait_cycles(80);
+    endtask
+
+    task setup_wait_family(output family_t family);
+      forget_layout();
+      family = plan_spread(0, 2, 0, 1, 0, 0);
+      commit();
+      seed_quotes(0, 0, '{0, 1, 2});
+      settle("seed");
+    endtask
+
+    task test_result_wait();
+      family_t family;
+
+      env.note("CASE result wait: STATUS bit 1 set by results held at the port, cleared by a write of one");
+      power_up();
+      setup_wait_family(family);
+      env.expect_read(REG_STATUS, 32'h4, "STATUS after start");
+
+      hold_results(family);
+      env.expect_read(REG_STATUS, 32'h4 | result_wait(1), "STATUS while results wait");
+      env.ready_mode = READY_HIGH;
+      settle("results taken");
+      env.expect_read(REG_STATUS, 32'h4 | result_wait(1), "STATUS after the results left");
+      env.reg_write(REG_STATUS, 32'h1);
+      env.expect_read(REG_STATUS, 32'h4 | result_wait(1), "STATUS after writing bit 0");
+      env.reg_write(REG_STATUS, 32'hFFFF_FFFD);
+      env.expect_read(REG_STATUS, 32'h4 | result_wait(1), "STATUS after writing every bit but bit 1");
+      env.reg_write(REG_STATUS, 32'h2);
+      env.expect_read(REG_STATUS, 32'h4, "STATUS after writing bit 1");
+      env.reg_write(REG_STATUS, 32'h2);
+      env.expect_read(REG_STATUS, 32'h4, "STATUS after a second clear");
+
+      // Results wait in every cycle of the write, so the clear lands in a cycle that also sets the bit.
+      env.note("CASE result wait set and cleared in one cycle: a clear while results wait");
+      hold_results(family);
+      env.reg_write(REG_STATUS, 32'h2);
+      env.expect_read(REG_STATUS, 32'h4 | result_wait(1), "STATUS after a clear while results wait");
+      env.ready_mode = READY_HIGH;
+      settle("clear while results wait");
+      env.expect_read(REG_STATUS, 32'h4 | result_wait(1), "STATUS after that wait");
+      env.reg_write(REG_STATUS, 32'h2);
+      env.expect_read(REG_STATUS, 32'h4, "STATUS cleared after that wait");
+
+      sweep_result_wait(family);
+      result_wait_resets(family);
+      env.check_counters("result wait");
+    endtask
+
+    // The last cycle of a wait moves across a clear, one cycle a round, from
+    // the clear's request to well after it lands. The bit reads clear up to
+    // some offset and set from there on, and the step lies inside the access.
+    // The clocks drift against each other, so the rounds may place the step
+    // one cycle apart.
+    task sweep_result_wait(family_t family);
+      int latest_clear;
+      int earliest_set;
+      int earliest_ack;
+      int rounds;
+
+      env.note("CASE result wait sweep: the last wait moved across a clear across the register crossing");
+      latest_clear = -1;
+      earliest_set = 1000;
+      earliest_ack = 1000;
+      rounds = 0;
+      for (int offset = 0; offset <= 32; offset++) begin
+        RegisterAccess clear;
+        logic [31:0] status;
+        int last_wait;
+
+        hold_results(family);
+        clear = new(1, REG_STATUS, 32'h2);
+        env.post(clear);
+        while (!clear.started)
+          @(negedge env.vif.core_clk);
+        env.ready_low_until = clear.request_cycle + offset;
+        env.ready_mode = READY_LOW_UNTIL;
+        env.finish_access(clear);
+        while (env.cycle <= env.ready_low_until + 4)
+          @(negedge env.vif.core_clk);
+        env.reg_read(REG_STATUS, status);
+        env.ready_mode = READY_HIGH;
+        last_wait = int'(env.last_wait_cycle - clear.request_cycle);
+
+        if (env.last_wait_cycle < env.ready_low_until - 1)
+          env.error($sformatf("sweep offset %0d: no result waited up to the planned cycle", offset));
+        if (!env.model.revision_b && status[STATUS_RESULT_WAIT])
+          env.error($sformatf("sweep offset %0d: STATUS bit 1 set in revision A", offset));
+        if (int'(clear.ack_cycle - clear.request_cycle) < earliest_ack)
+          earliest_ack = int'(clear.ack_cycle - clear.request_cycle);
+        if (status[STATUS_RESULT_WAIT] && last_wait < earliest_set)
+          earliest_set = last_wait;
+        if (!status[STATUS_RESULT_WAIT] && last_wait > latest_clear)
+          latest_clear = last_wait;
+        rounds++;
+
+        settle($sformatf("sweep offset %0d", offset));
+        env.reg_write(REG_STATUS, 32'h2);
+      end
+
+      env.note($sformatf("sweep: %0d rounds, latest wait cleared at %0d cycles, earliest kept at %0d",
+                         rounds, latest_clear, earliest_set));
+      env.note($sformatf("sweep: earliest acknowledge at %0d cycles", earliest_ack));
+      if (env.model.revision_b && (latest_clear < 0 || earliest_set >= earliest_ack || latest_clear > earliest_set))
+        env.error("sweep: no single step from clear to set inside the access");
+      env.expect_read(REG_STATUS, 32'h4, "STATUS after the sweep");
+    endtask
+
+    // A core reset clears RESULT_WAIT and a register reset leaves it.
+    task result_wait_resets(family_t family);
+      RegisterAccess first;
+
+      env.note("CASE result wait core reset: results wait, then a core reset alone");
+      hold_results(family);
+      first = new(0, REG_STATUS, '0);
+      pulse_core_reset();
+      env.ready_mode = READY_HIGH;
+      env.post(first);
+      env.finish_access(first);
+      if (first.abandoned || first.read_data[STATUS_RESULT_WAIT])
+        env.error($sformatf("first access after a core reset reads STATUS %08h", first.read_data));
+      wait_ready();
+      env.expect_read(REG_STATUS, 32'h4, "STATUS after a core reset");
+      setup_wait_family(family);
+
+      env.note("CASE result wait register reset: results wait, then a register reset alone");
+      hold_results(family);
+      env.ready_mode = READY_HIGH;
+      settle("before the register reset");
+      first = new(0, REG_STATUS, '0);
+      pulse_reg_reset();
+      env.post(first);
+      env.finish_access(first);
+      if (first.abandoned || first.read_data != (32'h4 | result_wait(1)))
+        env.error($sformatf("first access after a register reset reads STATUS %08h", first.read_data));
+
+      env.note("CASE result wait both resets");
+      first = new(0, REG_STATUS, '0);
+      fork
+        pulse_core_reset();
+        pulse_reg_reset();
+      join
+      env.post(first);
+      env.finish_access(first);
+      if (first.abandoned || first.read_data[STATUS_RESULT_WAIT])
+        env.error($sformatf("first access after both resets reads STATUS %08h", first.read_data));
+      wait_ready();
+      env.expect_read(REG_STATUS, 32'h4, "STATUS after both resets");
     endtask
   endclass
 

@@ -147,6 +147,7 @@ module ipe_top_tb;
 
   initial begin
     string name;
+    string revision;
     int seed;
     real period;
 
@@ -154,8 +155,14 @@ module ipe_top_tb;
       void'($urandom(seed));
     if (!$value$plusargs("test=%s", name))
       name = "workload";
+    if (!$value$plusargs("revision=%s", revision))
+      revision = "a";
 
     env = new(bus);
+    if (revision == "b")
+      env.model.revision_b = 1;
+    else if (revision != "a")
+      env.error({"unknown revision ", revision});
     env.idle_inputs();
     period = period_from_plusargs();
     tests = new(env, period, REG_PERIOD);
@@ -166,6 +173,8 @@ module ipe_top_tb;
     join_none
 
     $display("test %s, core_clk period %0.4f ns, %0d lanes", name, period, LANES);
+    if (env.model.revision_b)
+      $display("revision B: zero-quantity prices dropped, STATUS bit 1 is RESULT_WAIT");
     @(negedge bus.core_clk);
     tests.run(name);
     env.wait_cycles(20);
