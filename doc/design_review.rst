@@ -119,3 +119,155 @@ plan as written. S2 held for a first draft of the register crossing.
      - A write to the bank's VALID register clears both records of an index,
        ordered with the update pipeline, before the index is reused.
      - ``registers``, case ``S3 index reuse``
+
+Closure and revision B
+----------------------
+
+Four later changes were reviewed the same way, by reading the requirements,
+the plan of each change, the flow scripts and the run records: the top's
+clock structure (C1), the bank's power grid (C4) and the two metal-only
+changes of revision B (B1, B2). The review of C4 was made while its first
+bank was being routed, the others before their builds or scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1-1
+     - The clock repair stage can only delay a partition's pin, and nothing
+       sets the top's own mean, so a pin at the end of a long spine (bank 0,
+       283 um) stays later than its target without an error.
+     - high
+     - The tree stage delays the root of the top's own tree, by buffers
+       between the root and the register groups' spines, until the latest
+       partition pin is on time, and the repair stage then pads the others.
+     - Each pin's arrival against its target in the clock stages' reports
+       (``partition clock pin`` lines)
+   * - C1-2
+     - Branches and the top's tree that share only the port leave every
+       crossing between the top and a partition derated over both whole
+       insertions.
+     - high
+     - One root buffer beside the port drives the top's register groups and
+       both partition spines, and the partitions on one channel share their
+       spine. The rest of each path stays uncommon.
+     - Flat timing in ``func`` on the paths between levels
+   * - C1-3
+     - Nothing holds the spines after the tree stage, and each global-route
+       round routes the clock again.
+     - medium
+     - Spine, pin and delay buffers are fixed once the pins are balanced.
+       The pins' arrivals are reported at every later stage. They are not
+       balanced again after the global route.
+     - The ``partition clock pin`` lines of the global-route, routed and
+       final clock reports
+   * - C1-4
+     - Pins balanced at SS can stand 20 ps apart at FF.
+     - medium
+     - Both corners are reported. Padding uses the same buffer as the
+       spines.
+     - The same report lines at FF, and flat timing hold at FF
+   * - C1-5
+     - Spines on the default rule run beside the strips' buses, and no
+       sign-off check models coupling.
+     - low
+     - Not fixed. The record states that coupling on the clock is not
+       checked.
+     - Not covered
+   * - C4-1
+     - The dense slots follow the span of the definitions macro down over
+       about 20 by 67 um of update logic beneath it.
+     - medium
+     - Not applied to the first bank of this grid, which was already being
+       routed. To be judged by its routing violations near that area.
+     - The bank's routing check and detailed-route violations
+   * - C4-2
+     - The drop of the mixed grid had not been measured, and the logic pitch
+       alone estimated 1.79%.
+     - medium
+     - The sign-off drop of the first routed bank decides the grid.
+     - The bank's ``ir`` group, and the top's ``ir`` group on the new bank
+   * - C4-3
+     - Dense slots stay over the macros' pin-side halo, where the M4 shorts
+       at SRAM pins stood.
+     - low
+     - Not applied, as C4-1.
+     - Router violations near the SRAM pins in the routing check
+   * - C4-4
+     - A grid that lands after the top's build leaves the top's views and
+       targets out of date.
+     - low
+     - The bank is built with the grid before the top.
+     - The top's ``levels`` group
+   * - B1-1
+     - Gating ``result_valid`` keeps each dropped result's credit, and after
+       eight of them the bank's queue stops.
+     - high
+     - Only the D input of ``result_publish`` is gated.
+     - ``zero_quantity`` (48 zero recomputes, then 12 updates that must
+       publish), which fails with ``result_valid`` gated
+   * - B1-2
+     - The anchors' scan flops have QN only, and the cluster's mix of wide
+       NOR and NAND gates fits only one polarity of the quantity bits.
+     - medium
+     - To be read from revision A's netlist when the ECO script is written.
+     - The ECO script's list of the spares it takes (not yet written)
+   * - B1-3
+     - The last gate lands on ``result_publish``'s D input, at the end of the
+       second compute stage, with little slack.
+     - medium
+     - The test is on the registered minimum ``sum_qty``, one 24-bit zero
+       test and no spare flop. Slack at that input is to be read on the
+       frozen database.
+     - The ECO's own report (not yet run)
+   * - B1-4
+     - The interface did not say what ``IMPLIED``, ``RESULTS`` and
+       ``OVERFLOWS`` show for a dropped result, and a leg below its ratio
+       still published quantity 0.
+     - medium
+     - The rule is on the published quantity, so a leg below its ratio is
+       dropped too. The interface gives each revision's outcome.
+     - ``zero_quantity`` (zero spread, zero leg, both, a leg below its
+       ratio, an out-of-range price, queued and refreshed zeros)
+   * - B1-5
+     - The timing ECO's Vt swaps change layers below M1, and a reroute in a
+       fresh session reroutes the whole bank.
+     - high
+     - Revision B runs no Vt swap and no new fill, and needs a route of the
+       changed nets only.
+     - The ``frozen`` table of revision B's sign-off (not yet run)
+   * - B2-1
+     - Tapping ``res_ready`` for the set term loads a port path that already
+       missed its budget.
+     - high
+     - The wait term is registered beside the result register, and the flag
+       sets one cycle after the wait. The interface says so.
+     - ``result_wait``, and the top's port budgets in revision B's sign-off
+   * - B2-2
+     - A spare flop has no reset, so the flag could survive a core reset.
+     - medium
+     - Core reset is the controlling term of the flag's D input.
+     - ``result_wait`` (core reset alone, register reset alone, both)
+   * - B2-3
+     - Revision A has no STATUS read-select net, so the read-back needs the
+       select rebuilt from the access address.
+     - medium
+     - About eight more spare gates in the ECO.
+     - The ECO script (not yet written)
+   * - B2-4
+     - The top's revision B must use the bank's revision B views and GDS.
+     - low
+     - Revision B's top configuration takes the bank's views from the bank's
+       revision B build.
+     - Revision B's ``levels`` group (not yet run)
+
+A set and a clear of RESULT_WAIT in one cycle cannot be told apart at the
+ports, as for CREDIT_STALL, so the bench passes a version in which the clear
+wins. Only the equivalence proof of the ECO against the patched RTL covers
+that order.
+

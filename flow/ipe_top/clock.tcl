@@ -24,10 +24,10 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set split_clock_gates 1
 # the tree's repeaters stand beside their loads (see the tree stage)
 set clock_repeaters_at_loads 1
-# Each partition's clock pin gets a branch of its own from the clock port,
-# a buffer every this many um (see the tree stage). At SS a BUFx12f drives
-# 40 um of the clock's M5 wire in about 10 ps of wire delay.
-set partition_clock_hop 40
+# The partitions' clock pins hang on spines of their own from the clock
+# port, with a buffer at most this many um apart (hooks/cts_after_tree.tcl).
+# At SS a BUFx12f stage with 60 um of the clock's M5 wire takes about 40 ps.
+set partition_clock_hop 60
 # Longest wire that the global-route stage's repair leaves, in um. At SS a
 # BUFx2 (about 4 kOhm) driving 100 um of the platform's signal wire (32 Ohm
 # and 0.173 fF an um) and a pin gives about 0.21 ns of slew at the far end,
