@@ -62,6 +62,110 @@ for {set round 0} {$round < 16} {incr round} {
 }
 puts "register groups balanced with $group_delays buffers: $means"
 
+# Port registers near the mean. In the trial with register groups the
+# result counter's leaves in the east strip stood 30 ps before the mean at
+# SS, behind the group's clock gates, and single registers up to 55 ps off
+# (the specification asks for 30 ps, sign-off for about 53). A leaf whose port
+# registers are early gets a buffer ahead of its driver, an early register
+# on a shared leaf a buffer of its own, and a late one moves to the nearest
+# leaf that is on time.
+proc port_registers {} {
+  global clock_name
+  set found {}
+  set inputs [get_ports [lsearch -all -inline -not -regexp [port_names *] "^($clock_name|scan_en|reg_clk)\$"]]
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {![$end is_top_level_port]} { dict set found [[sta::sta_to_db_pin $end] getInst] 1 }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {![$start is_top_level_port]} { dict set found [[sta::sta_to_db_pin $start] getInst] 1 }
+  }
+  return [dict keys $found]
+}
+proc register_latencies {} {
+  global clock_name
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock_name] {
+    dict set times [[sta::sta_to_db_pin $pin] getInst] [expr {[dict get $corners slow] * 1e12}]
+  }
+  return $times
+}
+set port_insts {}
+foreach inst [port_registers] {
+  if {[$inst findITerm CLK] ne "NULL"} { lappend port_insts $inst }
+}
+puts "port registers [llength $port_insts]"
+set port_limit 12.0
+set leaf_delays 0
+set own_leaves 0
+set rehung 0
+for {set round 0} {$round < 6} {incr round} {
+  set times [register_latencies]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+  # leaves: their registers' times, and which are early port registers
+  set leaf_times {}
+  set early {}
+  set late {}
+  dict for {inst time} $times {
+    dict lappend leaf_times [[$inst findITerm CLK] getNet] $time
+  }
+  foreach inst $port_insts {
+    if {![dict exists $times $inst]} continue
+    set time [dict get $times $inst]
+    if {$time < $mean - $port_limit} { dict lappend early [[$inst findITerm CLK] getNet] $inst }
+    if {$time > $mean + $port_limit} { lappend late $inst }
+  }
+  if {![dict size $early] && ![llength $late]} break
+  dict for {leaf insts} $early {
+    set on_leaf [dict get $leaf_times $leaf]
+    set leaf_mean [expr {[tcl::mathop::+ {*}$on_leaf] / [llength $on_leaf]}]
+    set driver [$leaf getFirstOutput]
+    if {$leaf_mean < $mean - $port_limit && $driver ne "NULL" && [[[$driver getInst] getMaster] getName] ne ""
+        && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set buffer [$driver getInst]
+      lassign [$buffer getLocation] x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$buffer getName]/A] \
+        -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
+        -buffer_name port_leaf_delay -net_name port_leaf_delay
+      incr leaf_delays
+    } else {
+      foreach inst $insts {
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/CLK] \
+          -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
+          -buffer_name port_register_clock -net_name port_register_clock
+        incr own_leaves
+      }
+    }
+  }
+  foreach inst $late {
+    lassign [$inst getLocation] x y
+    set root_of_register [branch_root [$inst findITerm CLK]]
+    set best ""
+    dict for {leaf on_leaf} $leaf_times {
+      set leaf_mean [expr {[tcl::mathop::+ {*}$on_leaf] / [llength $on_leaf]}]
+      if {abs($leaf_mean - $mean) > $port_limit / 2} continue
+      # a leaf of the same gated branch only
+      set sink [lsearch -inline -glob [lmap iterm [$leaf getITerms] {expr {[[$iterm getMTerm] getName] eq "CLK" ? $iterm : ""}}] ?*]
+      if {$sink eq "" || [branch_root $sink] ne $root_of_register} continue
+      set driver [$leaf getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [[$driver getInst] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} { set best $leaf; set best_distance $distance }
+    }
+    if {$best eq "" || $best_distance > 25 * $unit} continue
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $best
+    incr rehung
+  }
+}
+puts [format "port registers: %d leaves delayed, %d given a leaf of their own, %d moved to a leaf on time" $leaf_delays $own_leaves $rehung]
+
 # pins by channel
 set channels {}
 foreach {inst iterm} $partition_clock_pins {
