@@ -99,6 +99,7 @@ foreach inst [port_registers] {
 }
 puts "port registers [llength $port_insts]"
 set port_limit 12.0
+set leaf_room 18
 set leaf_delays 0
 set own_leaves 0
 set rehung 0
@@ -148,7 +149,9 @@ for {set round 0} {$round < 6} {incr round} {
     dict for {leaf on_leaf} $leaf_times {
       set leaf_mean [expr {[tcl::mathop::+ {*}$on_leaf] / [llength $on_leaf]}]
       if {abs($leaf_mean - $mean) > $port_limit / 2} continue
-      # a leaf of the same gated branch only
+      # a leaf of the same gated branch only, and with room: a trial without
+      # this bound moved 197 registers and read 89.9 ps of clock-pin slew
+      if {[llength [dict get $leaf_times $leaf]] >= $leaf_room} continue
       set sink [lsearch -inline -glob [lmap iterm [$leaf getITerms] {expr {[[$iterm getMTerm] getName] eq "CLK" ? $iterm : ""}}] ?*]
       if {$sink eq "" || [branch_root $sink] ne $root_of_register} continue
       set driver [$leaf getFirstOutput]
@@ -161,6 +164,7 @@ for {set round 0} {$round < 6} {incr round} {
     set pin [$inst findITerm CLK]
     $pin disconnect
     $pin connect $best
+    dict lappend leaf_times $best [expr {$mean}]
     incr rehung
   }
 }
