@@ -11,6 +11,38 @@
 # on the spines' root buffer. Each pin hangs on a buffer of its
 # own beside it, on which the repair stage then puts its delay buffers.
 
+# The tree builder's own repair splits a long clock wire with a max_length
+# buffer and leaves it at the driver's end. In the first top build of these
+# spines one stood in the channel between the bank columns (230, 149 um) and
+# drove two registers 143 um west of it, 144.7 ps of clock-pin slew. Each
+# such buffer moves to the edge of its loads' box nearest its driver, as the
+# tree stage does with its wire repeaters, so the long wire is its driver's.
+set moved_repeaters 0
+foreach inst [$block getInsts] {
+  if {![string match max_length* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+  set driver [$input getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set xs {}
+  set ys {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set x [expr {min(max($driver_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+  set y [expr {min(max($driver_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved_repeaters
+}
+puts "clock repeaters of the tree's repair moved beside their loads $moved_repeaters"
+
 # Register groups balanced: each group's tree is delayed, by buffers ahead
 # of its tap, to the latest group's mean arrival at SS.
 proc group_of {x y} {
