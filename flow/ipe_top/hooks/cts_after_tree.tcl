@@ -45,12 +45,6 @@ puts "clock repeaters of the tree's repair moved beside their loads $moved_repea
 
 # Register groups balanced: each group's tree is delayed, by buffers ahead
 # of its tap, to the latest group's mean arrival at SS.
-proc group_of {x y} {
-  global west_column_east east_column_west east_column_east
-  if {$x > $west_column_east && $x < $east_column_west} { return channel }
-  if {$x > $east_column_east} { return east }
-  return rest
-}
 proc group_means {} {
   global clock_name unit
   estimate_parasitics -placement
@@ -59,7 +53,7 @@ proc group_means {} {
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock_name] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
     lassign [$inst getLocation] x y
-    set group [group_of [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+    set group [register_group [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
     dict lappend sums $group [expr {[dict get $corners slow] * 1e12}]
   }
   set means {}
