@@ -6,18 +6,18 @@ ipe_bank,bench_latency_cycles,20
 ipe_bank,bench_result_rate,0.9996
 ipe_bank,bench_window_end_ns,16733
 ipe_bank,bench_window_start_ns,14174.6
-ipe_bank,cell_area_um2,5043.88
+ipe_bank,cell_area_um2,5042.23
 ipe_bank,core_area_um2,12498.7
 ipe_bank,die_area_um2,12994.6
 ipe_bank,excepted_endpoints,0
 ipe_bank,exceptions,2
-ipe_bank,hold_slack_ns,0.004831
+ipe_bank,hold_slack_ns,0.008964
 ipe_bank,period_ns,1.0667
-ipe_bank,power_mw,58.6356
-ipe_bank,setup_slack_ns,0.032411
+ipe_bank,power_mw,58.6201
+ipe_bank,setup_slack_ns,0.018368
 ipe_bank,synth_cells,28074
 ipe_bank,timed_endpoints,28696
-ipe_bank,wire_length_um,244264
+ipe_bank,wire_length_um,236717
 ipe_decoder,bench_cycles,17888
 ipe_decoder,bench_entry_rate,1
 ipe_decoder,bench_lane_rate,1

@@ -45,21 +45,11 @@ puts "clock repeaters of the tree's repair moved beside their loads $moved_repea
 
 # Register groups balanced: each group's tree is delayed, by buffers ahead
 # of its tap, to the latest group's mean arrival at SS.
-# the group whose spine a register's clock comes from, through the tree's
-# buffers and clock gates (a register is not always in its gate's group)
-proc tap_group {iterm} {
-  global clock_name
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    if {[regexp "^${clock_name}_regs_(\[a-z\]+)_\[0-9\]+\$" [$net getName] -> group]} { return $group }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-    if {[$inst findITerm $input] eq "NULL"} break
-    set net [[$inst findITerm $input] getNet]
-  }
-  return ""
+proc group_of {x y} {
+  global west_column_east east_column_west east_column_east
+  if {$x > $west_column_east && $x < $east_column_west} { return channel }
+  if {$x > $east_column_east} { return east }
+  return rest
 }
 proc group_means {} {
   global clock_name unit
@@ -67,8 +57,9 @@ proc group_means {} {
   sta::worst_slack_cmd max
   set sums {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock_name] {
-    set group [tap_group [sta::sta_to_db_pin $pin]]
-    if {$group eq ""} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lassign [$inst getLocation] x y
+    set group [group_of [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
     dict lappend sums $group [expr {[dict get $corners slow] * 1e12}]
   }
   set means {}

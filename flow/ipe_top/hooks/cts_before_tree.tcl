@@ -8,8 +8,8 @@
 # to 450 um, and the registers' arrivals spread from 450 to 840 ps at SS.
 #
 # A buffer beside the clock port (the root) drives a spine for each group of
-# the top's registers (the west channel, the channel between the bank
-# columns, the east strip, and the rest), along the north strip and down the group's channel or strip,
+# the top's registers (the channel between the bank columns, the east strip,
+# and the rest), along the north strip and down the group's channel or strip,
 # a buffer at most partition_clock_hop um apart. Clock gates stand beside
 # their registers. The partitions' clock pins leave the net here and get
 # spines of their own after the tree (cts_after_tree).
@@ -102,24 +102,20 @@ foreach iterm [$root_net getITerms] {
 }
 puts "clock gates moved beside their registers $moved"
 
-# The top's sinks by group. The west channel has a group of its own: in the
-# first build of these spines its two registers (the distributor's side bit
-# and the decoder's reset) hung on the rest's tree from the north strip and
-# ended 81 ps after the mean at SS, past the port-skew bar.
-set west_column_west [lindex $column_edges 0]
-proc register_group {x y} {
-  global west_column_west west_column_east east_column_west east_column_east
-  if {$x < $west_column_west} { return west }
-  if {$x > $west_column_east && $x < $east_column_west} { return channel }
-  if {$x > $east_column_east} { return east }
-  return rest
-}
+# the top's sinks by group
 set groups {}
 foreach iterm [$root_net getITerms] {
   lassign [[$iterm getInst] getLocation] x y
   set x [expr {$x / double($unit)}]
   set y [expr {$y / double($unit)}]
-  dict lappend groups [register_group $x $y] [list $iterm $x $y]
+  if {$x > $west_column_east && $x < $east_column_west} {
+    set group channel
+  } elseif {$x > $east_column_east} {
+    set group east
+  } else {
+    set group rest
+  }
+  dict lappend groups $group [list $iterm $x $y]
 }
 
 # root and group spines
@@ -129,7 +125,6 @@ dict for {group sinks} $groups {
   set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
   set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
   switch $group {
-    west { set stops [list [list [expr {$west_column_west - $channel_width / 2.0}] $strip_y] [list [expr {$west_column_west - $channel_width / 2.0}] $centre_y]] }
     channel { set stops [list [list [expr {($west_column_east + $east_column_west) / 2.0}] $strip_y] [list [expr {($west_column_east + $east_column_west) / 2.0}] $centre_y]] }
     east { set stops [list [list $centre_x $strip_y] [list $centre_x $centre_y]] }
     rest { set stops [list [list $centre_x $strip_y]] }
