@@ -55,9 +55,16 @@ r26    ipe_bank     sign-off run    +38.3     0         +5.1        0          2
 r26    ipe_top      sign-off run    -132.9    -132.9    -46.8       0          0      2,675       long wires at GRT
 r26    all          flat timing     -132.9    -4209.2   -32.2       n/a        n/a    n/a         top's own paths
 r26    ipe_bank     ECO (trial)     n/a       n/a       n/a         n/a        n/a    n/a         reroute is a full route
+r27    ipe_bank     sign-off run    +18.4     0         +9.0        0          0      5,042       signed off, mixed M5 grid
+r27    ipe_decoder  sign-off run    +9.2      0         +5.9        0          0      4,517       signed off
+r27    ipe_top      global route    -48.5     n/a       +3.4        0          n/a    n/a         full M4-M7 capacity
+r27    ipe_top      sign-off run    -8.2      -22.1     -29.3       0          0      2,563       clock by hand
+r27    all          flat timing     -16.2     -206.1    -29.3       n/a        n/a    n/a         top's own paths
+r27    ipe_top      global route    -84.7     -457.9    +3.5        0          n/a    n/a         west spine not taken
+r27    ipe_top      ECO (trial)     n/a       n/a       n/a         n/a        n/a    n/a         DRT-1231, full pass
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a
-picture of each level's final layout (r26) and of the bank and the top at
+picture of each level's final layout (r27) and of the bank and the top at
 global route (r13, r14), drawn from each level's DEF by
 ``scripts/layout_image.py``.
