@@ -102,13 +102,21 @@ build/%/5_route.odb: build/%/route.sum
 	BLOCK=$* $(OPENROAD) flow/route.tcl > build/$*/route.log 2>&1 || (tail -20 build/$*/route.log; exit 1)
 
 # timing ECO on the routed database: Vt swaps chosen on extracted wires
+# A level with fix hooks (flow/LEVEL/hooks/fix_*.tcl) then takes its last
+# repairs on the routed database, with a route of the changed nets only.
+ECO_ROUTE := flow/eco_common.tcl flow/eco_extract.tcl flow/eco_edit.tcl flow/eco_route.tcl flow/def_splice.py \
+  flow/eco_load.tcl flow/eco_check.tcl scripts/eco_route.sh
+FIX_IN = $(if $(wildcard flow/$(1)/hooks/fix_*.tcl),$(wildcard flow/$(1)/hooks/fix_*.tcl) $(ECO_ROUTE))
+
 build/%/eco.sum: FORCE build/%/5_route.odb
 	$(call content_hash,build/$*/5_route.odb flow/eco.tcl flow/$*/setup.tcl flow/$*/clock.tcl \
-	  constraints/$*.func.sdc $(COMMON_PNR))
+	  constraints/$*.func.sdc $(COMMON_PNR) $(call FIX_IN,$*))
 
 build/%/5_2_eco.odb: build/%/eco.sum
 	BLOCK=$* $(OPENROAD) flow/eco.tcl > build/$*/eco.log 2>&1 || (tail -20 build/$*/eco.log; exit 1)
 	BLOCK=$* ECO_APPLY=1 $(OPENROAD) flow/eco.tcl > build/$*/eco_apply.log 2>&1 || (tail -20 build/$*/eco_apply.log; exit 1)
+	$(if $(call FIX_IN,$*),BLOCK=$* ECO_FROM=build/$*/5_2_eco.odb ECO_SCRIPT=flow/$*/hooks/fix_edits.tcl ECO_DIR=build/$*/fix \
+	  ECO_OUT=build/$*/5_2_eco.odb scripts/eco_route.sh > build/$*/fix.log 2>&1 || (tail -20 build/$*/fix.log; exit 1))
 
 # fill, final database, DEF and GDS
 build/%/finish.sum: FORCE build/%/5_2_eco.odb
@@ -191,3 +199,5 @@ clean-build:
 
 include flow/checks.mk flow/flat.mk flow/layout_checks.mk flow/signoff.mk
 include eco/revb.mk
+include flow/handoff.mk
+include flow/compare.mk

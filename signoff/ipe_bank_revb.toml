@@ -77,3 +77,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps flops for scan flops at the floorplan, stitches the chains by location and ties the clock gates' SE to scan_en"
+
+# Revision B's own targets: spare cells and wiring only (specification,
+# spares and revision B)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

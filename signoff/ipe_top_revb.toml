@@ -81,3 +81,21 @@ reason = "asserted asynchronously, released through the two-flop reset synchroni
 scheme = "reset"
 from = ["reg_rst_n"]
 reason = "asserted asynchronously, released through the two-flop reset synchroniser of reg_clk"
+
+# Revision B's own targets: spare cells and wiring only (specification,
+# spares and revision B)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

@@ -1,0 +1,73 @@
+# Edits of an ECO on a routed database, and the DEF that its route starts from
+
+source flow/common.tcl
+source flow/$::env(BLOCK)/setup.tcl
+source flow/$::env(BLOCK)/clock.tcl
+source flow/eco_common.tcl
+set_thread_count $::env(THREADS)
+set eco_dir $::env(ECO_DIR)
+file mkdir $eco_dir
+
+read_platform $macros [partition_lefs $blackboxes]
+read_corners $macros [partition_libs $blackboxes]
+read_db $::env(ECO_FROM)
+rename_instance_nets
+
+# connections of every net before the edits
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+  dict set before [$net getName] [net_pins $net]
+}
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+set ::eco_nets {}
+set ::eco_spares_report $eco_dir/spares.txt
+source $::env(ECO_SCRIPT)
+
+# Every net whose pins changed is rerouted, whether the edit script named it
+# or not, and every net of a cell that moved or changed its master.
+set changed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial]} continue
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    dict set changed $name 1
+  }
+}
+foreach name $::eco_nets {
+  if {[$block findNet $name] ne "NULL"} { dict set changed $name 1 }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  if {[dict exists $places $name] && [dict get $places $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
+  }
+}
+puts "changed nets [dict size $changed]"
+
+foreach name [dict keys $changed] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set sink [open $eco_dir/nets.txt w]
+puts $sink [join [lsort [dict keys $changed]] \n]
+close $sink
+write_def $eco_dir/patched.def
+write_db $eco_dir/patched.odb

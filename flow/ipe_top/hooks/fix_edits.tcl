@@ -1,0 +1,123 @@
+# Last repairs of the top on its routed and extracted wires
+
+# The SDC follows the parasitics, as in the timing ECO, so that the port
+# budgets count from the arrivals that the wires give.
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco_dir/start.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/$block_name.func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+report_stage fix_start
+report_clock_tree fix_start
+
+# registers at ports
+set port_registers {}
+set inputs [get_ports [lsearch -all -inline -not -regexp [port_names *] "^($clock_name|scan_en)\$"]]
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set end [get_property $path endpoint]
+  if {![$end is_top_level_port]} { dict set port_registers [[[sta::sta_to_db_pin $end] getInst] getName] 1 }
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set start [get_property $path startpoint]
+  if {![$start is_top_level_port]} { dict set port_registers [[[sta::sta_to_db_pin $start] getInst] getName] 1 }
+}
+
+# clock arrivals of every register, and of each leaf net's registers
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock_name]
+set sums {slow 0.0 fast 0.0}
+set leaves {}
+dict for {pin corners} $latencies {
+  if {![dict exists $corners slow] || ![dict exists $corners fast]} continue
+  set slow [expr {[dict get $corners slow] * 1e12}]
+  set fast [expr {[dict get $corners fast] * 1e12}]
+  set iterm [sta::sta_to_db_pin $pin]
+  dict set arrival [[$iterm getInst] getName] [list $slow $fast]
+  dict set sums slow [expr {[dict get $sums slow] + $slow}]
+  dict set sums fast [expr {[dict get $sums fast] + $fast}]
+  set net [$iterm getNet]
+  dict lappend leaves [$net getName] [list $slow $fast]
+}
+set count [dict size $arrival]
+set mean_slow [expr {[dict get $sums slow] / $count}]
+set mean_fast [expr {[dict get $sums fast] / $count}]
+puts [format "registers %d, mean arrival slow %.1f ps, fast %.1f ps" $count $mean_slow $mean_fast]
+
+# A port register that the tree left more than port_clock_target from the
+# mean moves to the leaf within port_clock_reach whose registers arrive
+# nearest the mean at both corners. The tree stage places port registers'
+# leaves, but the detailed route moved two of them by 30 ps (r27).
+set port_clock_target 25.0
+set port_clock_reach 40.0
+set unit [$block getDbUnitsPerMicron]
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set moved 0
+foreach name [lsort [dict keys $port_registers]] {
+  if {![dict exists $arrival $name]} continue
+  lassign [dict get $arrival $name] slow fast
+  if {abs($slow - $mean_slow) <= $port_clock_target && abs($fast - $mean_fast) <= $port_clock_target} continue
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm CLK]
+  set old_net [$clock_pin getNet]
+  lassign [inst_centre $inst] x y
+  set best {}
+  set best_score 1e9
+  dict for {net_name times} $leaves {
+    if {$net_name eq [$old_net getName]} continue
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [inst_centre [$driver getInst]] dx dy
+    if {(abs($dx - $x) + abs($dy - $y)) / double($unit) > $port_clock_reach} continue
+    set net_slow [expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time 0}]] / [llength $times]}]
+    set net_fast [expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time 1}]] / [llength $times]}]
+    set score [expr {max(abs($net_slow - $mean_slow), abs($net_fast - $mean_fast))}]
+    if {$score < $best_score} {
+      set best_score $score
+      set best [list $net $net_slow $net_fast]
+    }
+  }
+  if {![llength $best] || $best_score >= max(abs($slow - $mean_slow), abs($fast - $mean_fast))} {
+    puts [format "port register %s at %+.1f / %+.1f ps: no nearer leaf" $name [expr {$slow - $mean_slow}] [expr {$fast - $mean_fast}]]
+    continue
+  }
+  lassign $best net net_slow net_fast
+  $clock_pin disconnect
+  $clock_pin connect $net
+  incr moved
+  puts [format "port register %s at %+.1f / %+.1f ps moves from %s to %s at %+.1f / %+.1f ps" $name \
+    [expr {$slow - $mean_slow}] [expr {$fast - $mean_fast}] [$old_net getName] [$net getName] \
+    [expr {$net_slow - $mean_slow}] [expr {$net_fast - $mean_fast}]]
+}
+puts "port registers moved $moved"
+
+# slew, setup and hold
+# Without estimate_parasitics the repairs keep the extracted wires of every
+# net that they leave alone. The wire model only serves new nets' lengths.
+set_parasitics_model
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 10 -setup_margin 2 -max_buffer_percent 2
+
+# Only new and resized cells take places: every other cell is locked.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name]} continue
+  if {[lindex [dict get $places $name] 1] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+report_stage fix_end

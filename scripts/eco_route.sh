@@ -1,0 +1,38 @@
+#!/bin/sh
+# An ECO on a routed database: edits, a route of the changed nets, the database
+set -e
+: "${BLOCK:?}" "${ECO_FROM:?}" "${ECO_SCRIPT:?}" "${ECO_DIR:?}" "${ECO_OUT:?}"
+openroad=${OPENROAD:-openroad -no_init -exit}
+python=${PYTHON_EXE:-python3}
+rounds=${ECO_ROUNDS:-4}
+rm -rf "$ECO_DIR"
+mkdir -p "$ECO_DIR"
+
+run() {
+  log=$ECO_DIR/$1.log
+  shift
+  $openroad "$@" > "$log" 2>&1 || { tail -20 "$log"; exit 1; }
+}
+
+run extract flow/eco_extract.tcl
+run edit flow/eco_edit.tcl
+cp "$ECO_DIR/nets.txt" "$ECO_DIR/nets_all.txt"
+grep "^changed nets" "$ECO_DIR/edit.log"
+
+round=1
+while :; do
+  run route_$round flow/eco_route.tcl
+  grep "Number of violations" "$ECO_DIR/route_$round.log" | tail -1
+  $python flow/def_splice.py "$ECO_DIR/patched.def" "$ECO_DIR/routed.def" "$ECO_DIR/nets.txt" "$ECO_DIR/spliced.def"
+  run load_$round flow/eco_load.tcl
+  run check_$round flow/eco_check.tcl
+  grep "^violations on changed nets" "$ECO_DIR/check_$round.log"
+  if grep -q "^violations on changed nets 0," "$ECO_DIR/check_$round.log"; then break; fi
+  cp "$ECO_DIR/check.rpt" "$ECO_DIR/check_$round.rpt"
+  if [ "$round" -ge "$rounds" ]; then
+    echo "eco route: violations left after $round rounds, listed in $ECO_DIR/check_$round.rpt"
+    exit 1
+  fi
+  round=$((round + 1))
+done
+echo "eco route: $ECO_OUT written after $round rounds"
