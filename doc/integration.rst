@@ -1,131 +1,501 @@
 Hurunui-IPE integration notes
 =============================
 
-Hurunui-IPE is delivered as one hard block, ``ipe_top``, and the chip places
-two of them. The views are position independent, so both instances use the
-same set. What the block does at its ports and registers is given in
-Hurunui-IPE interface, and how it is built in Hurunui-IPE specification. The
-outline, timing and power figures of a given release come from its run
-records. The figures below are the block's limits and planned values.
+Hurunui-IPE is the implied-price engine of the feed handler. It is delivered
+as one hard block, ``ipe_top``, and the chip places two copies of it. The
+block takes book-refresh messages on four 64-bit AXI4-Stream channels,
+publishes implied outright prices on one 192-bit result port, and is set up
+through a four-phase register port on a separate clock. Inside it are the
+decoder partition and four copies of the bank partition, with 32 SRAM macros
+among them, built in ASAP7 for 937.5 MHz. What the engine does at its ports
+and registers is given in Hurunui-IPE interface, and how it is built in
+Hurunui-IPE specification.
 
-Outline and pins
-----------------
+The measured figures below name the run that made them, and the latest build
+of all three levels is r27. In r27 the bank and the decoder are signed off
+(SIGNOFF PASS). The top is not signed off. Its sign-off run ended SIGNOFF
+OPEN, with the misses listed under Known misses and estimates. The top's
+timing and port-register figures are those of r27, and will be replaced by
+the figures of the build that signs the top off.
 
-The outline is a 2:1 rectangle, about 360 by 180 um in the first floorplan.
-The released LEF gives the final size.
+Placing the engine
+------------------
 
-==========  =====================================================  ====
-Edge        Ports                                                  Pins
-==========  =====================================================  ====
-west        ``chan0_*`` to ``chan3_*``                             300
-east        ``res_valid``, ``res_ready``, ``res_data``             194
-north       ``core_clk``, ``core_rst_n``, ``reg_clk``,             87
-            ``reg_rst_n`` and the other ``reg_*`` ports
-south       ``scan_en``, ``scan_in``, ``scan_out``                 69
-==========  =====================================================  ====
+Outline
+~~~~~~~
 
-The channels enter on the west because the parser sits there, and results
-leave on the east toward the trigger block. The block may be placed in any
-orientation that keeps its M7 straps vertical (R0, MX, MY or R180), and the pin
-edges move with it. With MY, for example, the channels enter on the east edge.
+The block is a 2:1 rectangle, 423.36 um wide and 211.68 um tall (89,617 um2,
+r27). A core margin of 1.08 um runs along each edge, and the block's core ring
+of M6 and M7 lies in it. Both copies of the engine use the same set of views.
 
-Supplies and layers
--------------------
+Orientation
+~~~~~~~~~~~
 
-The supply pins, ``VDD`` and ``VSS``, are vertical M7 straps across the whole
-block. The chip's grid contacts them from M8. The block routes on M1 to M7 and
-no signal of the block uses a layer above M7, so M8 and up are free over it
-apart from the vias onto the straps.
+The block has been built and checked in R0 only. Its pins on the west and east
+edges are on M4, those on the north and south edges are on M5, and its supply
+straps are vertical M7. Each of these lies in its layer's routing direction in
+ASAP7. Mirroring (MX or MY) or turning by 180 degrees keeps them in their
+directions, and the second copy may be placed in any of R0, MX, MY and R180. A
+turn by 90 degrees would lay the M4 pins and the M7 straps across their layers'
+direction, and must not be used. The pin edges move with the block. With MY,
+for example, the channels enter on the east edge and the results leave on the
+west edge. The LEF states no SYMMETRY.
 
-The block's static IR drop is limited to 3% of the supply on each rail,
-counted from its M7 straps at the typical corner, 1.5% at the top level and
-1.5% inside each partition. The drop from the chip's bumps to the straps
-belongs to the chip. The block's drop analysis assumes 3 mW for each 1R1W SRAM
-and 2 mW for each single-port SRAM, which are estimates based on typical-only
-views.
+Each copy must be placed with its pins on the chip's M4 and M5 tracks. A macro
+that stood half a track off the M4 grid left its pins unreachable in the
+bank's first detailed route (r11). ``place_macro`` puts a block's pins on the
+tracks.
+
+Pins
+~~~~
+
+The signal pins of r27 lie on the edges as follows.
+
+=====  =====  ==================================================  ====
+Edge   Layer  Ports                                               Pins
+=====  =====  ==================================================  ====
+west   M4     ``chan0_*`` to ``chan3_*``                          300
+east   M4     ``res_valid``, ``res_ready``, ``res_data``          194
+north  M5     ``core_clk``, ``core_rst_n``, ``reg_clk``,          87
+              ``reg_rst_n`` and the other ``reg_*`` ports
+south  M5     ``scan_en``, ``scan_in``, ``scan_out``              73
+=====  =====  ==================================================  ====
+
+The pins of each channel lie within one quarter of the west edge, ``chan0_*``
+at the north end and ``chan3_*`` at the south end, in the order of the
+decoder's channel units. ``core_clk`` is a 0.024 um square at the middle
+of the north edge (211.69 um from the west corner in r27), and ``reg_clk``
+stands beside it (213.08 um). The results leave on the east edge toward the
+trigger block.
+
+Supply grid
+~~~~~~~~~~~
+
+The supply pins are ``VDD`` and ``VSS``, on M7 only. In r27 each net has 80
+vertical shapes that run from the south side of the core ring to the north
+side: 78 straps of 0.544 um, set in VDD-VSS pairs at a pitch of 5.4 um, and the
+two M7 sides of the ring. Below M7 the block's grid joins the straps to
+the partitions' M6 supply pins and to the top's M5 and M6 straps in its
+channels and strips (see Hurunui-IPE specification, Power grid).
+
+The chip's grid joins the engine from M8, with vias onto the M7 straps. The
+engine's drop was computed with each strap held at the supply over its whole
+length (r27). The chip's M8 should therefore cross the straps at a short pitch
+over the whole outline, including the mid-height of the banks, where the
+engine's drop peaks. The drop from the bumps to the M7 straps belongs to
+the chip.
+
+Keep-outs and halo
+~~~~~~~~~~~~~~~~~~
+
+The engine routes its signals on M2 to M7, and no net of it goes above M7
+(routing check, r27). The top's LEF obstructs M1 to M7 over the whole outline.
+The chip may route over the engine on M8 and above, apart from where its vias
+land on the M7 straps. No halo figure has come out of the engine's runs. The
+margin with the core ring is already inside the outline and the pins sit on
+its edges. The chip keeps its cells and wires outside the outline and
+leaves room on M4 and M5 to reach the pins.
 
 Clocks
 ------
 
-==========  ============  ====================================================
-Clock       Frequency     Source and use
-==========  ============  ====================================================
-core_clk    937.5 MHz     six times the 156.25 MHz Ethernet reference, all of
-                          the engine, enters at the middle of the north edge
-reg_clk     156.25 MHz    any source, asynchronous to core_clk, register
-                          port only
-==========  ============  ====================================================
+core_clk
+~~~~~~~~
 
-The constraints carry 32 ps of setup and 8 ps of hold uncertainty on both
-clocks, which must cover the jitter of the chip's clocks at the pins. In shift
-mode both clock pins carry the 100 MHz test clock.
+``core_clk`` runs at 937.5 MHz (1.0667 ns), six times the 156.25 MHz Ethernet
+reference. The constraints time setup at SS (0.63 V, 100 C) and hold at SS and
+FF, with 32 ps of setup and 8 ps of hold uncertainty and derates of 5% on cells
+and nets and 10% on the SRAMs. They set no source latency and no jitter, and
+the uncertainty is all that stands for the chip's jitter and skew at the pin.
+
+The insertion delay is the mean arrival of the clock at the top's registers,
+counted from the edge at the pin. The top's sign-off run of r27 read the
+following.
+
+======  ==============  ==================================
+Corner  Mean arrival    Port registers, farthest from mean
+======  ==============  ==================================
+SS      472.2 ps        81.0 ps
+TT      356.6 ps        60.7 ps
+FF      292.2 ps        56.7 ps
+======  ==============  ==================================
+
+The port budgets count from this mean arrival and not from the pin. The engine
+thus assumes that the chip clocks its registers on the engine's port
+paths at the pin's edge plus the mean insertion delay. For example, a chip
+register that launches into a channel port is timed as if its clock came
+472.2 ps (at SS) after the edge at the engine's pin. If the chip's tree
+reaches that register earlier or later, the difference comes out of the
+channel's 427 ps.
+
+The skew budget that the engine assumes for itself is the spread of its port
+registers around the mean. The specification's limit is 30 ps, and the
+sign-off tool's bar is 53.3 ps (5% of the period). In r27 the top's port
+registers lie up to 81.0 ps from the mean at SS, and the two past the bar
+(``u_distributor.bank_ent_side`` and ``u_reset.decoder_rst_n``) stand in the
+west channel. The Liberty models are written from the final layout with its
+clock tree. Their arcs carry the arrival at each port register, and a chip that
+times with them sees this spread.
+
+Clock tree inside the engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A root buffer beside the ``core_clk`` port drives spines along the north strip
+to three groups of the top's registers (the channel between the bank columns,
+the east strip, and the rest). Two more spines carry the clock to the
+partitions' pins, one down the west channel to the decoder and banks 0 and 1,
+and one down the channel between the bank columns to banks 2 and 3. The spines
+have a buffer at least every 60 um. Each partition builds its own tree from
+its clock pin, and the top drives each pin ahead of the top's registers by the
+partition's insertion delay, to clock the registers of all levels together.
+Clock gates are inferred on wide load enables, and their test enable is on
+``scan_en``.
+
+In r27 the partitions' clock pins stand 216.1 to 253.3 ps after the edge at
+the port (SS), and the partitions' trees add a mean of 280.4 ps (bank) and
+287.0 ps (decoder). The worst clock-pin slew at the top is 28.9 ps, against
+the limit of 60 ps.
+
+reg_clk and the register-port crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``reg_clk`` runs at 156.25 MHz (6.4 ns) and is asynchronous to ``core_clk``.
+The chip needs no phase relation between the two. ``reg_clk`` reaches only the
+``reg_clk`` side of the register block in the north strip. In r27 its
+registers' mean arrival is 127.6 ps at SS, and its port registers lie within
+3.8 ps of that mean.
+
+The register block turns each access on the register port into one access on
+the engine's ``core_clk`` configuration bus. Request and acknowledge each
+cross through a two-flop synchronizer, and the held address, write data and
+read data are sampled only while the signal that qualifies them is high (see
+Hurunui-IPE specification, Register-port crossing). The constraints bound
+each crossing path to one period of the capturing clock (1066.7 ps into
+``core_clk``, 6.4 ns into ``reg_clk``), with no hold check. The crossings check
+of r27 found each crossing in one of these schemes. At the pins the chip sees
+the four-phase handshake of Hurunui-IPE interface, Access protocol, and an
+access takes about 10 ``reg_clk`` cycles.
 
 Resets
 ------
 
-``core_rst_n`` and ``reg_rst_n`` are active low. They may be asserted and
-released at any time, because each is synchronized inside the block, and they
-may overlap in any way. Both clocks must run during a reset.
+Both resets are active low and asserted asynchronously at the pin. Each is
+released through a two-flop synchronizer in the top, in the domain of its
+clock, and both clocks must run while either reset is asserted.
 
-==============  ==============================================
-Reset           Minimum length
-==============  ==============================================
-``core_rst_n``  8 core_clk cycles (8.5 ns)
-``reg_rst_n``   4 reg_clk cycles (25.6 ns)
-==============  ==============================================
+==============  ==========  ==============================  ===========================
+Reset           Domain      Minimum assertion               Bound, pin to synchronizer
+==============  ==========  ==============================  ===========================
+``core_rst_n``  core_clk    8 core_clk cycles (8.5 ns)      1066.7 ps (10 ns in shift)
+``reg_rst_n``   reg_clk     4 reg_clk cycles (25.6 ns)      6.4 ns (10 ns in shift)
+==============  ==========  ==============================  ===========================
 
-After a core reset the engine clears its tables for 256 core_clk cycles.
-Channel ``tready`` stays low until then, and STATUS.READY reads 1 once it is
-done (see Hurunui-IPE interface, Resets).
+The two resets may be released in any order and may overlap in any way. No
+order is needed, because the register-port crossing keeps each access correct
+under any mix of the two (see Hurunui-IPE specification, Resets). The
+constraints bound only the path inside the engine from each reset pin to its
+synchronizers (last column), and the chip can drive the resets without any
+timing relation to the clocks. In r27 the recovery check at the core
+synchronizer passes with 1.05 ns to spare at SS.
 
-Port timing
------------
+After a core reset the decoder clears its hash table for 256 ``core_clk``
+cycles and each bank its stores for 128. ``chanN_tready`` stays low until the
+decoder is done, and STATUS.READY reads 1 once all tables are clear (see
+Hurunui-IPE interface, Core reset). Wide data registers have no reset. The
+four-state reset simulation of the RTL (r27) finds no control output unknown
+after both resets at their minimum lengths, while ``res_data`` and
+``reg_rdata`` may stay unknown with their valid signals low (179 and 32 bits at
+the end of the simulation in r21). That simulation covers one order of
+release, and no gate-level four-state simulation has been run (r10).
 
-Setup is timed at SS, 0.63 V and 100 C and hold at SS and FF, with 5% OCV.
-The external delays below are the budgets that the chip must meet outside the
-block. Inputs are assumed to be driven by ``BUFx4_ASAP7_75t_L``.
+Port budgets
+------------
 
-==================  ==========  ===================  ===================  =====
-Ports               Clock       Input delay          Output delay         Load
-==================  ==========  ===================  ===================  =====
-``chanN_*``         core_clk    427 ps               427 ps               4 fF
-``res_*``           core_clk    533 ps               533 ps               10 fF
-``reg_*``           reg_clk     2.9 ns               2.9 ns               4 fF
-``scan_*``          test clock  30% of the period    30% of the period    4 fF
-==================  ==========  ===================  ===================  =====
+Each budget is the time outside the engine, counted from the mean clock
+arrival. Inputs are timed with the listed delay for setup and with 0 for
+hold, and outputs likewise. All inputs are assumed to be driven by
+``BUFx4_ASAP7_75t_L``.
 
-The channel budget assumes that the parser is adjacent, and the result budget
-that the trigger block is across the die. ``res_ready`` drives the load enable
-of the result register without a register in between, so it must arrive
-within its 533 ps budget in every cycle.
+========================================================  ========  =======================  =======================  =====
+Ports                                                     Clock     Input delay              Output delay             Load
+========================================================  ========  =======================  =======================  =====
+``chanN_tdata``, ``_tkeep``, ``_tlast``, ``_tvalid``      core_clk  427 ps
+``chanN_tready``                                          core_clk                           427 ps                   4 fF
+``res_ready``                                             core_clk  533 ps
+``res_valid``, ``res_data``                               core_clk                           533 ps                   10 fF
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``   reg_clk   2.9 ns
+``reg_ack``, ``reg_rdata``                                reg_clk                            2.9 ns                   4 fF
+``scan_en``, ``scan_in`` but bit 1                        core_clk  320 ps (3 ns in shift)
+``scan_out`` but bit 1                                    core_clk                           320 ps (3 ns in shift)   4 fF
+``scan_in[1]``                                            reg_clk   1.92 ns (3 ns in shift)
+``scan_out[1]``                                           reg_clk                            1.92 ns (3 ns in shift)  4 fF
+========================================================  ========  =======================  =======================  =====
+
+The scan ports are timed at 30% of the period of their clock in each mode. The
+channel inputs are buffered straight into the decoder's beat registers, and
+the other switching ports have a flop beside them with at most an enable term
+in between (see Hurunui-IPE specification, Floorplan). ``res_ready`` is such
+an enable term. It drives the load enable of the result register and of a
+spare register beside it without a register in between, and it must arrive
+within its 533 ps in each cycle. It is on the worst setup paths of r27.
+
+Power and static drop
+---------------------
+
+The sign-off runs compute power at the typical corner on the testbench's
+sustained workload, with ``core_clk`` at its full rate and extracted wires.
+The top's run counts each partition at the power of the partition's run. The
+SRAM power comes from the typical-only Liberty views, with the specification's
+3 mW added for each 1R1W macro and 2 mW for each single-port macro (see
+Hurunui-IPE specification, Margins).
+
+======================  =========  ==============  ================
+Level                   Instances  Power, each     Of it, SRAMs
+======================  =========  ==============  ================
+``ipe_bank``            4          58.6 mW         53.7 mW
+``ipe_decoder``         1          23.6 mW         18.6 mW
+top's own cells         1          3.9 mW          none
+engine                             262.1 mW        233.5 mW
+======================  =========  ==============  ================
+
+The figures in this table are from r27. The SRAMs draw 89% of the engine's
+power, which makes the engine's power and the drop figures below estimates.
+
+The engine's share of the static drop is 3% of the supply on each rail (21 mV
+of 0.7 V), counted at the typical corner from the M7 straps down to any cell.
+It is split as the specification's 1.5% at the top and 1.5% in each
+partition. The drop from the chip's bumps to the straps belongs to the chip.
+
+=================  ======================  ======================
+Level              VDD                     VSS
+=================  ======================  ======================
+``ipe_top``        0.92% (6.4 mV)          1.11% (7.8 mV)
+``ipe_bank``       0.75% (5.2 mV)          0.68% (4.8 mV)
+``ipe_decoder``    0.15% (1.0 mV)          0.24% (1.7 mV)
+=================  ======================  ======================
+
+These are the sign-off runs of r27. The top's worst drop lies over bank 1
+(VDD) and bank 3 (VSS) at mid-height, where a bank's reserved M6 band leaves
+it no M6 supply pin. A bank's worst drop added to the top's gives 1.67% on VDD
+and 1.79% on VSS, within the 3%.
 
 Scan
 ----
 
-The block has 34 muxed-D scan chains on ``scan_in[33:0]`` and
-``scan_out[33:0]``, shifted with ``scan_en`` at 1 and both clocks at 100 MHz.
-Each chain holds flops of one clock only, and one of them holds the few
-reg_clk flops, so it is much shorter than the others. The scan flops have only
-an inverting output, so a chain inverts the data once per flop, and the
-pattern tool must take the parity of each chain from the netlist. There is no
-separate capture mode. At-speed capture is timed as functional mode.
+The engine has 36 muxed-D scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
+Each chain stays inside one level and holds flops of one clock only.
 
-Views
------
+==============  ===============  ==========  ====================
+Chains          Level            Clock       Flops in each (r27)
+==============  ===============  ==========  ====================
+0, 2            ``ipe_top``      core_clk    1,566
+1               ``ipe_top``      reg_clk     93
+3 to 7          ``u_decoder``    core_clk    1,042
+8 to 14         ``u_bank0``      core_clk    969 to 975
+15 to 21        ``u_bank1``      core_clk    969 to 975
+22 to 28        ``u_bank2``      core_clk    969 to 975
+29 to 35        ``u_bank3``      core_clk    969 to 975
+==============  ===============  ==========  ====================
 
-The repository builds these views from a clean checkout, for revision A and
-for the metal-only revision B:
+``scan_en`` is 0 in functional mode and 1 in shift. It reaches each scan flop
+and clock gate of a level through a buffer tree. In shift both clock ports
+carry a 100 MHz test clock. There is no separate capture mode, and
+at-speed capture is timed as functional mode. The scan flops have only an
+inverting output and a chain inverts at each flop (see Hurunui-IPE
+specification, Scan). The pattern tool takes the parity of each chain from the
+netlist.
 
-==============  ============================================================
-View            Contents
-==============  ============================================================
-GDS             full layout
-LEF             outline, pins, M7 supply straps and routing blockages
-Liberty         one model each for the slow, typical and fast corners
-netlist         Verilog of the final layout, with the scan chains
-SPEF            extracted parasitics of the final layout
-SDC             one constraint set for each mode, ``func`` and ``shift``
-==============  ============================================================
+The final netlists of r27 were shifted through all chains at 10 ns
+(``check-scan-final``). Shift setup meets with 6.48 ns to spare at SS, but
+shift hold at FF misses by 29.3 ps on the scan inputs of the result merge's
+skid buffers, the same paths as in functional mode (r27). Capture and test
+patterns are not covered by any check (r10).
 
-Revision B changes layers from M1 up only. A layer comparison between the two
-revisions is handed over with them to show that nothing below M1 changed.
+Revision B
+----------
+
+Revision B is a metal-only change of revision A. For software it changes two
+outcomes, and the rest is the same in both revisions.
+
+==============================  ==========================  ===============================
+Item                            Revision A                  Revision B
+==============================  ==========================  ===============================
+STATUS bit 1                    reads 0                     RESULT_WAIT, a sticky flag set
+                                                            one cycle after each cycle in
+                                                            which ``res_valid`` is high and
+                                                            ``res_ready`` is low, and
+                                                            cleared by a write with bit 1
+                                                            set or by a core reset
+implied result of quantity 0    sent with quantity 0        not sent, and not counted in
+                                                            ``RESULTS``
+==============================  ==========================  ===============================
+
+A register reset alone leaves RESULT_WAIT as it is, and a clear and a set in
+one cycle leave it set. The full rules are in Hurunui-IPE interface, Top
+registers and Recomputes.
+
+For the chip, revision B brings a new GDS and new views of the bank and of the
+top. The decoder does not change, and revision B's hand-off reuses its
+revision A views. The outline, the ports, the pins and their order, the
+placement, the clock tree and the layers below M1 stay as in revision A.
+Revision B's sign-off holds these frozen against revision A's final layout,
+and a layer-by-layer comparison of the two revisions' GDS is to show that
+nothing below M1 changed. In r27 revision B's RTL patches, model and bench
+runs are in place, but its ECO stages, its sign-off and the layer comparison
+have not been built. Revision B has no layout, timing or power figures yet,
+and it is not signed off.
+
+Spare cells
+-----------
+
+Spares are NAND2, NOR2, INV, AOI and AO22 gates, buffers and scan flops, with
+their inputs tied low. An AO22 with a spare inverter on its select serves as a
+2:1 mux. Spare flops are on the clock tree and in the scan chains. Each level
+has a grid of small clusters, and named clusters stand beside the registers
+that revision B changes.
+
+=================  =============  =====  ================================================
+Level              Spare cells    Share  Named clusters
+=================  =============  =====  ================================================
+``ipe_bank``       965            2.84%  one beside the lane's quantity fields and
+                                         ``result_publish``, 39 gates and 2 flops
+``ipe_decoder``    957            2.92%  none
+``ipe_top``        427            2.72%  one beside the status register, one beside
+                                         the result register
+=================  =============  =====  ================================================
+
+Counts and shares are from r27, against the specification's 2% of each
+level's cells. Revision B takes about eight gates of the lane's cluster in
+each bank, and at the top two spare flops and a few gates, with about eight
+more gates for the STATUS read-back (see Design review, Closure and
+revision B). The spares left after revision B will be counted on its
+build.
+
+Hand-off views
+--------------
+
+``make handoff RUN=<run>`` writes the views of both revisions from each
+level's final files, and rebuilds no level. ``make handoff-revA`` and
+``make handoff-revB`` make one revision's sets, and until revision B is built
+only the first can complete. Each set is a folder under ``build/handoff``, and
+the Hand-off manifest lists each file with its size, its SHA-256 and the run
+that made it.
+
+==========  ==============================================================
+View        Contents
+==========  ==============================================================
+GDS         full layout, the top's with its partitions' layouts inside
+database    the final OpenROAD database
+netlist     Verilog of the final layout, with the scan chains
+LEF         outline, pins and obstructions
+Liberty     a timing model for each of SS, TT and FF
+SPEF        the extracted parasitics, under each corner's name
+SDC         the constraints of each mode, ``func`` and ``shift``
+==========  ==============================================================
+
+The sets of revision A are ``ipe_bank``, ``ipe_decoder`` and ``ipe_top``, and
+those of revision B are ``ipe_bank_revb``, ``ipe_decoder`` and
+``ipe_top_revb``. For placement and timing at the block's edge the chip needs
+the top's set alone. The top's netlist and SPEF keep the partitions as
+instances and its Liberty models read the partitions' models. Flat timing or a
+gate-level simulation of the engine therefore takes the partitions' sets too.
+The manifest now lists views made from the final databases of r27 by a trial
+of the target. No release has been made.
+
+Liberty, SPEF and SDC
+~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty models are written by OpenSTA's ``write_timing_model``, one corner
+in each session, from the final database, its SPEF and the functional
+constraints without their driving cell. They model functional mode only, and
+carry timing but no power. The clock pins carry the insertion delay as their
+clock-tree paths.
+
+The platform's extraction rules hold one corner, and each level has a single
+extraction. Its SPEF is handed over under the SS, TT and FF names, and the
+three files are the same. Wire resistance and capacitance therefore do not
+vary with the corner in any of the engine's figures (the top's sign-off run of
+r27 read 54.9 pF of wire at all three corners).
+
+The SDC of each mode is written by OpenSTA after the project's constraints
+were read on the final database at SS and FF. The mean-arrival reference of
+the port budgets is resolved there to one named register, and the file reads
+back without the sign-off tool's procedures. The reference belongs to the
+layout it was written on, and a new layout (revision B) needs its SDC written
+again.
+
+The three SRAM macros have typical views only. The timing at each corner uses
+them with the 10% derate, and the engine's power and static drop rest on them.
+Any figure that depends on the SRAMs is an estimate.
+
+Known misses and estimates
+--------------------------
+
+The top is not signed off. Each figure below is the one of the run named, and
+the timing and port-register figures of the top will be replaced by those of
+the build that closes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 56 8
+
+   * - Item
+     - Figure
+     - Run
+   * - Top setup at SS
+     - -8.2 ps on 8 of 7,587 endpoints, from ``u_bank2/cfg_rdata[0]`` into
+       the register port's read data and from ``res_ready`` into the result
+       registers
+     - r27
+   * - Top hold
+     - -29.3 ps at FF on 9 of 7,506 endpoints (-22.7 ps at TT, -14.6 ps at
+       SS), in functional and shift mode, the worst into the scan input of a
+       skid buffer entry of the result merge
+     - r27
+   * - Top slew at SS
+     - 4 pins over the 0.32 ns limit, the worst at 0.335 ns
+     - r27
+   * - Top port registers
+     - up to 81.0 ps from the mean at SS (60.7 ps at TT, 56.7 ps at FF),
+       against the specification's 30 ps, with 2 of 216 past the sign-off
+       bar of 53.3 ps
+     - r27
+   * - Decoder port registers
+     - up to 48.1 ps from the mean at SS against the specification's 30 ps
+       (the sign-off bar passes)
+     - r27
+   * - Flat timing of all levels
+     - setup -16.2 ps at SS (``res_ready`` into the result registers), hold
+       -29.3 ps at FF in both modes
+     - r27
+   * - Partition clock pins
+     - bank 2's pin ends 20 ps after its tree figure, against the 10 ps
+       asked
+     - r27
+   * - Bank lane spare cluster
+     - 10.1 um from its anchors, against the spares check's 10 um
+     - r27
+   * - Engine power
+     - 262.1 mW, of which 233.5 mW rests on the SRAMs' typical views and
+       the assumed macro powers (estimate)
+     - r27
+   * - Static drop
+     - top 0.92% (VDD) and 1.11% (VSS), bank 0.75% (VDD), decoder 0.24%
+       (VSS), at the SRAM powers above (estimate)
+     - r27
+   * - DRC coverage
+     - the deck ran on 190 of the top's 946 windows, 36 of the bank's 140
+       and 36 of the decoder's 147, clean in all of them apart from rules
+       that the kit's stock blocks break too, which are not judged
+     - r27
+   * - LVS coverage
+     - ASAP7 has no LVS deck. Metal and vias were traced to the cells' pins
+       without device extraction, and at the top the partitions only to
+       their pins
+     - r27
+   * - Clock coupling
+     - coupling on the clock spines is not checked
+     - r27
+   * - Revision B
+     - ECO stages, sign-off and layer comparison not built
+     - r27
