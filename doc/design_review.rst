@@ -215,16 +215,23 @@ bank was being routed, the others before their builds or scripts.
      - The anchors' scan flops have QN only, and the cluster's mix of wide
        NOR and NAND gates fits only one polarity of the quantity bits.
      - medium
-     - To be read from revision A's netlist when the ECO script is written.
-     - The ECO script's list of the spares it takes (not yet written)
+     - Every ``sum_qty`` flop drives QN only, so a zero bit reads high.
+       NAND gates over groups of QN bits (one NAND4, four NAND5) give a
+       non-zero flag per group, a NOR5 over the groups gives the zero test,
+       and an inverter and an AO22 used as an AND gate ``result_publish``'s
+       D input. The script reads each flop's output pin and stops if one is
+       not QN.
+     - The ECO script's table of the eight spares it takes, and the
+       equivalence proof of revision B's sign-off
    * - B1-3
      - The last gate lands on ``result_publish``'s D input, at the end of the
        second compute stage, with little slack.
      - medium
      - The test is on the registered minimum ``sum_qty``, one 24-bit zero
-       test and no spare flop. Slack at that input is to be read on the
-       frozen database.
-     - The ECO's own report (not yet run)
+       test and no spare flop. The spares stand 4 to 19 um from their
+       anchors.
+     - The slack at ``result_publish``'s D input on revision B's routed
+       bank, and revision B's ``slack`` check
    * - B1-4
      - The interface did not say what ``IMPLIED``, ``RESULTS`` and
        ``OVERFLOWS`` show for a dropped result, and a leg below its ratio
@@ -238,9 +245,12 @@ bank was being routed, the others before their builds or scripts.
      - The timing ECO's Vt swaps change layers below M1, and a reroute in a
        fresh session reroutes the whole bank.
      - high
-     - Revision B runs no Vt swap and no new fill, and needs a route of the
-       changed nets only.
-     - The ``frozen`` table of revision B's sign-off (not yet run)
+     - Revision B runs no Vt swap and no new fill. Its route holds every
+       other net as special wiring and routes the changed nets only, then
+       routes again each net that the router's rule check finds in a
+       violation, with the held net it meets.
+     - The ``frozen`` check of revision B's sign-off, with goals of no cell
+       added, removed, resized or moved and a bound on nets rerouted
    * - B2-1
      - Tapping ``res_ready`` for the set term loads a port path that already
        missed its budget.
@@ -257,8 +267,13 @@ bank was being routed, the others before their builds or scripts.
      - Revision A has no STATUS read-select net, so the read-back needs the
        select rebuilt from the access address.
      - medium
-     - About eight more spare gates in the ECO.
-     - The ECO script (not yet written)
+     - Revision A's read path already decodes the access with address bits
+       15 to 3 at zero for its other registers. The script finds that term
+       in the cone of ``read_data[1]``'s D input, checks it by case
+       analysis, and decodes address bits 2 to 0 in five spares, entering
+       the flag at the read mux's input off the critical path.
+     - Equivalence proof of revision B's sign-off, and ``result_wait`` in
+       the bench
    * - B2-4
      - The top's revision B must use the bank's revision B views and GDS.
      - low

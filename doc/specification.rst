@@ -750,6 +750,20 @@ equivalent to the patched RTL and signed off again.
    has write-one-to-clear bits, so the decoded write strobe exists, and the
    change takes two flops and a few gates.
 
+Each change is a script on revision A's final database. It finds its spares
+by name in the cluster beside the anchor, takes their inputs off the ties and
+connects them by name, and adds, moves or resizes no cell, fill included.
+The nets whose pins changed are then routed in a session of their own, in
+which every other routed net is held as special wiring, so that the router
+can neither move nor rip it up. Their new wiring is spliced into the patched
+DEF, and the router's rule check runs around them on the spliced database.
+The router does not check corner spacing or end-of-line rules against
+special wiring, and a held wire may cross the pin of a spare that it now
+reaches. So each net of a violation is routed again, together with the held
+net that it meets, until the check finds none. The same route serves the
+top's last timing repairs on its routed database, which move port registers
+to other leaves and add hold buffers.
+
 Sizing parameter
 ----------------
 

@@ -12,17 +12,24 @@ set source [open $eco_dir/nets_all.txt]
 set changed [lsearch -all -inline -not [split [read $source] \n] {}]
 close $source
 
-# each changed net's wires, 2 um about
+# One box about this round's nets, 2 um wide of their wires: every other
+# changed net was clean at the last check and held since. The check's setup
+# costs as much as a box of the whole block.
+set source [open $eco_dir/nets.txt]
+set routed [lsearch -all -inline -not [split [read $source] \n] {}]
+close $source
 set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-set boxes {}
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
-foreach name $changed {
+set x0 1e12
+set y0 1e12
+set x1 -1e12
+set y1 -1e12
+foreach name $routed {
   set wire [[$block findNet $name] getWire]
   if {$wire eq "NULL"} continue
   set walker [odb::dbWirePathItr]
   $walker begin $wire
-  set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
   while {[$walker getNextPath $path]} {
     while {[$walker getNextShape $path_shape]} {
       set shape [$path_shape cget -shape]
@@ -32,34 +39,27 @@ foreach name $changed {
       set y1 [expr {max($y1, [$shape yMax])}]
     }
   }
-  if {$x0 > $x1} continue
-  lappend boxes [list [expr {int($x0) - $margin}] [expr {int($y0) - $margin}] [expr {int($x1) + $margin}] [expr {int($y1) + $margin}]]
 }
+if {$x0 > $x1} { error "none of this round's nets has wires" }
+set box [list [expr {int($x0) - $margin}] [expr {int($y0) - $margin}] [expr {int($x1) + $margin}] [expr {int($y1) + $margin}]]
 
 # The router's check needs its cell grid, as the sign-off check sets it.
 if {[$block getGCellGrid] eq "NULL"} { error "no gcell grid in the ECO's database" }
-set report [open $eco_dir/check.rpt w]
-set index 0
-foreach box $boxes {
-  drt::check_drc -box $box -output_file $eco_dir/check_$index.rpt -marker_name eco_check_$index
-  puts $report [read [set file [open $eco_dir/check_$index.rpt]]][close $file]
-  file delete $eco_dir/check_$index.rpt
-  incr index
-}
-close $report
-puts "checked $index boxes"
+drt::check_drc -box $box -output_file $eco_dir/check.rpt -marker_name eco_check
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+puts [format "checked %.1f x %.1f um" [expr {([lindex $box 2] - [lindex $box 0]) / $unit}] [expr {([lindex $box 3] - [lindex $box 1]) / $unit}]]
 
 # Violations that touch a changed net. The router cannot see the corner
-# spacing between its new wires and the held nets' special wires, so a net
-# with such a violation is routed again with a keep-out over it. For any
-# other violation (a short where a held wire crosses a new cell's pin, say)
-# the held net is routed again too.
+# spacing between its new wires and the held nets' special wires, and a held
+# wire may cross a new cell's pin, so every net of such a violation is
+# routed again, held ones too.
 set source [open $eco_dir/check.rpt]
 set lines [split [read $source] \n]
 close $source
 set again {}
-set keepouts {}
 set count 0
+# each violation once
+set seen {}
 foreach line $lines {
   if {[regexp {violation type: (.*)} $line -> type]} {
     set type [string trim $type]
@@ -73,16 +73,12 @@ foreach line $lines {
       if {$net in $changed} { lappend ours $net }
     }
   } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
-    if {![llength $ours]} continue
+    if {![llength $ours] || [dict exists $seen [list $type $nets $line]]} continue
+    dict set seen [list $type $nets $line] 1
     incr count
-    if {$type eq "Corner Spacing"} {
-      foreach net $ours { dict set again $net 1 }
-      lappend keepouts [list $layer $x0 $y0 $x1 $y1]
-    } else {
-      foreach net $nets {
-        set held [$block findNet $net]
-        if {$held ne "NULL" && ![$held isSpecial]} { dict set again $net 1 }
-      }
+    foreach net $nets {
+      set held [$block findNet $net]
+      if {$held ne "NULL" && ![$held isSpecial]} { dict set again $net 1 }
     }
   }
 }
@@ -99,8 +95,5 @@ puts $sink [join [lsort [dict keys $again]] \n]
 close $sink
 set sink [open $eco_dir/nets_all.txt w]
 puts $sink [join [lsort $changed] \n]
-close $sink
-set sink [open $eco_dir/keepouts.txt a]
-foreach keepout $keepouts { puts $sink $keepout }
 close $sink
 write_def $eco_dir/patched.def

@@ -57,19 +57,6 @@ foreach name [dict keys $changed] {
   if {[$net getWire] ne "NULL"} { error "changed net $name still has its wires" }
 }
 
-# keep-outs over the violations of earlier rounds, 20 nm about
-if {[file exists $eco_dir/keepouts.txt]} {
-  set tech [[ord::get_db] getTech]
-  set unit [$block getDbUnitsPerMicron]
-  set source [open $eco_dir/keepouts.txt]
-  foreach line [split [string trim [read $source]] \n] {
-    lassign $line layer x0 y0 x1 y1
-    odb::dbObstruction_create $block [$tech findLayer $layer] [expr {round(($x0 - 0.02) * $unit)}] \
-      [expr {round(($y0 - 0.02) * $unit)}] [expr {round(($x1 + 0.02) * $unit)}] [expr {round(($y1 + 0.02) * $unit)}]
-  }
-  close $source
-}
-
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 global_route -verbose
 # What the router leaves after its first rounds, the check of the whole

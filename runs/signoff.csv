@@ -18,6 +18,25 @@ ipe_bank,setup_slack_ns,0.018368
 ipe_bank,synth_cells,28074
 ipe_bank,timed_endpoints,28696
 ipe_bank,wire_length_um,236717
+ipe_bank_revb,bench_cycles,17888
+ipe_bank_revb,bench_entry_rate,1
+ipe_bank_revb,bench_lane_rate,1
+ipe_bank_revb,bench_latency_cycles,20
+ipe_bank_revb,bench_result_rate,0.9996
+ipe_bank_revb,bench_window_end_ns,16733
+ipe_bank_revb,bench_window_start_ns,14174.6
+ipe_bank_revb,cell_area_um2,5042.23
+ipe_bank_revb,core_area_um2,12498.7
+ipe_bank_revb,die_area_um2,12994.6
+ipe_bank_revb,excepted_endpoints,0
+ipe_bank_revb,exceptions,2
+ipe_bank_revb,hold_slack_ns,0.008964
+ipe_bank_revb,period_ns,1.0667
+ipe_bank_revb,power_mw,58.6207
+ipe_bank_revb,setup_slack_ns,0.017577
+ipe_bank_revb,synth_cells,28088
+ipe_bank_revb,timed_endpoints,28696
+ipe_bank_revb,wire_length_um,237323
 ipe_decoder,bench_cycles,17888
 ipe_decoder,bench_entry_rate,1
 ipe_decoder,bench_lane_rate,1

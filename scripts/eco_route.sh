@@ -4,7 +4,7 @@ set -e
 : "${BLOCK:?}" "${ECO_FROM:?}" "${ECO_SCRIPT:?}" "${ECO_DIR:?}" "${ECO_OUT:?}"
 openroad=${OPENROAD:-openroad -no_init -exit}
 python=${PYTHON_EXE:-python3}
-rounds=${ECO_ROUNDS:-4}
+rounds=${ECO_ROUNDS:-8}
 rm -rf "$ECO_DIR"
 mkdir -p "$ECO_DIR"
 
@@ -18,6 +18,18 @@ run extract flow/eco_extract.tcl
 run edit flow/eco_edit.tcl
 cp "$ECO_DIR/nets.txt" "$ECO_DIR/nets_all.txt"
 grep "^changed nets" "$ECO_DIR/edit.log"
+
+# A change that may move the base layers can route the whole level again.
+if [ -n "$ECO_ROUTE_ALL" ]; then
+  run route_all flow/eco_route_all.tcl
+  grep "Number of violations" "$ECO_DIR/route_all.log" | tail -1
+  if [ -s "$ECO_DIR/route.drc.rpt" ]; then
+    echo "eco route: violations left in $ECO_DIR/route.drc.rpt"
+    exit 1
+  fi
+  echo "eco route: $ECO_OUT written"
+  exit 0
+fi
 
 round=1
 while :; do

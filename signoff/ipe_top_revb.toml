@@ -99,3 +99,9 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The change reconnects 28 nets. The route check may send back one held
+# neighbour for each, so at most twice that many are rerouted.
+[[goal]]
+figure = "nets_rerouted"
+max = 56
