@@ -105,7 +105,11 @@ build/%/5_route.odb: build/%/route.sum
 # A level with fix hooks (flow/LEVEL/hooks/fix_*.tcl) then takes its last
 # repairs on the routed database, with a route of the changed nets only.
 ECO_ROUTE := flow/eco_common.tcl flow/eco_extract.tcl flow/eco_edit.tcl flow/eco_route.tcl flow/def_splice.py \
-  flow/eco_load.tcl flow/eco_check.tcl scripts/eco_route.sh
+  flow/eco_load.tcl flow/eco_check.tcl flow/eco_route_all.tcl scripts/eco_route.sh
+# The top's 299 changed nets did not converge in the route of changed nets
+# only (63, 69 and 89 violations in its rounds), so its fix routes the whole
+# top again.
+FIX_ROUTE_ALL_ipe_top := 1
 FIX_IN = $(if $(wildcard flow/$(1)/hooks/fix_*.tcl),$(wildcard flow/$(1)/hooks/fix_*.tcl) $(ECO_ROUTE))
 
 build/%/eco.sum: FORCE build/%/5_route.odb
@@ -115,7 +119,7 @@ build/%/eco.sum: FORCE build/%/5_route.odb
 build/%/5_2_eco.odb: build/%/eco.sum
 	BLOCK=$* $(OPENROAD) flow/eco.tcl > build/$*/eco.log 2>&1 || (tail -20 build/$*/eco.log; exit 1)
 	BLOCK=$* ECO_APPLY=1 $(OPENROAD) flow/eco.tcl > build/$*/eco_apply.log 2>&1 || (tail -20 build/$*/eco_apply.log; exit 1)
-	$(if $(call FIX_IN,$*),BLOCK=$* ECO_FROM=build/$*/5_2_eco.odb ECO_SCRIPT=flow/$*/hooks/fix_edits.tcl ECO_DIR=build/$*/fix \
+	$(if $(call FIX_IN,$*),BLOCK=$* ECO_ROUTE_ALL=$(FIX_ROUTE_ALL_$*) ECO_FROM=build/$*/5_2_eco.odb ECO_SCRIPT=flow/$*/hooks/fix_edits.tcl ECO_DIR=build/$*/fix \
 	  ECO_OUT=build/$*/5_2_eco.odb scripts/eco_route.sh > build/$*/fix.log 2>&1 || (tail -20 build/$*/fix.log; exit 1))
 
 # fill, final database, DEF and GDS

@@ -83,3 +83,24 @@ revb-bank: build/ipe_bank_revb/6_final.gds build/ipe_bank_revb/ipe_bank.lef buil
   build/ipe_bank_revb/ipe_bank_typical.lib build/ipe_bank_revb/1_synth.v
 revb-top: revb-bank build/ipe_top_revb/6_final.gds build/ipe_top_revb/1_synth.v
 revb: revb-top
+
+# Spares that revision B took and those left at each level. The decoder
+# does not change, so its revision A database stands for it. The bad run
+# takes every spare gate in memory, where the check must fail.
+SPARES_LEFT_DATABASES := build/ipe_bank_revb/6_final.odb build/ipe_decoder/6_final.odb build/ipe_top_revb/6_final.odb
+
+.PHONY: spares-left spares-left-bad
+spares-left:
+	@mkdir -p build/checks
+	@status=0; for database in $(SPARES_LEFT_DATABASES); do \
+	  echo "== $$database"; \
+	  DATABASE=$$database $(OPENROAD) scripts/spares_left.tcl > build/checks/spares_left.log 2>&1 || status=1; \
+	  grep -E '^(pass|FAIL|spares used|  spare)' build/checks/spares_left.log; \
+	done; exit $$status
+
+spares-left-bad:
+	@mkdir -p build/checks
+	@if DATABASE=build/ipe_bank_revb/6_final.odb SPARES_TAKE=1 $(OPENROAD) scripts/spares_left.tcl > build/checks/spares_left_bad.log 2>&1; then \
+	  cat build/checks/spares_left_bad.log; echo "spares check passed with every spare taken"; exit 1; \
+	fi
+	@grep '^FAIL  spares left' build/checks/spares_left_bad.log

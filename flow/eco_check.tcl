@@ -65,7 +65,9 @@ foreach line $lines {
     set type [string trim $type]
   } elseif {[regexp {srcs:(.*)} $line -> sources]} {
     set nets {}
-    foreach source $sources {
+    # The report escapes brackets as the database does, so the line is
+    # split on spaces rather than read as a Tcl list.
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {[string match net:* $source]} { lappend nets [string range $source 4 end] }
     }
     set ours {}

@@ -55,6 +55,26 @@ proc inst_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# A leaf may only take registers of its own gated clock: the gate or port
+# that its tree starts from, through buffers and inverters of even count.
+# r28's first fix moved result_count's registers onto leaves of clock gates,
+# and the final netlist failed the bench.
+proc gating_source {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} { return [list [[lindex [$net getBTerms] 0] getName] [expr {$inversions % 2}]] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return {} }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} { return [list [$inst getName] [expr {$inversions % 2}]] }
+    if {[regexp {^(INV|CKINV)} $master]} { incr inversions }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return {} }
+  }
+  return {}
+}
+
 set moved 0
 foreach name [lsort [dict keys $port_registers]] {
   if {![dict exists $arrival $name]} continue
@@ -63,6 +83,8 @@ foreach name [lsort [dict keys $port_registers]] {
   set inst [$block findInst $name]
   set clock_pin [$inst findITerm CLK]
   set old_net [$clock_pin getNet]
+  set source [gating_source $old_net]
+  if {![llength $source]} { error "no clock source found for $name" }
   lassign [inst_centre $inst] x y
   set best {}
   set best_score 1e9
@@ -70,7 +92,7 @@ foreach name [lsort [dict keys $port_registers]] {
     if {$net_name eq [$old_net getName]} continue
     set net [$block findNet $net_name]
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
+    if {$driver eq "NULL" || [gating_source $net] ne $source} continue
     lassign [inst_centre [$driver getInst]] dx dy
     if {(abs($dx - $x) + abs($dy - $y)) / double($unit) > $port_clock_reach} continue
     set net_slow [expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time 0}]] / [llength $times]}]
@@ -94,6 +116,26 @@ foreach name [lsort [dict keys $port_registers]] {
     [expr {$net_slow - $mean_slow}] [expr {$net_fast - $mean_fast}]]
 }
 puts "port registers moved $moved"
+
+# Buffers of the tree left with no load, a leaf's delay buffers too
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$buffer getMaster] getName]]} continue
+    puts "buffer [$buffer getName] of [$net getName] left without loads is removed"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+    set again 1
+  }
+}
+puts "buffers removed $removed"
 
 # slew, setup and hold
 # Without estimate_parasitics the repairs keep the extracted wires of every
