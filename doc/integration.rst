@@ -11,12 +11,12 @@ among them, built in ASAP7 for 937.5 MHz. What the engine does at its ports
 and registers is given in Hurunui-IPE interface, and how it is built in
 Hurunui-IPE specification.
 
-The measured figures below name the run that made them, and the latest build
-of all three levels is r27. In r27 the bank and the decoder are signed off
-(SIGNOFF PASS). The top is not signed off. Its sign-off run ended SIGNOFF
-OPEN, with the misses listed under Known misses and estimates. The top's
-timing and port-register figures are those of r27, and will be replaced by
-the figures of the build that signs the top off.
+The measured figures below name the run that made them. The latest build of
+all three levels is r27, and r28 added the top's fix on its routed database
+and revision B. The bank and the decoder are signed off (SIGNOFF PASS, r27).
+The top is not signed off. It meets setup and hold since r28, and its
+remaining misses are listed under Known misses and estimates. Figures of
+the top that the fix did not touch (pins, supply grid, power) are r27's.
 
 Placing the engine
 ------------------
@@ -339,11 +339,12 @@ top. The decoder does not change, and revision B's hand-off reuses its
 revision A views. The outline, the ports, the pins and their order, the
 placement, the clock tree and the layers below M1 stay as in revision A.
 Revision B's sign-off holds these frozen against revision A's final layout,
-and a layer-by-layer comparison of the two revisions' GDS is to show that
-nothing below M1 changed. In r27 revision B's RTL patches, model and bench
-runs are in place, but its ECO stages, its sign-off and the layer comparison
-have not been built. Revision B has no layout, timing or power figures yet,
-and it is not signed off.
+and a layer-by-layer comparison of the two revisions' GDS shows that nothing
+below M1 changed at any level (r28). Revision B's bank is signed off (r28,
+SIGNOFF PASS), with no cell added, removed, resized or moved and 50 nets
+rerouted. Revision B's top of r28 was made on r27's top and is not signed
+off (SIGNOFF OPEN), with revision A's timing misses of r27 and 9 pins of its
+own over the slew limit.
 
 Spare cells
 -----------
@@ -399,8 +400,10 @@ those of revision B are ``ipe_bank_revb``, ``ipe_decoder`` and
 the top's set alone. The top's netlist and SPEF keep the partitions as
 instances and its Liberty models read the partitions' models. Flat timing or a
 gate-level simulation of the engine therefore takes the partitions' sets too.
-The manifest now lists views made from the final databases of r27 by a trial
-of the target. No release has been made.
+The manifest gives each view with the run that built it: views that did not
+change since a first trial of the target keep that name, and the top's views
+and revision B's are from r28. Revision B's top in the manifest is the one
+made on r27's top. No release has been made.
 
 Liberty, SPEF and SDC
 ~~~~~~~~~~~~~~~~~~~~~
@@ -431,9 +434,7 @@ Any figure that depends on the SRAMs is an estimate.
 Known misses and estimates
 --------------------------
 
-The top is not signed off. Each figure below is the one of the run named, and
-the timing and port-register figures of the top will be replaced by those of
-the build that closes it.
+The top is not signed off. Each figure below is the one of the run named.
 
 .. list-table::
    :header-rows: 1
@@ -442,32 +443,28 @@ the build that closes it.
    * - Item
      - Figure
      - Run
-   * - Top setup at SS
-     - -8.2 ps on 8 of 7,587 endpoints, from ``u_bank2/cfg_rdata[0]`` into
-       the register port's read data and from ``res_ready`` into the result
-       registers
-     - r27
-   * - Top hold
-     - -29.3 ps at FF on 9 of 7,506 endpoints (-22.7 ps at TT, -14.6 ps at
-       SS), in functional and shift mode, the worst into the scan input of a
-       skid buffer entry of the result merge
-     - r27
-   * - Top slew at SS
-     - 4 pins over the 0.32 ns limit, the worst at 0.335 ns
-     - r27
+   * - Top setup and hold
+     - met at every corner in both modes, +15.8 ps of setup at SS and
+       +0.5 ps of hold at FF, after the top's fix on its routed database
+     - r28
+   * - Top capacitance
+     - one pin over its limit, ``_09567_/Y`` at 26.8 fF against 23.04 fF
+     - r28
+   * - Top clock-pin slew
+     - 12 clock pins at 61.9 ps at TT, against 60 ps
+     - r28
    * - Top port registers
-     - up to 81.0 ps from the mean at SS (60.7 ps at TT, 56.7 ps at FF),
-       against the specification's 30 ps, with 2 of 216 past the sign-off
-       bar of 53.3 ps
-     - r27
+     - up to 75.2 ps from the mean at SS, against the specification's
+       30 ps, with 1 of 216 past the sign-off bar of 53.3 ps
+     - r28
    * - Decoder port registers
      - up to 48.1 ps from the mean at SS against the specification's 30 ps
        (the sign-off bar passes)
      - r27
    * - Flat timing of all levels
-     - setup -16.2 ps at SS (``res_ready`` into the result registers), hold
-       -29.3 ps at FF in both modes
-     - r27
+     - setup +11.3 ps at SS, hold -5.6 ps at FF in both modes, from the
+       decoder into the distributor
+     - r28
    * - Partition clock pins
      - bank 2's pin ends 20 ps after its tree figure, against the 10 ps
        asked
@@ -496,6 +493,8 @@ the build that closes it.
    * - Clock coupling
      - coupling on the clock spines is not checked
      - r27
-   * - Revision B
-     - ECO stages, sign-off and layer comparison not built
-     - r27
+   * - Revision B's top
+     - made on r27's top, before its fix: setup -4.8 ps, hold -29.4 ps at
+       FF, 9 slew pins of the change's own long wires, 2 port registers
+       past the bar
+     - r28

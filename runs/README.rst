@@ -62,6 +62,13 @@ r27    ipe_top      sign-off run    -8.2      -22.1     -29.3       0          0
 r27    all          flat timing     -16.2     -206.1    -29.3       n/a        n/a    n/a         top's own paths
 r27    ipe_top      global route    -84.7     -457.9    +3.5        0          n/a    n/a         west spine not taken
 r27    ipe_top      ECO (trial)     n/a       n/a       n/a         n/a        n/a    n/a         DRT-1231, full pass
+r28    ipe_bank     ECO (trial)     n/a       n/a       n/a         n/a        10     n/a         held nets as special wiring
+r28    ipe_bank     revision B      +17.6     0         +9.0        0          0      5,042       signed off, 50 nets rerouted
+r28    ipe_top      fix (trial)     -9.3      -17.4     -8.4        0          0      n/a         wrong gate's leaves, bench fails
+r28    ipe_top      revision B      -4.8      -24.9     -29.4       0          0      2,563       on r27's top, 48 nets
+r28    all          flat timing B   +5.5      0         -22.3       n/a        n/a    n/a         revision B, top's own paths
+r28    ipe_top      sign-off run    +15.8     0         +0.5        0          0      2,573       fix on the routed top
+r28    all          flat timing     +11.3     0         -5.6        n/a        n/a    n/a         decoder into distributor
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a
