@@ -103,7 +103,9 @@ build/%/5_route.odb: build/%/route.sum
 
 # timing ECO on the routed database: Vt swaps chosen on extracted wires
 # A level with fix hooks (flow/LEVEL/hooks/fix_*.tcl) then takes its last
-# repairs on the routed database, with a route of the changed nets only.
+# repairs on the routed database (fix_edits.tcl), with a route of the changed
+# nets only or of the whole level, and then the last violations that the
+# route left (fix_last.tcl), with a route of the changed nets only.
 ECO_ROUTE := flow/eco_common.tcl flow/eco_extract.tcl flow/eco_edit.tcl flow/eco_route.tcl flow/def_splice.py \
   flow/eco_load.tcl flow/eco_check.tcl flow/eco_route_all.tcl scripts/eco_route.sh
 # The top's 299 changed nets did not converge in the route of changed nets
@@ -121,6 +123,9 @@ build/%/5_2_eco.odb: build/%/eco.sum
 	BLOCK=$* ECO_APPLY=1 $(OPENROAD) flow/eco.tcl > build/$*/eco_apply.log 2>&1 || (tail -20 build/$*/eco_apply.log; exit 1)
 	$(if $(call FIX_IN,$*),BLOCK=$* ECO_ROUTE_ALL=$(FIX_ROUTE_ALL_$*) ECO_FROM=build/$*/5_2_eco.odb ECO_SCRIPT=flow/$*/hooks/fix_edits.tcl ECO_DIR=build/$*/fix \
 	  ECO_OUT=build/$*/5_2_eco.odb scripts/eco_route.sh > build/$*/fix.log 2>&1 || (tail -20 build/$*/fix.log; exit 1))
+	$(if $(wildcard flow/$*/hooks/fix_last.tcl),BLOCK=$* ECO_FROM=build/$*/5_2_eco.odb ECO_SCRIPT=flow/$*/hooks/fix_last.tcl \
+	  ECO_DIR=build/$*/fix_last ECO_OUT=build/$*/5_2_eco.odb scripts/eco_route.sh > build/$*/fix_last.log 2>&1 \
+	  || (tail -20 build/$*/fix_last.log; exit 1))
 
 # fill, final database, DEF and GDS
 build/%/finish.sum: FORCE build/%/5_2_eco.odb

@@ -4,4 +4,11 @@ source flow/common.tcl
 source flow/$::env(BLOCK)/setup.tcl
 read_platform $macros [partition_lefs $blackboxes]
 read_def $::env(ECO_DIR)/spliced.def
+# A DEF carries no global connection rules, and the cells that an ECO added
+# and the fill that a later stage places take their supplies from them: r29's
+# top, finished after an ECO read back from its DEF, had 1,094,334 supply
+# pins on no net. Spare cells keep the supplies that the DEF gives them.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 write_db $::env(ECO_OUT)

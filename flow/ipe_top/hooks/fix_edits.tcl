@@ -75,6 +75,45 @@ proc gating_source {net} {
   return {}
 }
 
+# The leaves' registers give each leaf's arrival. A register may also hang on
+# a net higher in its gate's tree: r28's fix found no leaf of clock gate
+# _14224_ within 40 um nearer the mean than 70.7 ps for
+# u_distributor.bank_ent_side, while the tree's first level beside it
+# arrived 23 ps after the mean. A net higher up arrives as its driver's
+# output does, plus the new wire. A net takes moved registers only up to
+# the tree's cluster size: r28's fix put 29 on port_register_clock3267 and
+# its clock pins reached 61.9 ps of slew at TT, against 60.
+set leaf_load_limit 16
+set candidates {}
+dict for {net_name times} $leaves {
+  set net_slow [expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time 0}]] / [llength $times]}]
+  set net_fast [expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time 1}]] / [llength $times]}]
+  dict set candidates $net_name [list $net_slow $net_fast]
+  set net [$block findNet $net_name]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} break
+    set upper [$net getFirstOutput]
+    if {$upper eq "NULL" || [dict exists $candidates [$net getName]]} break
+    if {![regexp {^(BUF|HB)} [[[$upper getInst] getMaster] getName]]} break
+    set pin [sta::find_pin [[$upper getInst] getName]/[[$upper getMTerm] getName]]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times $clock_name slow] || ![dict exists $times $clock_name fast]} break
+    dict set candidates [$net getName] [list [expr {[dict get $times $clock_name slow] * 1e12}] \
+      [expr {[dict get $times $clock_name fast] * 1e12}]]
+  }
+}
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+  return $loads
+}
+puts "candidate clock nets [dict size $candidates], of them leaves [dict size $leaves]"
+
 set moved 0
 foreach name [lsort [dict keys $port_registers]] {
   if {![dict exists $arrival $name]} continue
@@ -88,15 +127,15 @@ foreach name [lsort [dict keys $port_registers]] {
   lassign [inst_centre $inst] x y
   set best {}
   set best_score 1e9
-  dict for {net_name times} $leaves {
+  dict for {net_name times} $candidates {
     if {$net_name eq [$old_net getName]} continue
     set net [$block findNet $net_name]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [gating_source $net] ne $source} continue
+    if {[net_loads $net] >= $leaf_load_limit} continue
     lassign [inst_centre [$driver getInst]] dx dy
     if {(abs($dx - $x) + abs($dy - $y)) / double($unit) > $port_clock_reach} continue
-    set net_slow [expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time 0}]] / [llength $times]}]
-    set net_fast [expr {[tcl::mathop::+ {*}[lmap time $times {lindex $time 1}]] / [llength $times]}]
+    lassign $times net_slow net_fast
     set score [expr {max(abs($net_slow - $mean_slow), abs($net_fast - $mean_fast))}]
     if {$score < $best_score} {
       set best_score $score
@@ -111,9 +150,9 @@ foreach name [lsort [dict keys $port_registers]] {
   $clock_pin disconnect
   $clock_pin connect $net
   incr moved
-  puts [format "port register %s at %+.1f / %+.1f ps moves from %s to %s at %+.1f / %+.1f ps" $name \
+  puts [format "port register %s at %+.1f / %+.1f ps moves from %s to %s at %+.1f / %+.1f ps, now %d loads" $name \
     [expr {$slow - $mean_slow}] [expr {$fast - $mean_fast}] [$old_net getName] [$net getName] \
-    [expr {$net_slow - $mean_slow}] [expr {$net_fast - $mean_fast}]]
+    [expr {$net_slow - $mean_slow}] [expr {$net_fast - $mean_fast}] [net_loads $net]]
 }
 puts "port registers moved $moved"
 
@@ -141,7 +180,10 @@ puts "buffers removed $removed"
 # Without estimate_parasitics the repairs keep the extracted wires of every
 # net that they leave alone. The wire model only serves new nets' lengths.
 set_parasitics_model
-repair_design -slew_margin 20 -cap_margin 10
+# The margins cover the whole route after the fix: r28's route gave
+# _09567_'s wire 26.2 fF where the repair, at a 10% margin on the
+# routed wires before it, had left it under 20.7 fF.
+repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -setup_margin 2 -max_buffer_percent 2
