@@ -748,7 +748,11 @@ equivalent to the patched RTL and signed off again.
    spare flop beside the status register holds the flag, with the core reset
    as the last term of its D input, so a core reset clears it. STATUS already
    has write-one-to-clear bits, so the decoded write strobe exists, and the
-   change takes two flops and a few gates.
+   change takes two flops and a few gates. A new connection longer than
+   60 um takes the free spare buffer nearest its middle, because the wires
+   from the wait flop and from ``access_wdata[1]`` to the status cluster run
+   100 to 165 um, and unrepeated they broke the slew limit (0.370 ns on
+   r27's top).
 
 Each change is a script on revision A's final database. It finds its spares
 by name in the cluster beside the anchor, takes their inputs off the ties and
@@ -760,9 +764,11 @@ DEF, and the router's rule check runs around them on the spliced database.
 The router does not check corner spacing or end-of-line rules against
 special wiring, and a held wire may cross the pin of a spare that it now
 reaches. So each net of a violation is routed again, together with the held
-net that it meets, until the check finds none. The same route serves the
-top's last timing repairs on its routed database, which move port registers
-to other leaves and add hold buffers.
+net that it meets, until the check finds none. The top's last timing repairs
+on its routed database in revision A (port registers onto other leaves of
+their own clock gate, slew repair, sizing and hold buffers, about 330 nets)
+did not converge in that route, and route the whole top again, which
+revision A's base layers allow.
 
 Sizing parameter
 ----------------

@@ -53,10 +53,16 @@ build/ipe_bank_revb/eco.sum: FORCE $(REVB_WORK)/links.stamp build/ipe_bank/6_fin
 	$(call content_hash,$(call REVB_ECO_IN,ipe_bank) $(REVB_SCRIPT_ipe_bank))
 
 build/ipe_top_revb/eco.sum: FORCE $(REVB_WORK)/links.stamp build/ipe_top/6_final.odb build/ipe_bank_revb/ipe_bank.lef
-	$(call content_hash,$(call REVB_ECO_IN,ipe_top) $(REVB_SCRIPT_ipe_top) build/ipe_bank_revb/ipe_bank.lef)
+	$(call content_hash,$(call REVB_ECO_IN,ipe_top) $(REVB_SCRIPT_ipe_top) build/ipe_bank_revb/ipe_bank.lef eco/revb.mk)
+
+# The top's route of its changed nets took 15 check rounds on r29's top
+# (7, 8, 4, 8, 6, 5, 4, 7, 5, 5, 7, 7, 9, 4, 0), past the default of 8.
+# Lengthening the held wires past their ends (ECO_HOLD_EXTEND=48) was tried
+# there too and made the first round worse (30 violations against 22).
+REVB_ROUTE_ENV_ipe_top := ECO_ROUNDS=24
 
 build/%_revb/6_final.odb: build/%_revb/eco.sum
-	cd $(REVB_WORK) && BLOCK=$* ECO_FROM=$(CURDIR)/build/$*/6_final.odb ECO_SCRIPT=$(REVB_SCRIPT_$*) \
+	cd $(REVB_WORK) && BLOCK=$* $(REVB_ROUTE_ENV_$*) ECO_FROM=$(CURDIR)/build/$*/6_final.odb ECO_SCRIPT=$(REVB_SCRIPT_$*) \
 	  ECO_DIR=build/$*/eco ECO_OUT=build/$*/6_final.odb scripts/eco_route.sh > $(CURDIR)/build/$*_revb/eco.log 2>&1 \
 	  || (tail -20 $(CURDIR)/build/$*_revb/eco.log; exit 1)
 	cd $(REVB_WORK) && BLOCK=$* $(OPENROAD) eco/revb_views.tcl > $(CURDIR)/build/$*_revb/views.log 2>&1 \

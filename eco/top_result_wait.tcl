@@ -199,6 +199,62 @@ proc eco_timing_pin {iterm} {
   return $pins
 }
 
+# A connection longer than a spare buffer's reach takes one: on r27's top
+# the wires from the wait flop and from access_wdata[1]'s copy ran up to
+# 160 um to the status cluster unbuffered, and read 0.370 ns of slew at
+# spare_status_9/A1 against 0.32 ns. The repeater is the free spare buffer,
+# from any cluster, nearest the wire's source end, so that the buffer drives
+# the long wire. On r29's top a repeater at the wire's middle took a grid
+# spare in the channel between the bank rows, and the route of the changed
+# nets did not converge there (22, 16, 32, 35 and 37 violations in its
+# rounds); from the source end it converged in 15 rounds.
+set eco_max_wire 60.0
+set eco_repeaters 0
+proc eco_take_near {cell x y role} {
+  global eco_taken eco_rows unit
+  set best ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || ![string match $cell [[$inst getMaster] getName]]} continue
+    if {$inst in $eco_taken || ![eco_free $inst]} continue
+    lassign [eco_centre [list $inst]] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "eco: no free $cell spare for $role" }
+  lappend eco_taken $best
+  lappend eco_rows [list [$best getName] [[$best getMaster] getName] $role [format %.1f [expr {$best_distance / $unit}]]]
+  return $best
+}
+
+proc eco_connect_far {inst pin net role} {
+  global unit eco_max_wire eco_repeaters
+  lassign [eco_centre [list $inst]] x y
+  set near ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [eco_centre [list [$iterm getInst]]] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$near eq "" || $distance < $near} {
+      set near $distance
+      set from_x $pin_x
+      set from_y $pin_y
+    }
+  }
+  if {$near eq "" || $near / $unit <= $eco_max_wire} {
+    eco_connect $inst $pin $net
+    return
+  }
+  set buffer [eco_take_near BUFx2* $from_x $from_y "$role repeater"]
+  set far [eco_net eco_repeater_[incr eco_repeaters]]
+  eco_connect $buffer A $net
+  eco_connect $buffer Y $far
+  eco_connect $inst $pin $far
+  puts [format "eco: %s/%s is %.1f um from %s, repeated by %s" [$inst getName] $pin [expr {$near / $unit}] [$net getName] [$buffer getName]]
+}
+
 # registers
 set cluster_names [lmap {name pattern mix} $spare_clusters {set name}]
 foreach name {status result} {
@@ -259,7 +315,7 @@ if {![llength $enables]} { error "eco: no load enable of the result register amo
 set wait_flop [eco_take result SDFH* [list $result_valid] "result_wait flop"]
 set gate [eco_take result NOR2x* [list $result_valid] "result_wait D NOR"]
 set wait_d [eco_net eco_result_wait_d]
-eco_connect $gate A [eco_nearest $enables [list $gate]]
+eco_connect_far $gate A [eco_nearest $enables [list $gate]] "result_wait D A"
 eco_connect $gate B [eco_nearest [eco_copies [eco_inverted_output $top_reset]] [list $gate]]
 eco_connect $gate Y $wait_d
 eco_connect $wait_flop D $wait_d
@@ -270,8 +326,8 @@ set flag_flop [eco_take status SDFH* [list $stall_seen] "wait_seen flop"]
 set flag_n [eco_inverted_output $flag_flop]
 set gate [eco_take status NOR2x* [list $stall_seen] "wait_seen clear NOR"]
 set clear [eco_net eco_wait_seen_clear]
-eco_connect $gate A [eco_inverted_output $status_write]
-eco_connect $gate B [eco_nearest [eco_copies [eco_inverted_output $write_data]] [list $gate]]
+eco_connect_far $gate A [eco_inverted_output $status_write] "wait_seen clear A"
+eco_connect_far $gate B [eco_nearest [eco_copies [eco_inverted_output $write_data]] [list $gate]] "wait_seen clear B"
 eco_connect $gate Y $clear
 set gate [eco_take status NOR2x* [list $stall_seen] "wait_seen keep NOR"]
 set keep [eco_net eco_wait_seen_keep]
@@ -284,7 +340,7 @@ eco_connect $gate A $keep
 eco_connect $gate Y $keep_n
 set gate [eco_take status AOI21x* [list $stall_seen] "wait_seen D AOI21"]
 set flag_d [eco_net eco_wait_seen_d]
-eco_connect $gate A1 $wait_n
+eco_connect_far $gate A1 $wait_n "wait_seen D A1"
 eco_connect $gate A2 $keep_n
 eco_connect $gate B [eco_nearest [eco_copies [eco_inverted_output $top_reset]] [list $gate]]
 eco_connect $gate Y $flag_d
@@ -383,12 +439,12 @@ eco_connect $gate B [eco_nearest [eco_copies [eco_inverted_output [lindex $addre
 eco_connect $gate Y $other_address
 set gate [eco_take status NAND2x* [list $stall_seen] "read hit NAND"]
 set hit_wait_n [eco_net eco_status_read_hit_wait_n]
-eco_connect $gate A [eco_nearest [eco_copies $hit] [list $gate]]
+eco_connect_far $gate A [eco_nearest [eco_copies $hit] [list $gate]] "read hit A"
 eco_connect $gate B $low_wait
 eco_connect $gate Y $hit_wait_n
 set gate [eco_take status INVx* [list $stall_seen] "read mux bit 1 INV"]
 set mux_n [eco_net eco_status_read_mux1_n]
-eco_connect $gate A $mux
+eco_connect_far $gate A $mux "read mux bit 1 INV A"
 eco_connect $gate Y $mux_n
 
 # Both products share the inverted mux input, which turns the AOI22 into an
@@ -400,7 +456,7 @@ eco_connect $gate A2 $other_address
 eco_connect $gate B1 $mux_n
 eco_connect $gate B2 $hit_wait_n
 eco_connect $gate Y $mux_new
-eco_connect $read_gate [[$mux_pin getMTerm] getName] $mux_new
+eco_connect_far $read_gate [[$mux_pin getMTerm] getName] $mux_new "read mux bit 1"
 
 # spares taken
 set table [format "%-16s %-22s %-28s %s\n" instance cell role distance_um]
