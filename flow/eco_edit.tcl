@@ -66,6 +66,17 @@ foreach name [dict keys $changed] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+# A DEF carries no dont_touch, so the load step sets it again from this
+# list: r29's top, read back from its DEF, had lost it on its 424 spare gates.
+set sink [open $eco_dir/dont_touch.txt w]
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { puts $sink "inst [$inst getName]" }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} { puts $sink "net [$net getName]" }
+}
+close $sink
+
 set sink [open $eco_dir/nets.txt w]
 puts $sink [join [lsort [dict keys $changed]] \n]
 close $sink

@@ -11,4 +11,19 @@ read_def $::env(ECO_DIR)/spliced.def
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+
+# dont_touch of the cells and nets that had it before the edits
+set block [ord::get_db_block]
+set source [open $::env(ECO_DIR)/dont_touch.txt]
+set held 0
+foreach line [split [read $source] \n] {
+  if {$line eq ""} continue
+  if {![regexp {^(inst|net) (.+)$} $line -> kind name]} { error "dont_touch list: unparsed line '$line'" }
+  set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+  if {$object eq "NULL"} { error "dont_touch list: no $kind $name in the spliced design" }
+  $object setDoNotTouch 1
+  incr held
+}
+close $source
+puts "dont_touch set again on $held cells and nets"
 write_db $::env(ECO_OUT)
