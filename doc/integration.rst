@@ -12,11 +12,12 @@ and registers is given in Hurunui-IPE interface, and how it is built in
 Hurunui-IPE specification.
 
 The measured figures below name the run that made them. The latest build of
-all three levels is r27, and r28 added the top's fix on its routed database
-and revision B. The bank and the decoder are signed off (SIGNOFF PASS, r27).
-The top is not signed off. It meets setup and hold since r28, and its
-remaining misses are listed under Known misses and estimates. Figures of
-the top that the fix did not touch (pins, supply grid, power) are r27's.
+all three levels is r27; r28 and r29 added the top's fix on its routed
+database and revision B. Revision A is signed off at every level: the bank
+and the decoder in r27 and the top in r29 (SIGNOFF PASS each). Its
+remaining misses of the specification's own figures are listed under Known
+misses and estimates. Figures of the top that the fix did not touch (pins,
+supply grid) are r27's.
 
 Placing the engine
 ------------------
@@ -130,10 +131,9 @@ channel's 427 ps.
 
 The skew budget that the engine assumes for itself is the spread of its port
 registers around the mean. The specification's limit is 30 ps, and the
-sign-off tool's bar is 53.3 ps (5% of the period). In r27 the top's port
-registers lie up to 81.0 ps from the mean at SS, and the two past the bar
-(``u_distributor.bank_ent_side`` and ``u_reset.decoder_rst_n``) stand in the
-west channel. The Liberty models are written from the final layout with its
+sign-off tool's bar is 53.3 ps (5% of the period). In r29 the top's port
+registers lie up to 33.3 ps from the mean at SS (27.3 ps at FF), within the
+bar and 3.3 ps past the specification's figure. The Liberty models are written from the final layout with its
 clock tree. Their arcs carry the arrival at each port register, and a chip that
 times with them sees this spread.
 
@@ -340,11 +340,11 @@ revision A views. The outline, the ports, the pins and their order, the
 placement, the clock tree and the layers below M1 stay as in revision A.
 Revision B's sign-off holds these frozen against revision A's final layout,
 and a layer-by-layer comparison of the two revisions' GDS shows that nothing
-below M1 changed at any level (r28). Revision B's bank is signed off (r28,
+below M1 changed at any level (r29). Revision B's bank is signed off (r29,
 SIGNOFF PASS), with no cell added, removed, resized or moved and 50 nets
-rerouted. Revision B's top of r28 was made on r27's top and is not signed
-off (SIGNOFF OPEN), with revision A's timing misses of r27 and 9 pins of its
-own over the slew limit.
+rerouted. Revision B's top of r29, made on revision A's signed-off top, is
+not signed off: it passes every check, timing, slew, frozen, routing, DRC and
+LVS among them, and misses its own goal on rerouted nets (73 against 64).
 
 Spare cells
 -----------
@@ -366,19 +366,19 @@ Level              Spare cells    Share  Named clusters
 =================  =============  =====  ================================================
 
 Counts and shares are from r27, against the specification's 2% of each
-level's cells. Revision B takes about eight gates of the lane's cluster in
-each bank, and at the top two spare flops and a few gates, with about eight
-more gates for the STATUS read-back (see Design review, Closure and
-revision B). The spares left after revision B will be counted on its
-build.
+level's cells; the top's fix of r29 added cells, and its 427 spares are
+2.69% of its 15,892. Revision B takes eight gates of the lane's cluster in
+each bank, and at the top two spare flops, ten gates and two grid buffers as
+repeaters on its long wires (r29). Left after revision B (``make
+spares-left``, r29): bank 957 (2.82%), decoder 957 (2.92%), top 413
+(2.60%).
 
 Hand-off views
 --------------
 
 ``make handoff RUN=<run>`` writes the views of both revisions from each
 level's final files, and rebuilds no level. ``make handoff-revA`` and
-``make handoff-revB`` make one revision's sets, and until revision B is built
-only the first can complete. Each set is a folder under ``build/handoff``, and
+``make handoff-revB`` make one revision's sets. Each set is a folder under ``build/handoff``, and
 the Hand-off manifest lists each file with its size, its SHA-256 and the run
 that made it.
 
@@ -402,8 +402,8 @@ instances and its Liberty models read the partitions' models. Flat timing or a
 gate-level simulation of the engine therefore takes the partitions' sets too.
 The manifest gives each view with the run that built it: views that did not
 change since a first trial of the target keep that name, and the top's views
-and revision B's are from r28. Revision B's top in the manifest is the one
-made on r27's top. No release has been made.
+and revision B's are from r29, built on revision A's top of r29. No release
+has been made.
 
 Liberty, SPEF and SDC
 ~~~~~~~~~~~~~~~~~~~~~
@@ -444,27 +444,21 @@ The top is not signed off. Each figure below is the one of the run named.
      - Figure
      - Run
    * - Top setup and hold
-     - met at every corner in both modes, +15.8 ps of setup at SS and
-       +0.5 ps of hold at FF, after the top's fix on its routed database
-     - r28
-   * - Top capacitance
-     - one pin over its limit, ``_09567_/Y`` at 26.8 fF against 23.04 fF
-     - r28
-   * - Top clock-pin slew
-     - 12 clock pins at 61.9 ps at TT, against 60 ps
-     - r28
+     - met at every corner in both modes, +8.0 ps of setup at SS and
+       +5.3 ps of hold at FF (SIGNOFF PASS)
+     - r29
    * - Top port registers
-     - up to 75.2 ps from the mean at SS, against the specification's
-       30 ps, with 1 of 216 past the sign-off bar of 53.3 ps
-     - r28
+     - up to 33.3 ps from the mean at SS, against the specification's
+       30 ps; the sign-off bar of 53.3 ps passes
+     - r29
    * - Decoder port registers
      - up to 48.1 ps from the mean at SS against the specification's 30 ps
        (the sign-off bar passes)
      - r27
    * - Flat timing of all levels
-     - setup +11.3 ps at SS, hold -5.6 ps at FF in both modes, from the
-       decoder into the distributor
-     - r28
+     - met in both modes: setup +11.5 ps at SS, hold +0.6 ps at FF, from
+       the decoder into the distributor
+     - r29
    * - Partition clock pins
      - bank 2's pin ends 20 ps after its tree figure, against the 10 ps
        asked
@@ -493,8 +487,14 @@ The top is not signed off. Each figure below is the one of the run named.
    * - Clock coupling
      - coupling on the clock spines is not checked
      - r27
-   * - Revision B's top
-     - made on r27's top, before its fix: setup -4.8 ps, hold -29.4 ps at
-       FF, 9 slew pins of the change's own long wires, 2 port registers
-       past the bar
-     - r28
+   * - Flat timing of revision B
+     - hold -0.6 and -0.4 ps at FF on two paths from bank 0's result FIFO
+       (``res_time[6]``, ``[4]``) into the top's first skid buffer; setup
+       +11.5 ps at SS; the top's own sign-off, through the bank's view,
+       meets them
+     - r29
+   * - Spare gates' dont_touch at the top
+     - lost on the top's 424 spare gates when its last ECO read the
+       database back from DEF (own spares check); the flag guards only
+       later optimisation runs, and revision B's ECO lifts it anyway
+     - r29

@@ -749,7 +749,7 @@ equivalent to the patched RTL and signed off again.
    as the last term of its D input, so a core reset clears it. STATUS already
    has write-one-to-clear bits, so the decoded write strobe exists, and the
    change takes two flops and a few gates. A new connection longer than
-   60 um takes the free spare buffer nearest its middle, because the wires
+   60 um takes the free spare buffer nearest its source end, because the wires
    from the wait flop and from ``access_wdata[1]`` to the status cluster run
    100 to 165 um, and unrepeated they broke the slew limit (0.370 ns on
    r27's top).

@@ -69,9 +69,16 @@ r28    ipe_top      revision B      -4.8      -24.9     -29.4       0          0
 r28    all          flat timing B   +5.5      0         -22.3       n/a        n/a    n/a         revision B, top's own paths
 r28    ipe_top      sign-off run    +15.8     0         +0.5        0          0      2,573       fix on the routed top
 r28    all          flat timing     +11.3     0         -5.6        n/a        n/a    n/a         decoder into distributor
+r29    ipe_top      sign-off run    +8.0      0         +5.3        0          0      2,575       signed off, last-violation pass
+r29    all          flat timing     +11.5     0         +0.6        n/a        n/a    n/a         both modes pass
+r29    ipe_bank     revision B      +17.6     0         +9.0        0          0      5,042       signed off again, same figures
+r29    ipe_top      ECO (trial)     n/a       n/a       n/a         n/a        22-37  n/a         repeaters at the middle diverge
+r29    ipe_top      ECO (trial)     n/a       n/a       n/a         n/a        30     n/a         held wire ends lengthened: worse
+r29    ipe_top      revision B      +11.6     0         +4.2        0          0      2,575       73 nets rerouted, goal missed
+r29    all          flat timing B   +11.5     0         -0.6        n/a        n/a    n/a         bank 0 into the first skid
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a
-picture of each level's final layout (r27) and of the bank and the top at
+picture of each level's final layout (r27, the top's from r29) and of the bank and the top at
 global route (r13, r14), drawn from each level's DEF by
 ``scripts/layout_image.py``.

@@ -83,16 +83,16 @@ ipe_top_revb,bench_latency_cycles,20
 ipe_top_revb,bench_result_rate,0.9996
 ipe_top_revb,bench_window_end_ns,16733
 ipe_top_revb,bench_window_start_ns,14174.6
-ipe_top_revb,cell_area_um2,2563.22
+ipe_top_revb,cell_area_um2,2575.45
 ipe_top_revb,core_area_um2,88249.8
 ipe_top_revb,die_area_um2,89616.8
 ipe_top_revb,excepted_endpoints,356
 ipe_top_revb,exceptions,18
-ipe_top_revb,hold_slack_ns,-0.029351
+ipe_top_revb,hold_slack_ns,0.004235
 ipe_top_revb,max_delays_ns,17.4667
 ipe_top_revb,period_ns,1.0667
-ipe_top_revb,power_mw,262.057
-ipe_top_revb,setup_slack_ns,-0.004797
+ipe_top_revb,power_mw,262.04
+ipe_top_revb,setup_slack_ns,0.011597
 ipe_top_revb,synth_cells,9420
 ipe_top_revb,timed_endpoints,15696
-ipe_top_revb,wire_length_um,284357
+ipe_top_revb,wire_length_um,285094

@@ -100,8 +100,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The change reconnects 28 nets. The route check may send back one held
+# The change reconnects 32 nets (28, and two repeaters on its long wires
+# with their input and tie nets). The route check may send back one held
 # neighbour for each, so at most twice that many are rerouted.
 [[goal]]
 figure = "nets_rerouted"
-max = 56
+max = 64
