@@ -279,7 +279,17 @@ bank was being routed, the others before their builds or scripts.
      - low
      - Revision B's top configuration takes the bank's views from the bank's
        revision B build.
-     - Revision B's ``levels`` group (not yet run)
+     - Revision B's ``levels`` group (PASS in r29, on the bank's revision B
+       run)
+   * - B2-5
+     - Found by revision B's sign-off of r28, not by the review: the wires
+       from the wait flop and from ``access_wdata[1]``'s copy to the status
+       cluster run 100 to 165 um unrepeated, and 9 pins broke the slew
+       limit (0.370 ns against 0.32).
+     - medium
+     - A new connection longer than 60 um takes the free spare buffer
+       nearest its source end.
+     - Revision B's ``electrical`` group (PASS in r29)
 
 A set and a clear of RESULT_WAIT in one cycle cannot be told apart at the
 ports, as for CREDIT_STALL, so the bench passes a version in which the clear
