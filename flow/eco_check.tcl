@@ -52,7 +52,34 @@ puts [format "checked %.1f x %.1f um" [expr {([lindex $box 2] - [lindex $box 0])
 # Violations that touch a changed net. The router cannot see the corner
 # spacing between its new wires and the held nets' special wires, and a held
 # wire may cross a new cell's pin, so every net of such a violation is
-# routed again, held ones too.
+# routed again, held ones too. With ECO_KEEPOUT_ROUNDS set, in that many first
+# rounds a violation between changed and held nets sends back the changed
+# ones only, and the route of the next rounds gets a keep-out over the
+# violation, 0.03 um wider on each side (the M2 and M3 corner spacing is
+# 0.02 um), which the router does see: each held net that joins a round is
+# one more net rerouted, which a metal-only change counts. A keep-out that
+# would touch a pin of one of the changed nets is not made, and the held net
+# is routed again as before.
+set keepout_rounds [expr {[info exists ::env(ECO_KEEPOUT_ROUNDS)] ? $::env(ECO_KEEPOUT_ROUNDS) : 0}]
+if {![string is integer -strict $keepout_rounds]} { error "ECO_KEEPOUT_ROUNDS is '$keepout_rounds'" }
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 0}]
+set bloat 0.03
+set keepouts {}
+proc touches_pin {block names box} {
+  set unit [$block getDbUnitsPerMicron]
+  lassign $box x0 y0 x1 y1
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "no net $name in the ECO's database" }
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      if {[$pin xMin] < $x1 * $unit && [$pin xMax] > $x0 * $unit && [$pin yMin] < $y1 * $unit && [$pin yMax] > $y0 * $unit} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 set source [open $eco_dir/check.rpt]
 set lines [split [read $source] \n]
 close $source
@@ -78,6 +105,16 @@ foreach line $lines {
     if {![llength $ours] || [dict exists $seen [list $type $nets $line]]} continue
     dict set seen [list $type $nets $line] 1
     incr count
+    set others {}
+    foreach net $nets {
+      if {$net ni $ours} { lappend others $net }
+    }
+    set keepout [list [expr {$x0 - $bloat}] [expr {$y0 - $bloat}] [expr {$x1 + $bloat}] [expr {$y1 + $bloat}]]
+    if {$round <= $keepout_rounds && [llength $others] && ![touches_pin $block $ours $keepout]} {
+      foreach net $ours { dict set again $net 1 }
+      lappend keepouts [list $layer {*}$keepout]
+      continue
+    }
     foreach net $nets {
       set held [$block findNet $net]
       if {$held ne "NULL" && ![$held isSpecial]} { dict set again $net 1 }
@@ -85,6 +122,12 @@ foreach line $lines {
   }
 }
 puts "violations on changed nets $count, nets to route again [dict size $again]"
+if {[llength $keepouts]} {
+  set sink [open $eco_dir/keepout.txt a]
+  foreach keepout $keepouts { puts $sink $keepout }
+  close $sink
+  puts "keep-outs for the next rounds [llength $keepouts]"
+}
 if {!$count} { exit }
 
 foreach name [dict keys $again] {

@@ -77,6 +77,19 @@ foreach net [$block getNets] {
 }
 close $sink
 
+# Nor does a DEF carry the layers' resistance and capacitance that the flow's
+# stages set in the technology (the platform's layer and via RC), and the
+# extraction of a database read from LEF and DEF finds no via resistance: on
+# r29's top and revision B's bank, every via of the final parasitics had
+# none, the bank's clock nets lost 40 to 60% of their resistance, and revision
+# B's flat hold read -0.6 ps where the launch clock came 6.5 ps early. The load
+# step sets them again from this list.
+set sink [open $eco_dir/layer_rc.txt w]
+foreach layer [[ord::get_db_tech] getLayers] {
+  puts $sink "[$layer getName] [$layer getResistance] [$layer getCapacitance]"
+}
+close $sink
+
 set sink [open $eco_dir/nets.txt w]
 puts $sink [join [lsort [dict keys $changed]] \n]
 close $sink

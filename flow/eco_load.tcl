@@ -12,6 +12,27 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
+# the layers' resistance and capacitance of the database before the edits
+set tech [ord::get_db_tech]
+set source [open $::env(ECO_DIR)/layer_rc.txt]
+set layers 0
+foreach line [split [read $source] \n] {
+  if {$line eq ""} continue
+  if {[llength $line] != 3 || ![string is double -strict [lindex $line 1]] || ![string is double -strict [lindex $line 2]]} {
+    error "layer RC list: unparsed line '$line'"
+  }
+  lassign $line name resistance capacitance
+  set layer [$tech findLayer $name]
+  if {$layer eq "NULL"} { error "layer RC list: no layer $name" }
+  $layer setResistance $resistance
+  $layer setCapacitance $capacitance
+  incr layers
+}
+close $source
+# Extraction takes each via's resistance from its cut layer.
+if {[[$tech findLayer V1] getResistance] <= 0} { error "layer RC list: V1 has no resistance" }
+puts "layer RC set again on $layers layers"
+
 # dont_touch of the cells and nets that had it before the edits
 set block [ord::get_db_block]
 set source [open $::env(ECO_DIR)/dont_touch.txt]

@@ -57,6 +57,26 @@ foreach name [dict keys $changed] {
   if {[$net getWire] ne "NULL"} { error "changed net $name still has its wires" }
 }
 
+# Keep-outs that the checks of earlier rounds left over violations with held
+# nets (see the check step), as obstructions of this session only.
+set keepouts {}
+if {[file exists $eco_dir/keepout.txt]} {
+  set tech [[ord::get_db] getTech]
+  set unit [$block getDbUnitsPerMicron]
+  set source [open $eco_dir/keepout.txt]
+  foreach line [split [read $source] \n] {
+    if {$line eq ""} continue
+    if {[llength $line] != 5} { error "keep-out list: unparsed line '$line'" }
+    lassign $line name x0 y0 x1 y1
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} { error "keep-out list: no layer $name" }
+    lappend keepouts [odb::dbObstruction_create $block $layer \
+      [expr {round($x0 * $unit)}] [expr {round($y0 * $unit)}] [expr {round($x1 * $unit)}] [expr {round($y1 * $unit)}]]
+  }
+  close $source
+}
+puts "keep-outs [llength $keepouts]"
+
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 global_route -verbose
 # What the router leaves after its first rounds, the check of the whole
@@ -71,4 +91,5 @@ foreach name [dict keys $changed] {
   }
 }
 if {[llength $unrouted]} { error "changed nets left unrouted: $unrouted" }
+foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
 write_def $eco_dir/routed.def

@@ -33,6 +33,7 @@ fi
 
 round=1
 while :; do
+  export ECO_ROUND=$round
   run route_$round flow/eco_route.tcl
   grep "Number of violations" "$ECO_DIR/route_$round.log" | tail -1
   $python flow/def_splice.py "$ECO_DIR/patched.def" "$ECO_DIR/routed.def" "$ECO_DIR/nets.txt" "$ECO_DIR/spliced.def"
