@@ -764,7 +764,17 @@ DEF, and the router's rule check runs around them on the spliced database.
 The router does not check corner spacing or end-of-line rules against
 special wiring, and a held wire may cross the pin of a spare that it now
 reaches. So each net of a violation is routed again, together with the held
-net that it meets, until the check finds none. The top's last timing repairs
+net that it meets, until the check finds none. Each held net that joins is
+one more net rerouted, which a metal-only change counts, so the top's change
+first sends back only its own net of such a violation, for ten rounds, and
+the route of the next rounds gets a keep-out over the violation, 0.03 um
+wider than its marker on each side (the M2 and M3 corner spacing is
+0.02 um), which the router does see; a keep-out that would touch a pin of
+the changed net is not made, and the held net joins as before. Tried on
+r29's top, this converged in 5 rounds with 4 held nets sent back (36 nets
+routed), where sending back both nets took 15 rounds and 41 held nets. The
+keep-outs are obstructions of the route's session only and are not in the
+database. The top's last timing repairs
 on its routed database in revision A (port registers onto other leaves of
 their own clock gate, slew repair, sizing and hold buffers, about 330 nets)
 did not converge in that route, and route the whole top again, which

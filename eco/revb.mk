@@ -56,10 +56,13 @@ build/ipe_top_revb/eco.sum: FORCE $(REVB_WORK)/links.stamp build/ipe_top/6_final
 	$(call content_hash,$(call REVB_ECO_IN,ipe_top) $(REVB_SCRIPT_ipe_top) build/ipe_bank_revb/ipe_bank.lef eco/revb.mk)
 
 # The top's route of its changed nets took 15 check rounds on r29's top
-# (7, 8, 4, 8, 6, 5, 4, 7, 5, 5, 7, 7, 9, 4, 0), past the default of 8.
-# Lengthening the held wires past their ends (ECO_HOLD_EXTEND=48) was tried
-# there too and made the first round worse (30 violations against 22).
-REVB_ROUTE_ENV_ipe_top := ECO_ROUNDS=24
+# (7, 8, 4, 8, 6, 5, 4, 7, 5, 5, 7, 7, 9, 4, 0), past the default of 8, and
+# sent back 41 held nets, each one more net rerouted. Lengthening the held
+# wires past their ends (ECO_HOLD_EXTEND=48) was tried there too and made the
+# first round worse (30 violations against 22). With keep-outs over the
+# violations with held nets in the first ten rounds, the same change
+# converged in 5 rounds (7, 3, 1, 1, 0) and sent back 4 held nets.
+REVB_ROUTE_ENV_ipe_top := ECO_ROUNDS=24 ECO_KEEPOUT_ROUNDS=10
 
 build/%_revb/6_final.odb: build/%_revb/eco.sum
 	cd $(REVB_WORK) && BLOCK=$* $(REVB_ROUTE_ENV_$*) ECO_FROM=$(CURDIR)/build/$*/6_final.odb ECO_SCRIPT=$(REVB_SCRIPT_$*) \
