@@ -1,6 +1,16 @@
 # Hurunui-IPE implementation flow
 
 THREADS ?= 4
+# The detailed route depends on the thread count, so each level's stages run
+# at the count of the runs that closed it: the bank at 8, the decoder at 4 and
+# the top at 10 (r27), the top's timing-ECO stage and both ECO stages of
+# revision B at 4 (r29). THREADS on the command line overrides them all.
+build/ipe_bank/%: THREADS := 8
+build/ipe_decoder/%: THREADS := 4
+build/ipe_top/%: THREADS := 10
+build/ipe_top/5_2_eco.odb: THREADS := 4
+build/ipe_bank_revb/%: THREADS := 4
+build/ipe_top_revb/%: THREADS := 4
 RTL_DIR ?= rtl
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad -no_init -exit

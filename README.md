@@ -150,7 +150,7 @@ Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
 
     make bank-final decoder-final top-final   # each level to GDS: synthesis, floorplan, placement, tree, routes, timing ECO, fill
     make bank-abstract decoder-abstract       # partition views (LEF, Liberty one corner a session)
-    make -j3 THREADS=7 signoff                # every level to GDS, signoff run at each level and the own checks
+    make -j3 signoff                          # every level to GDS, signoff run at each level and the own checks
     make signoff-revb                         # revision B: ECO stages, signoff run of its bank and top, flat timing, spares left, layer comparison
     make signoff-all SIGNOFF_FLAGS=--record   # both revisions, each run recorded in runs/signoff.csv
     make check-layout check-spares check-scan-final flat-timing   # own checks on the final databases
@@ -174,6 +174,8 @@ has a `-bad` target that runs it on a broken input, where it must fail.
 takes the bank through placement and fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an open supply, holds the
 placed bank to its floorplan targets, and runs `signoff run --early` at every
-level. It ends with a line of passed and failed steps. `THREADS` sets the
-thread count of the flow (default 4, CI uses 8). A stage reruns when the
+level. It ends with a line of passed and failed steps. Each level's stages
+run at a pinned thread count (the Makefile says which), since the detailed
+route depends on it; `THREADS` on the command line overrides them all (CI
+uses 8). A stage reruns when the
 content of its inputs changes.
