@@ -43,14 +43,20 @@ build/status/%:
 	@status=0; $(MAKE) --no-print-directory $* > build/status/$*.log 2>&1 || status=$$?; \
 	  echo $$status > $@; tail -n 5 build/status/$*.log; echo "$*: exit status $$status"
 
+# the verdict of a list of status files: $(1) the names, $(2) the target
+define status_verdict
+@failed=""; \
+for name in $(1); do \
+  test -s build/status/$$name || { echo "$$name: no status"; failed="$$failed $$name"; continue; }; \
+  test "$$(cat build/status/$$name)" = 0 || failed="$$failed $$name"; \
+done; \
+if [ -n "$$failed" ]; then echo "make $(2) failed:$$failed"; exit 1; fi; \
+echo "make $(2): every run and check passed"
+endef
+SIGNOFF_NAMES := $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(OWN_CHECKS)
+
 signoff: $(SIGNOFF_STATUS)
-	@failed=""; \
-	for name in $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(OWN_CHECKS); do \
-	  test -s build/status/$$name || { echo "$$name: no status"; failed="$$failed $$name"; continue; }; \
-	  test "$$(cat build/status/$$name)" = 0 || failed="$$failed $$name"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every run and check passed"
+	$(call status_verdict,$(SIGNOFF_NAMES),signoff)
 
 # Revision B: the runs of its two changed levels, its flat timing, the
 # spares left and the layer comparison. The decoder does not change, so its
@@ -71,21 +77,20 @@ signoff-ipe_top_revb: revb-top build/ipe_decoder/ipe_decoder_typical.lib
 flat-timing-revb: revb-top scripts/flat_timing.sh scripts/flat_timing.tcl | $(LIB_STAMP)
 	INPUT=$(REVB_WORK)/build OUT=build/flat_revb scripts/flat_timing.sh
 
-build/status/signoff-ipe_bank_revb: FORCE
-build/status/signoff-ipe_top_revb: FORCE | build/status/signoff-ipe_bank_revb
-build/status/flat-timing-revb build/status/spares-left: FORCE | build/status/signoff-ipe_top_revb
-build/status/compare-layers: $(FINAL_GDS) FORCE | build/status/signoff-ipe_top_revb
+# Each status names the databases that its run reads, so that this make
+# builds them before its recipe starts the run's own make, and no two makes
+# build the same file.
+build/status/signoff-ipe_bank_revb: revb-bank FORCE
+build/status/signoff-ipe_top_revb: revb-top build/ipe_decoder/ipe_decoder_typical.lib FORCE \
+  | build/status/signoff-ipe_bank_revb build/status/signoff-ipe_decoder
+build/status/flat-timing-revb build/status/spares-left: revb-top FORCE | build/status/signoff-ipe_top_revb
+build/status/compare-layers: $(FINAL_GDS) revb-top FORCE | build/status/signoff-ipe_top_revb
+REVB_NAMES := signoff-ipe_bank_revb signoff-ipe_top_revb $(REVB_CHECKS)
 
 signoff-revb: $(REVB_STATUS)
-	@failed=""; \
-	for name in signoff-ipe_bank_revb signoff-ipe_top_revb $(REVB_CHECKS); do \
-	  test -s build/status/$$name || { echo "$$name: no status"; failed="$$failed $$name"; continue; }; \
-	  test "$$(cat build/status/$$name)" = 0 || failed="$$failed $$name"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff-revb failed:$$failed"; exit 1; fi; \
-	echo "make signoff-revb: every run and check passed"
+	$(call status_verdict,$(REVB_NAMES),signoff-revb)
 
-# Both revisions: revision B's runs start once revision A's have ended.
-signoff-all:
-	@status=0; $(MAKE) --no-print-directory signoff || status=1; \
-	$(MAKE) --no-print-directory signoff-revb || status=1; exit $$status
+# Both revisions in one make: revision B's stages and runs start as soon as
+# their inputs are built, beside revision A's runs.
+signoff-all: $(SIGNOFF_STATUS) $(REVB_STATUS)
+	$(call status_verdict,$(SIGNOFF_NAMES) $(REVB_NAMES),signoff-all)
