@@ -416,7 +416,12 @@ clock-tree paths.
 
 The platform's extraction rules hold one corner, and each level has a single
 extraction. Its SPEF is handed over under the SS, TT and FF names, and the
-three files are the same. Wire resistance and capacitance therefore do not
+three files are the same. The SPEF of a database made by an ECO route (the
+top of r29 and both changed levels of revision B) had no via resistance in
+r29, and the Liberty models written from it were fast by the same amount
+(r30 found that the database read back from the ECO's DEF lost the layers'
+RC); views built after commit ``387c3fc`` have it. The sign-off runs extract
+for themselves and were not affected. Wire resistance and capacitance therefore do not
 vary with the corner in any of the engine's figures (the top's sign-off run of
 r27 read 54.9 pF of wire at all three corners).
 
@@ -434,7 +439,9 @@ Any figure that depends on the SRAMs is an estimate.
 Known misses and estimates
 --------------------------
 
-The top is not signed off. Each figure below is the one of the run named.
+Revision A is signed off at every level, and revision B's bank; revision
+B's top is not yet signed off (see the README). Each figure below is the one
+of the run named.
 
 .. list-table::
    :header-rows: 1
