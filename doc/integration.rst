@@ -12,9 +12,10 @@ and registers is given in Hurunui-IPE interface, and how it is built in
 Hurunui-IPE specification.
 
 The measured figures below name the run that made them. The latest build of
-all three levels is r27; r28 and r29 added the top's fix on its routed
-database and revision B. Revision A is signed off at every level: the bank
-and the decoder in r27 and the top in r29 (SIGNOFF PASS each). Its
+all three levels is r30, one clean build of both revisions, whose partitions
+are byte-identical to r27's and whose top has r29's figures. Revision A is
+signed off at every level, and revision B at both changed levels (SIGNOFF
+PASS each in r30). Its
 remaining misses of the specification's own figures are listed under Known
 misses and estimates. Figures of the top that the fix did not touch (pins,
 supply grid) are r27's.
@@ -340,11 +341,11 @@ revision A views. The outline, the ports, the pins and their order, the
 placement, the clock tree and the layers below M1 stay as in revision A.
 Revision B's sign-off holds these frozen against revision A's final layout,
 and a layer-by-layer comparison of the two revisions' GDS shows that nothing
-below M1 changed at any level (r29). Revision B's bank is signed off (r29,
+below M1 changed at any level (r30). Revision B's bank is signed off (r30,
 SIGNOFF PASS), with no cell added, removed, resized or moved and 50 nets
-rerouted. Revision B's top of r29, made on revision A's signed-off top, is
-not signed off: it passes every check, timing, slew, frozen, routing, DRC and
-LVS among them, and misses its own goal on rerouted nets (73 against 64).
+rerouted, and so is its top (r30, SIGNOFF PASS, setup +7.4 ps, hold +5.2 ps),
+with no cell added, removed, resized or moved and 36 nets rerouted against
+its goal of 64.
 
 Spare cells
 -----------
@@ -439,9 +440,8 @@ Any figure that depends on the SRAMs is an estimate.
 Known misses and estimates
 --------------------------
 
-Revision A is signed off at every level, and revision B's bank; revision
-B's top is not yet signed off (see the README). Each figure below is the one
-of the run named.
+Revision A and revision B are signed off at every level (r30). Each figure
+below is the one of the run named.
 
 .. list-table::
    :header-rows: 1
@@ -463,9 +463,13 @@ of the run named.
        (the sign-off bar passes)
      - r27
    * - Flat timing of all levels
-     - met in both modes: setup +11.5 ps at SS, hold +0.6 ps at FF, from
-       the decoder into the distributor
-     - r29
+     - setup met (+11.2 ps at SS); hold missed at FF by up to 9.2 ps on 49
+       endpoints (TNS -203.2 ps), the top's distributor registers fed from
+       the decoder and two skid-buffer registers fed from bank 0, in both
+       modes and both revisions; the top's own sign-off run meets hold
+       (+5.3 ps) through the partitions' models; r29's flat pass stood on
+       parasitics without via resistance
+     - r30
    * - Partition clock pins
      - bank 2's pin ends 20 ps after its tree figure, against the 10 ps
        asked

@@ -76,6 +76,15 @@ r29    ipe_top      ECO (trial)     n/a       n/a       n/a         n/a        2
 r29    ipe_top      ECO (trial)     n/a       n/a       n/a         n/a        30     n/a         held wire ends lengthened: worse
 r29    ipe_top      revision B      +11.6     0         +4.2        0          0      2,575       73 nets rerouted, goal missed
 r29    all          flat timing B   +11.5     0         -0.6        n/a        n/a    n/a         bank 0 into the first skid
+r30    ipe_bank     extraction      n/a       n/a       n/a         n/a        n/a    n/a         DEF read back lost via R
+r30    ipe_top      ECO (trial)     n/a       n/a       n/a         n/a        7-0    n/a         keep-outs: 36 nets, 5 rounds
+r30    ipe_bank     sign-off run    +18.4     0         +9.0        0          0      5,042       clean build, as r27
+r30    ipe_decoder  sign-off run    +9.2      0         +5.9        0          0      4,517       clean build, as r27
+r30    ipe_top      sign-off run    +8.0      0         +5.3        0          0      2,575       clean build, as r29
+r30    ipe_bank     revision B      +17.6     0         +9.0        0          0      5,042       signed off, release passes
+r30    ipe_top      revision B      +7.4      0         +5.2        0          0      2,575       signed off, 36 nets rerouted
+r30    all          flat timing     +11.2     0         -9.2        n/a        n/a    n/a         decoder into distributor
+r30    all          flat timing B   +11.2     0         -9.2        n/a        n/a    n/a         same paths as revision A
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a

@@ -103,9 +103,94 @@ files of that start were byte-identical to r27's (``1_synth.v`` to
 Clean build
 -----------
 
-The clean build runs from an empty build folder, by make at commit
-``c05e26f``: ``make -j3 signoff-all SIGNOFF_FLAGS=--record`` for both
-revisions. Its partitions' routes were started first (the decoder's at
-4 threads in the first start, which the later commits do not touch; the
-bank's again at 8). Its state at this record's commit is given in the
-README.
+The clean build ran by make in a clone of the project with an empty build
+folder. It was started at ``e63ea7b`` at 4 threads for every level; the
+checkout then moved to ``387c3fc``, ``7445678`` and ``0548d19`` while the
+partitions were still in their routes (those commits touch the ECO route's
+scripts, revision B's make rules and the pending list, which no partition
+stage reads), the bank's route at 4 threads was stopped, the decoder's was
+left to end (its count, 4, is the pinned one), and with the thread counts
+pinned (``c05e26f``) make built the bank at 8 threads and finished the
+decoder. ``make -j3 signoff-all SIGNOFF_FLAGS=--record`` then ran at
+``b6def47`` (which adds only the one-make ``signoff-all`` of ``35f3505`` and
+documents) from the partitions' views to the end of both revisions. Every
+stage's hash was taken from the files of that commit.
+
+The partitions came out byte-identical to r27's: every file of the bank and
+the decoder from ``1_synth.v`` to ``6_final.odb``, the netlists, LEF and
+Liberty. The top's synthesis, floorplan, placement and tree stage
+(``4_1_tree.odb``) are identical to r27's too; its tree-repair stage is not:
+the detailed placement mirrored 4,892 cells against r27's 4,893, at the same
+10 threads, and from there the top differs from r27's and r29's.
+
+Its top came out with r29's figures all the same (setup, hold, port
+registers, wire length to the micron): the top's fix moved the same 34
+port registers, removed 4 buffers, added 114 hold buffers on 334 changed
+nets, and its last pass added hold buffers on 38 changed nets routed in
+three rounds (4, 3 and 0 violations), as in r29.
+
+=========================  ===========  ===========  ===========  ===========  ===========
+r30, whole sign-off runs   Bank         Decoder      Top          Bank, B      Top, B
+=========================  ===========  ===========  ===========  ===========  ===========
+Verdict (--record)         PASS, 28     PASS, 28     PASS, 29     PASS, 29     PASS, 30
+Setup at SS                +18.4 ps     +9.2 ps      +8.0 ps      +17.6 ps     +7.4 ps
+Hold at FF                 +9.0 ps      +5.9 ps      +5.3 ps      +9.0 ps      +5.2 ps
+Static drop                0.75%        0.24%        1.11%        0.75%        1.11%
+Port registers at SS       26.9 ps      48.1 ps      33.3 ps      27.5 ps      33.3 ps
+Clock-pin slew at TT       24.6 ps      33.3 ps      36.5 ps      24.6 ps      36.5 ps
+Power                      58.6 mW      23.6 mW      262.0 mW     58.6 mW      262.0 mW
+Frozen: added, removed,    n/a          n/a          n/a          0, 0, 0, 0   0, 0, 0, 0
+resized, moved
+Nets rerouted (goal)       n/a          n/a          n/a          50 (82)      36 (64)
+Verdict (--release)        PASS, 29     PASS, 29     not run      PASS, 30     not run
+=========================  ===========  ===========  ===========  ===========  ===========
+
+The release runs (``signoff run NAME.toml --release -j 3 --out
+build/release/NAME``) compare every figure with ``runs/signoff.csv`` and
+allow nothing open. The top's two were not started: see flat timing below.
+
+Own checks of revision A (``make signoff``): the four-state reset
+simulation, the scan flush of every chain of the final netlists (bank 7
+chains of 969 to 975 flops, decoder 5 of 1,042, top 1,566, 93 on
+``reg_clk`` and 1,566) and the layout check pass. The spares check fails on
+one line, the bank's lane cluster at 10.1 um from its anchors (as in r27);
+the top's 424 spare gates now keep their dont_touch (the line that failed
+in r29 passes).
+
+Flat timing
+~~~~~~~~~~~
+
+=============  =============  ==========================  ==============
+Flat, r30      Setup at SS    Hold at SS / FF             Endpoints under
+=============  =============  ==========================  ==============
+Revision A     +11.2 ps       +8.4 / -9.2 ps (TNS         49 at FF
+                              -203.2 ps)
+Revision B     +11.2 ps         +8.4 / -9.2 ps (TNS
+                              -203.8 ps)                      not listed
+=============  =============  ==========================  ==============
+
+Revision A's flat run misses hold at FF on 49 endpoints (a run of the flat
+check's script that lists every endpoint under 0 ps): 46 are the
+distributor's ``bank_ent_price``, ``bank_ent_qty``, ``bank_ent_index`` and
+``bank_ent_action`` registers, fed from the decoder's outputs, the worst
+``u_decoder/u_lookup.head[56]`` into ``bank_ent_price[29]`` at -9.2 ps
+through seven hold buffers, and 2 are the first skid buffer fed from bank 0.
+The top's own sign-off run meets hold at +5.3 ps on the same databases, with
+the decoder and the banks seen through their Liberty models; r29's flat run
+read +0.6 ps only because the top's own parasitics lacked via resistance.
+In the flat run the distributor's register takes its clock at 396.4 ps at
+FF, and the decoder's launch register at 261.4 ps. Where the 14.5 ps between
+the top's run and the flat run comes from was not found in r30; the partition
+model's clock-to-output arcs, written at one corner with the constraints'
+derates, are the first place to look. The top's hold repair meets its own
+timing only, so it did not see these paths.
+
+Revision B's flat run reads the same worst path and nearly the same total
+(-203.8 ps). Its r29 miss on bank 0 into the first skid buffer (-0.6 ps)
+was the bank's lost via resistance; with it kept, revision B's bank times
+as revision A's, and those paths fall under the common miss above.
+
+The comparison of layers passes at every level (no change below M1; 11
+layers from M1 up differ in the bank, 13 at the top, none in the decoder),
+and spares-left passes (bank 957, 2.82%; decoder 957, 2.92%; top 413,
+2.60%). Hand-off views were not built from r30.

@@ -12,39 +12,43 @@ four copies of the bank partition `ipe_bank`.
 
 ## Targets and results
 
-Revision A's figures come from r27 for the bank and the decoder, every level
-built through make in an empty build folder (partitions at commit `d49d774`),
-and from r29 for the top: r27's routed top, whose timing-ECO stage make ran
-again with the fix of commit `855043d` (the fix on the routed database, its
-whole route, then a last pass with a route of its changed nets only), then
-finished. Revision B's come from r29: the ECO stages of commit `b891336`
-(`eco/revb.mk`) on those final databases. Each level had a whole
-`signoff run --record`; the records are in `runs/`. Sign-off figures are
-from `signoff run` on extracted parasitics (SS and FF with 5% OCV, 32 ps of
-setup and 8 ps of hold uncertainty). SRAM timing and power rest on
-typical-only views and are estimates.
+Every figure here comes from r30: one clean build by make, from an empty
+build folder, of commit `b6def47` (`make -j3 signoff-all SIGNOFF_FLAGS=--record`,
+both revisions, every level's `signoff run --record`, the own checks), with
+its record in `runs/r30_clean_build.rst`. Sign-off figures are from
+`signoff run` on its own extraction (SS and FF with 5% OCV, 32 ps of setup
+and 8 ps of hold uncertainty). SRAM timing and power rest on typical-only
+views and are estimates.
 
-| Target | Required | Revision A | Revision B (r29) |
+| Target | Required | Revision A (r30) | Revision B (r30) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | PASS at every level: bank and decoder (r27, 28 checks each), top (r29, 29 checks) | bank PASS (29 checks); decoder as A; top not signed off: 29 checks pass, one goal missed (73 nets rerouted against 64), so OPEN under its pending row |
-| core_clk | 937.5 MHz (1.0667 ns) at SS, hold at FF | bank +18.4 / +9.0 ps; decoder +9.2 / +5.9 ps (r27); top +8.0 / +5.3 ps (r29); flat +11.5 / +0.6 ps in both modes (r29) | bank +17.6 / +9.0 ps; top +11.6 / +4.2 ps; flat +11.5 ps / -0.6 ps at FF on 2 paths from bank 0 into the first skid buffer |
-| Metal only | no cell added, removed, resized or moved; base layers as A | n/a | bank 0, 0, 0, 0, 50 nets rerouted (goal 82); top 0, 0, 0, 0, 73 nets rerouted (goal 56); no layer below M1 differs at any level |
+| Sign-off | SIGNOFF PASS at every level | PASS at every level: bank and decoder (28 checks each), top (29 checks) | bank PASS (29 checks); decoder as A; top PASS (30 checks) |
+| core_clk | 937.5 MHz (1.0667 ns) at SS, hold at FF | bank +18.4 / +9.0 ps, decoder +9.2 / +5.9 ps, top +8.0 / +5.3 ps; flat: setup +11.2 ps, hold -9.2 ps at FF on 49 endpoints (missed, see Open) | bank +17.6 / +9.0 ps, top +7.4 / +5.2 ps; flat setup +11.2 ps, hold -9.2 ps at FF (TNS -203.8 ps), the same paths as A (missed) |
+| Metal only | no cell added, removed, resized or moved; base layers as A | n/a | bank 0, 0, 0, 0, 50 nets rerouted (goal 82); top 0, 0, 0, 0, 36 nets rerouted (goal 64); no layer below M1 differs at any level |
 | Latency, last beat to first result | at most 22 cycles | 20 cycles | 20 cycles |
 | Entry rate through the merge | at least 0.98 per cycle | 1.000 | 1.000 |
 | Result rate | at least 0.98 per cycle | 0.9996 | 0.9996 |
 | Lane rate | at least 0.98 per lane per cycle | 1.000 | 1.000 |
-| Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | placed, without taps and fill: bank 33,925, decoder 32,797 (r27), top 15,892 (r29; 15,723 in r27 before the fix; the specification's final size gives each kind) | as A |
-| SLVT share | at most 28% of cells at each level | bank 2.4%, decoder 11.1% (r27), top 14.0% (r27) | as A |
+| Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | placed, without taps and fill: bank 33,925, decoder 32,797, top 15,892 (the specification's final size gives each kind) | as A |
+| SLVT share | at most 28% of cells at each level | bank 2.4%, decoder 11.1%, top 14.0% | as A |
 | Utilization | bank 52%, decoder 54% | after placement with spares: bank 52.5%, decoder 54.7% | as A |
-| Spares | at least 2% of each level's cells, on clock and scan | bank 965 (2.84%), decoder 957 (2.92%), top 427 (2.69%, r29) | left: bank 957 (2.82%), decoder 957, top 413 (2.60%) |
-| Static IR drop | 1.5% per level (3% in all) | bank 0.75%, decoder 0.24% (r27); top 1.11% (r29) | bank 0.75%; top 1.11% |
-| Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | port registers at SS: bank 26.2 ps, decoder 48.1 ps (r27), top 33.3 ps (r29); clock-pin slew bank 49.8, decoder 41.2 ps (r27), top 36.5 ps (r29) | bank 27.5 ps; top 33.2 ps; clock-pin slew 36.5 ps (r29) |
+| Spares | at least 2% of each level's cells, on clock and scan | bank 965 (2.84%), decoder 957 (2.92%), top 427 (2.69%) | left: bank 957 (2.82%), decoder 957 (2.92%), top 413 (2.60%) |
+| Static IR drop | 1.5% per level (3% in all) | bank 0.75%, decoder 0.24%, top 1.11% | bank 0.75%, top 1.11% |
+| Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | port registers at SS: bank 26.9 ps, decoder 48.1 ps, top 33.3 ps; clock-pin slew at TT: bank 24.6, decoder 33.3, top 36.5 ps | port registers: bank 27.5 ps, top 33.3 ps |
 | Outline | top 2:1, channels at most 12 um; die area at most bank 13,120, decoder 13,500, top 90,500 um2 | top 423.36 x 211.68 um (89,617 um2), channels 10.8 um; bank 136.73 x 95.04 (12,995 um2), decoder 63.94 x 208.98 (13,361 um2) | as A (frozen outline) |
 | Mutants | 26 of 30, 14 of 20 | passes at every level | passes |
-| Scan shift | every chain, near 1,000 flops, one clock | final netlists flushed (r29): bank 7 chains of 969 to 975, decoder 5 of 1,042, top 3 (1,566, 93 on `reg_clk`, 1,566) | not run on revision B |
-| Reset | no control output unknown after reset | none in the four-state RTL simulation (r29) | not run on revision B's RTL |
+| Scan shift | every chain, near 1,000 flops, one clock | final netlists flushed: bank 7 chains of 969 to 975, decoder 5 of 1,042, top 3 (1,566, 93 on `reg_clk`, 1,566) | not run on revision B |
+| Reset | no control output unknown after reset | none in the four-state RTL simulation | not run on revision B's RTL |
 | Coverage | 90% of lines and branches | passes at every level | passes |
 | Macros | 40 at two lanes | 32 at one lane (7 a bank, 4 in the decoder) | as A |
+
+## Release
+
+Release 1.0 is not made. `signoff run --release` was run on r30's bank,
+decoder and revision B bank (SIGNOFF PASS at each: 29, 29 and 30 checks);
+the top's release runs were not started, because r30's flat timing of
+revision A misses hold (see Open) and the top's fix for it changes the
+top's databases of both revisions. No tag is set.
 
 ## What is closed and what is open
 
@@ -53,21 +57,19 @@ of the top's clock, the bank's grid and revision B), the RTL of every unit at
 full size (frozen, see below), the self-checking testbench (ten runs for
 revision A, twelve for revision B), the constraints of both modes at every
 level, scan with chains reordered by clock leaf and a buffer tree on
-`scan_en`, spares at every level, every level built to GDS through make in
-an empty build folder (r27), with a whole sign-off run of each level, flat
-timing of the hierarchy and the own checks.
+`scan_en`, spares at every level, and one clean build of both revisions by
+make from an empty build folder (r30), with a whole sign-off run of each
+level, flat timing of the hierarchy and the own checks.
 
-Revision A is signed off at every level: SIGNOFF PASS at the bank and the
-decoder (r27) and at the top (r29, 29 checks, setup +8.0 ps at SS, hold
-+5.3 ps at FF, drop 1.11%, port registers 33.3 ps from the mean). The top's
-last repairs run on its routed database (`flow/ipe_top/hooks/fix_edits.tcl`):
-port registers move onto nets of their own clock gate's tree nearer the mean,
-at most 16 loads a net, slew and capacitance are repaired with 25% margins,
-cells are sized for setup and hold buffers added, and the whole top is routed
-again. A last pass (`fix_last.tcl`) then repairs what that route left on the
-routed wires (r29: 19 hold buffers) with a route of its changed nets only.
-Flat timing of the hierarchy meets setup and hold in both modes (+11.5 ps,
-+0.6 ps, r29).
+Revision A is signed off at every level in r30: SIGNOFF PASS at the bank,
+the decoder and the top. The partitions came out byte-identical to r27's.
+The top's last repairs run on its routed database
+(`flow/ipe_top/hooks/fix_edits.tcl`): port registers move onto nets of their
+own clock gate's tree nearer the mean, at most 16 loads a net, slew and
+capacitance are repaired with 25% margins, cells are sized for setup and
+hold buffers added, and the whole top is routed again. A last pass
+(`fix_last.tcl`) then repairs what that route left on the routed wires with
+a route of its changed nets only.
 
 Revision B is built in spare cells and metal only. Each change is a script
 on revision A's final database (`eco/bank_zero_quantity.tcl`,
@@ -75,55 +77,47 @@ on revision A's final database (`eco/bank_zero_quantity.tcl`,
 equivalence check, and routed by the ECO route of `scripts/eco_route.sh`:
 the changed nets are routed in a session where every other net is held as
 special wiring, spliced into the patched DEF, and checked with the router's
-own rules, and each net of a violation is routed again with the held net it
-meets. The top's change takes a spare buffer at the source end of each new
-wire longer than 60 um. Revision B's bank is signed off (r29, SIGNOFF PASS,
-29 checks, 0 cells added, removed, resized or moved, 50 nets rerouted);
-revision B's top (r29) passes 29 checks, among them frozen (0 cells
-added, removed, resized or moved), routing, DRC, LVS, slack (+11.6 /
-+4.2 ps) and slew, and misses one of its own goals: 73 nets rerouted. The
-layer comparison (`make compare-layers`, tables in
-`runs/layers_*.rst`) finds no change below M1 at any level and fails on a
-bank with one cell moved and one resized (`make compare-layers-bad`).
-Hand-off views of every level and revision are built by `make handoff` with
-a manifest in `runs/` (r29's views of the top and of revision B), and the
-integration notes are in `doc/integration.rst`.
+own rules; each net of a violation is routed again with the held net it
+meets, except that the top's change first sends back only its own net, with
+a keep-out over the violation for the next rounds (36 nets routed in 5
+rounds, against r29's 74 in 15). The top's change takes a spare buffer at
+the source end of each new wire longer than 60 um. Revision B is signed off at both changed levels in r30: the bank (SIGNOFF PASS, 29 checks, 0 cells added, removed, resized or moved, 50 nets rerouted) and the top (SIGNOFF PASS, 30 checks, setup +7.4 ps, hold +5.2 ps, 0 cells added, removed, resized or moved, 36 nets rerouted against the goal of 64). The layer
+comparison (`make compare-layers`, tables in `runs/layers_*.rst`) finds no change below M1 at any level (11 layers from M1 up differ in the bank, 13 at the top, none in the decoder)
+and fails on a bank with one cell moved and one resized (`make
+compare-layers-bad`). Hand-off views of every level and revision are built by
+`make handoff` with a manifest in `runs/` (r29's; not yet rebuilt from r30),
+and the integration notes are in `doc/integration.rst`.
+
+The ECO route's database, read back from its DEF, had lost the layers' via
+resistance until commit `387c3fc`: the flow's own parasitics of r29's top and
+of both revision B levels had none (the sign-off runs extract for themselves
+and were not affected). With it restored, r30's flat timing reads the top's
+clock later than r29's did.
 
 RTL freeze: the RTL is frozen at commit `f2ca4fa`. Later RTL changes name the
 report, review or failing test that asks for them.
 
 Open:
 
-- The own spares check fails on the top of r29 on one line: its 424 spare
-  gates lost their dont_touch when the ECO route read the database back from
-  its DEF (the other lines pass: 427 spares, 2.69%, clusters, spread). The
-  ECO's edit and load steps now keep that list (commit after r29), which the
-  next build of the top takes.
+- Flat timing of revision A misses hold at FF: -9.2 ps, 49 endpoints, TNS
+  -203.2 ps (r30), shift mode the same; 47 are the distributor's
+  `bank_ent_*` registers fed from the decoder's outputs, 2 the first skid
+  buffer fed from bank 0, and setup meets (+11.2 ps). The top's own sign-off
+  run, which sees the partitions through their timing models, meets hold
+  (+5.3 ps). r29's flat pass (+0.6 ps) stood on the top's parasitics
+  without via resistance. No fix has been tried yet: the top's hold repair
+  needs to see these paths as the flat run does.
+- Flat timing of revision B reads the same: -9.2 ps at FF, TNS -203.8 ps,
+  worst on the same decoder path (r30). Its own miss of r29 (-0.6 ps on two
+  paths from bank 0 into the first skid buffer) came from the via
+  resistance that revision B's bank lost through the ECO's DEF, now kept.
 - The top's port registers lie 33.3 ps from the mean against the
   specification's 30 ps, and the decoder's 48.1 ps; the sign-off bar of
   53.3 ps passes at both. Each has its attempts in `signoff/pending`.
 - The bank's lane spare cluster stands 10.1 um from its anchors against the
-  own check's 10 um (check-spares fails on that line too).
-- r29 is not one clean build: the partitions are r27's, the top's stages up
-  to its detailed route r27's, and its ECO stage's last pass was added after
-  make had run the stage's first steps (see `runs/r29_top_signoff.rst`). One
-  clean `make signoff-all` of one commit from an empty build folder, both
-  revisions, and release 1.0 (`signoff run --release`, tag `v1.0`) are not
-  made. A first clean build of the partitions started in r29 was stopped by
-  the machine's memory limit (the bank's route was killed beside the
-  sign-off runs).
-- Revision B's top is not signed off: its whole run (r29) ended SIGNOFF
-  FAIL on the goal `nets_rerouted` alone, 73 against the 56 then in its
-  configuration. The bound counts one held neighbour for each net that the
-  change reconnects; with the two repeaters that is 32 nets, so the bound
-  is now 64, which 73 still misses: the route of changed nets took 15 check
-  rounds and sent back 41 held nets. The miss is a pending row, under which
-  a run of the goals group reads open.
-- Revision B's flat timing misses hold by 0.6 ps and 0.4 ps at FF on two
-  paths from bank 0's result FIFO into the top's first skid buffer (r29);
-  revision A's flat run and revision B's own top run meet them. A spare
-  buffer on each is the fix, not yet made.
-
+  own check's 10 um (check-spares fails on that line alone; the top's spares
+  now keep their dont_touch).
+- Release 1.0 (see Release) and the hand-off views of r30.
 
 ## Layout
 
