@@ -170,7 +170,7 @@ Revision B     +11.2 ps         +8.4 / -9.2 ps (TNS
 =============  =============  ==========================  ==============
 
 Revision A's flat run misses hold at FF on 49 endpoints (a run of the flat
-check's script that lists every endpoint under 0 ps): 46 are the
+check's script that lists every endpoint under 0 ps): 47 are the
 distributor's ``bank_ent_price``, ``bank_ent_qty``, ``bank_ent_index`` and
 ``bank_ent_action`` registers, fed from the decoder's outputs, the worst
 ``u_decoder/u_lookup.head[56]`` into ``bank_ent_price[29]`` at -9.2 ps
