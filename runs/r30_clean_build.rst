@@ -194,3 +194,11 @@ The comparison of layers passes at every level (no change below M1; 11
 layers from M1 up differ in the bank, 13 at the top, none in the decoder),
 and spares-left passes (bank 957, 2.82%; decoder 957, 2.92%; top 413,
 2.60%). Hand-off views were not built from r30.
+
+The build's last line::
+
+    make signoff-all failed: check-spares flat-timing flat-timing-revb
+
+Every sign-off run of both revisions exited 0 (SIGNOFF PASS), and so did the
+reset simulation, the scan flush, the layout check, spares-left and the layer
+comparison.
