@@ -18,6 +18,22 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeram7_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeram7_128x64}]
 
+# The partitions' timing views give each clock-to-output arc one table, from
+# the partition's late analysis, so at FF they read slower than the early
+# delays that flat timing finds through the same cells: with the early derate
+# of 0.95 the top saw hold from the decoder into the distributor 15 to 19 ps
+# better, and from a bank into the result merge up to 26 ps better (r30,
+# flat timing against the sign-off view, u_distributor.bank_ent_price[29]
+# -9.2 ps flat and +7.2 ps at the top). Matched path by path on r30's hold
+# endpoints within 30 ps, the early derate that gives flat timing's slack
+# lies between 0.862 and 0.906 on the decoder's arcs and between 0.832 and
+# 0.878 on the banks'. In flat timing the partitions are netlists, so these
+# lib cells are not found and nothing is set.
+foreach {partition_cell partition_derate} {ipe_decoder 0.87 ipe_bank 0.84} {
+  set partition_view [get_lib_cells -quiet */$partition_cell]
+  if {[llength $partition_view]} { set_timing_derate -early $partition_derate -cell_delay $partition_view }
+}
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
