@@ -110,6 +110,16 @@ FF, with 32 ps of setup and 8 ps of hold uncertainty and derates of 5% on cells
 and nets and 10% on the SRAMs. They set no source latency and no jitter, and
 the uncertainty is all that stands for the chip's jitter and skew at the pin.
 
+The engine's Liberty views, like the partitions' views inside it, give each
+clock-to-output arc one table from the late analysis, so at FF an arc reads
+slower than the early delay through the same cells, and hold on a path that
+leaves the engine reads better in the chip's timing than it is. Inside the
+engine this was 15 to 26 ps on the paths from the decoder and the banks into
+the top's registers (r30), and the top's constraints derate the partitions'
+views to 0.87 (decoder) and 0.84 (banks) early for it. Time the chip's hold on
+the engine's outputs on its netlist and parasitics, or give its views an early
+derate of the same kind.
+
 The insertion delay is the mean arrival of the clock at the top's registers,
 counted from the edge at the pin. The top's sign-off run of r27 read the
 following.

@@ -62,7 +62,12 @@ asynchronous to it, and the only paths between the two are the synchronized
 signals of the register-port crossing. Setup is closed at SS, 0.63 V and
 100 C, and hold at SS and FF. In both modes the uncertainty is 32 ps for setup
 and 8 ps for hold, and the derate is 5% on cells and nets and 10% on the
-SRAMs, whose views are typical only.
+SRAMs, whose views are typical only. At the top the early derate on the
+partitions' timing views is 0.87 for the decoder and 0.84 for the banks: a
+view gives each clock-to-output arc one table, from the partition's late
+analysis, and these are the early derates at which the top's hold on those
+paths agrees with flat timing over the partitions' netlists (matched path by
+path on r30's databases).
 
 Modes
 ~~~~~
