@@ -9,6 +9,7 @@ build/ipe_bank/%: THREADS := 8
 build/ipe_decoder/%: THREADS := 4
 build/ipe_top/%: THREADS := 10
 build/ipe_top/5_2_eco.odb: THREADS := 4
+build/ipe_top/5_3_setup.odb: THREADS := 4
 build/ipe_bank_revb/%: THREADS := 4
 build/ipe_top_revb/%: THREADS := 4
 RTL_DIR ?= rtl
@@ -137,13 +138,32 @@ build/%/5_2_eco.odb: build/%/eco.sum
 	  ECO_DIR=build/$*/fix_last ECO_OUT=build/$*/5_2_eco.odb scripts/eco_route.sh > build/$*/fix_last.log 2>&1 \
 	  || (tail -20 build/$*/fix_last.log; exit 1))
 
+# The top's last pass on its routed database, a stage of its own so that the
+# stages before it keep their hashes: faster twins on the paths within 12 ps
+# of setup at SS, then hold as its last pass repairs it, with a route of the
+# changed nets only (flow/ipe_top/hooks/setup_last.tcl). r31's top met setup
+# by 0.2 ps in its sign-off run and missed it by 6.2 ps in flat timing, which
+# counts the port budgets from another register.
+LAST_ECO_ipe_top := 5_3_setup
+finish_from = build/$(1)/$(or $(LAST_ECO_$(1)),5_2_eco).odb
+
+build/ipe_top/setup.sum: FORCE build/ipe_top/5_2_eco.odb
+	$(call content_hash,build/ipe_top/5_2_eco.odb flow/ipe_top/hooks/setup_last.tcl flow/ipe_top/setup.tcl \
+	  flow/ipe_top/clock.tcl constraints/ipe_top.func.sdc $(COMMON_PNR) $(ECO_ROUTE))
+
+build/ipe_top/5_3_setup.odb: build/ipe_top/setup.sum
+	BLOCK=ipe_top ECO_FROM=build/ipe_top/5_2_eco.odb ECO_SCRIPT=flow/ipe_top/hooks/setup_last.tcl \
+	  ECO_DIR=build/ipe_top/setup_last ECO_OUT=build/ipe_top/5_3_setup.odb scripts/eco_route.sh \
+	  > build/ipe_top/setup_last.log 2>&1 || (tail -20 build/ipe_top/setup_last.log; exit 1)
+
 # fill, final database, DEF and GDS
-build/%/finish.sum: FORCE build/%/5_2_eco.odb
-	$(call content_hash,build/$*/5_2_eco.odb flow/finish.tcl flow/$*/setup.tcl flow/$*/clock.tcl \
+build/%/finish.sum: FORCE $$(call finish_from,$$*)
+	$(call content_hash,$(call finish_from,$*) flow/finish.tcl flow/$*/setup.tcl flow/$*/clock.tcl \
 	  constraints/$*.func.sdc $(COMMON_PNR))
 
 build/%/6_final.odb: build/%/finish.sum
-	BLOCK=$* $(OPENROAD) flow/finish.tcl > build/$*/finish.log 2>&1 || (tail -20 build/$*/finish.log; exit 1)
+	BLOCK=$* FINISH_FROM=$(call finish_from,$*) $(OPENROAD) flow/finish.tcl > build/$*/finish.log 2>&1 \
+	  || (tail -20 build/$*/finish.log; exit 1)
 
 PARTITIONS_ipe_top := ipe_bank ipe_decoder
 GDS_IN_ipe_top := build/ipe_bank/6_final.gds build/ipe_decoder/6_final.gds

@@ -8,7 +8,8 @@ set out build/$block_name
 
 read_platform $macros [partition_lefs $blackboxes]
 read_corners $macros [partition_libs $blackboxes]
-read_db $out/5_2_eco.odb
+# the last database before this stage (the top's has a setup pass of its own)
+read_db [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "$out/5_2_eco.odb"}]
 
 # A net that bears the name of an instance, as each spare tie's output does,
 # breaks the Verilog netlist, so such nets are renamed.
