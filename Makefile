@@ -139,22 +139,23 @@ build/%/5_2_eco.odb: build/%/eco.sum
 	  || (tail -20 build/$*/fix_last.log; exit 1))
 
 # The top's last pass on its routed database, a stage of its own so that the
-# stages before it keep their hashes: faster twins on the paths within 12 ps
-# of setup at SS, then hold as its last pass repairs it, with a route of the
-# changed nets only (flow/ipe_top/hooks/setup_last.tcl). r31's top met setup
-# by 0.2 ps in its sign-off run and missed it by 6.2 ps in flat timing, which
-# counts the port budgets from another register.
+# stages before it keep their hashes: SLVT twins on the paths within 12 ps of
+# setup at SS, kept where hold at FF keeps 5 ps, with no wire moved
+# (flow/ipe_top/setup_last.tcl). r31's top met setup by 0.2 ps in its
+# sign-off run and missed it by 6.2 ps in flat timing, which counts the port
+# budgets from another register.
 LAST_ECO_ipe_top := 5_3_setup
 finish_from = build/$(1)/$(or $(LAST_ECO_$(1)),5_2_eco).odb
 
 build/ipe_top/setup.sum: FORCE build/ipe_top/5_2_eco.odb
-	$(call content_hash,build/ipe_top/5_2_eco.odb flow/ipe_top/hooks/setup_last.tcl flow/ipe_top/setup.tcl \
-	  flow/ipe_top/clock.tcl constraints/ipe_top.func.sdc $(COMMON_PNR) $(ECO_ROUTE))
+	$(call content_hash,build/ipe_top/5_2_eco.odb flow/ipe_top/setup_last.tcl flow/ipe_top/setup.tcl \
+	  flow/ipe_top/clock.tcl constraints/ipe_top.func.sdc $(COMMON_PNR))
 
 build/ipe_top/5_3_setup.odb: build/ipe_top/setup.sum
-	BLOCK=ipe_top ECO_FROM=build/ipe_top/5_2_eco.odb ECO_SCRIPT=flow/ipe_top/hooks/setup_last.tcl \
-	  ECO_DIR=build/ipe_top/setup_last ECO_OUT=build/ipe_top/5_3_setup.odb scripts/eco_route.sh \
-	  > build/ipe_top/setup_last.log 2>&1 || (tail -20 build/ipe_top/setup_last.log; exit 1)
+	BLOCK=ipe_top $(OPENROAD) flow/ipe_top/setup_last.tcl > build/ipe_top/setup_last.log 2>&1 \
+	  || (tail -20 build/ipe_top/setup_last.log; exit 1)
+	BLOCK=ipe_top SETUP_APPLY=1 $(OPENROAD) flow/ipe_top/setup_last.tcl > build/ipe_top/setup_apply.log 2>&1 \
+	  || (tail -20 build/ipe_top/setup_apply.log; exit 1)
 
 # fill, final database, DEF and GDS
 build/%/finish.sum: FORCE $$(call finish_from,$$*)
