@@ -132,6 +132,16 @@ $(foreach set,$(HANDOFF_SETS),$(HANDOFF_WORK)/$(set)/corners.rpt): $(HANDOFF_WOR
 	  $(STA) flow/handoff_check.tcl > $@ 2>&1 || (tail -5 $@; exit 1)
 	@tail -2 $@
 
+# write_sdc names a lib cell by the library that holds it, and a partition's
+# view has a library for each corner (ipe_bank_slow, ipe_bank_fast): the top's
+# derates on its partitions' views would name the corners loaded when it was
+# written, which no other corner has. They name the cell in any library,
+# once.
+define handoff_partition_cells
+	sed -E -i 's#get_lib_cells \{(ipe_bank|ipe_decoder)_(slow|typical|fast)/#get_lib_cells {*/#' $@
+	awk '!(/get_lib_cells \{\*\/ipe_/ && seen[$$0]++)' $@ > $@.tmp && mv $@.tmp $@
+endef
+
 # Constraints of each mode resolved on the final database, then read back
 # without the sign-off tool's procedures on the handed-over netlist.
 $(call handoff_sums,.func.sdc .shift.sdc): $(HANDOFF_WORK)/%.sdc.sum: FORCE \
@@ -146,6 +156,7 @@ $(call handoff_files,$(HANDOFF_SETS),.func.sdc .shift.sdc): $(HANDOFF_DIR)/%.sdc
 	BLOCK=$(call handoff_level,$(*D)) SOURCE=build/$(*D) OUT=$(@D) WORK=$(HANDOFF_WORK)/$(*D) VIEW=sdc \
 	  MODE=$(subst .,,$(suffix $(*F))) PARTITIONS="$(call handoff_partitions,$(*D))" \
 	  $(OPENROAD) flow/handoff_view.tcl > $(handoff_log).log 2>&1 || (tail -20 $(handoff_log).log; exit 1)
+	$(handoff_partition_cells)
 	BLOCK=$(call handoff_level,$(*D)) CHECK=sdc SDC=$@ NETLIST=$(HANDOFF_DIR)/$(basename $*).v WORK=$(HANDOFF_WORK)/$(*D) \
 	  LIBERTY="$(call handoff_readback_libs,$(*D))" \
 	  $(STA) flow/handoff_check.tcl > $(handoff_log).check 2>&1 || (tail -5 $(handoff_log).check; exit 1)

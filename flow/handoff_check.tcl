@@ -18,6 +18,9 @@ proc read_clean {label command} {
   if {[llength $messages] > 1} { fail "$label: [lindex $messages 0], and [expr {[llength $messages] - 1}] more" }
 }
 
+# A partition's view has a library for each corner (ipe_bank_slow,
+# ipe_bank_fast), and the hand-off names its cell in any library: a line
+# read back at one corner names that corner's library, and counts the same.
 proc constraint_lines {file} {
   set stream [open $file]
   set text [regsub -all {\\\n\s*} [read $stream] { }]
@@ -25,6 +28,7 @@ proc constraint_lines {file} {
   foreach line [split $text \n] {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} continue
+    regsub -all {get_lib_cells \{ipe_(bank|decoder)_(slow|typical|fast)/} $line "get_lib_cells \{*/" line
     lappend lines $line
   }
   close $stream
