@@ -12,10 +12,11 @@ and registers is given in Hurunui-IPE interface, and how it is built in
 Hurunui-IPE specification.
 
 The measured figures below name the run that made them. The latest build of
-all three levels is r30, one clean build of both revisions, whose partitions
-are byte-identical to r27's and whose top has r29's figures. Revision A is
-signed off at every level, and revision B at both changed levels (SIGNOFF
-PASS each in r30). Its
+all three levels is r31: r30's clean build of both revisions, whose partitions
+are byte-identical to r27's, with the top rebuilt under constraints that derate
+the partitions' timing views and revision B's top built again on it. Revision
+A is signed off at every level, and revision B at both changed levels
+(SIGNOFF PASS each, the partitions in r30 and r31, the tops in r31). Its
 remaining misses of the specification's own figures are listed under Known
 misses and estimates. Figures of the top that the fix did not touch (pins,
 supply grid) are r27's.
@@ -142,9 +143,10 @@ channel's 427 ps.
 
 The skew budget that the engine assumes for itself is the spread of its port
 registers around the mean. The specification's limit is 30 ps, and the
-sign-off tool's bar is 53.3 ps (5% of the period). In r29 the top's port
-registers lie up to 33.3 ps from the mean at SS (27.3 ps at FF), within the
-bar and 3.3 ps past the specification's figure. The Liberty models are written from the final layout with its
+sign-off tool's bar is 53.3 ps (5% of the period). In r31 the top's port
+registers lie up to 36.2 ps from the mean (the flow's report: 33.5 ps at SS,
+36.2 ps at FF; r29 and r30 read 33.3 ps at SS), within the bar and 6.2 ps
+past the specification's figure. The Liberty models are written from the final layout with its
 clock tree. Their arcs carry the arrival at each port register, and a chip that
 times with them sees this spread.
 
@@ -351,11 +353,9 @@ revision A views. The outline, the ports, the pins and their order, the
 placement, the clock tree and the layers below M1 stay as in revision A.
 Revision B's sign-off holds these frozen against revision A's final layout,
 and a layer-by-layer comparison of the two revisions' GDS shows that nothing
-below M1 changed at any level (r30). Revision B's bank is signed off (r30,
-SIGNOFF PASS), with no cell added, removed, resized or moved and 50 nets
-rerouted, and so is its top (r30, SIGNOFF PASS, setup +7.4 ps, hold +5.2 ps),
-with no cell added, removed, resized or moved and 36 nets rerouted against
-its goal of 64.
+below M1 changed at any level (r31). Revision B's bank is signed off (r30 and
+r31, SIGNOFF PASS), with no cell added, removed, resized or moved and 50 nets
+rerouted, and so is its top (r31, SIGNOFF PASS, setup +18.2 ps, hold +5.0 ps), with no cell added, removed, resized or moved and 37 nets rerouted against its goal of 64.
 
 Spare cells
 -----------
@@ -377,12 +377,12 @@ Level              Spare cells    Share  Named clusters
 =================  =============  =====  ================================================
 
 Counts and shares are from r27, against the specification's 2% of each
-level's cells; the top's fix of r29 added cells, and its 427 spares are
-2.69% of its 15,892. Revision B takes eight gates of the lane's cluster in
-each bank, and at the top two spare flops, ten gates and two grid buffers as
-repeaters on its long wires (r29). Left after revision B (``make
-spares-left``, r29): bank 957 (2.82%), decoder 957 (2.92%), top 413
-(2.60%).
+level's cells; the top's later repairs added cells, and its 427 spares are
+2.62% of its 16,304 in r31. Revision B takes eight gates of the lane's
+cluster in each bank, and at the top two spare flops, ten gates and two grid
+buffers as repeaters on its long wires. Left after revision B (``make
+spares-left``, r31): bank 957 (2.82%), decoder 957 (2.92%), top 413
+(2.53%).
 
 Hand-off views
 --------------
@@ -411,10 +411,8 @@ those of revision B are ``ipe_bank_revb``, ``ipe_decoder`` and
 the top's set alone. The top's netlist and SPEF keep the partitions as
 instances and its Liberty models read the partitions' models. Flat timing or a
 gate-level simulation of the engine therefore takes the partitions' sets too.
-The manifest gives each view with the run that built it: views that did not
-change since a first trial of the target keep that name, and the top's views
-and revision B's are from r29, built on revision A's top of r29. No release
-has been made.
+The manifest gives each view with the run that built it: every view of both
+revisions was built again from r31's files. No release has been made.
 
 Liberty, SPEF and SDC
 ~~~~~~~~~~~~~~~~~~~~~
@@ -450,7 +448,7 @@ Any figure that depends on the SRAMs is an estimate.
 Known misses and estimates
 --------------------------
 
-Revision A and revision B are signed off at every level (r30). Each figure
+Revision A and revision B are signed off at every level (r31). Each figure
 below is the one of the run named.
 
 .. list-table::
@@ -461,25 +459,24 @@ below is the one of the run named.
      - Figure
      - Run
    * - Top setup and hold
-     - met at every corner in both modes, +8.0 ps of setup at SS and
-       +5.3 ps of hold at FF (SIGNOFF PASS)
-     - r29
+     - met at every corner in both modes, +18.1 ps of setup at SS and +5.0 ps of hold at FF (SIGNOFF PASS),
+       with the partitions' views derated early to 0.87 (decoder) and 0.84
+       (banks), since their arcs are the late analysis
+     - r31
    * - Top port registers
-     - up to 33.3 ps from the mean at SS, against the specification's
-       30 ps; the sign-off bar of 53.3 ps passes
-     - r29
+     - up to 36.2 ps from the mean, against the specification's 30 ps; the
+       sign-off bar of 53.3 ps passes
+     - r31
    * - Decoder port registers
      - up to 48.1 ps from the mean at SS against the specification's 30 ps
        (the sign-off bar passes)
      - r27
    * - Flat timing of all levels
-     - setup met (+11.2 ps at SS); hold missed at FF by up to 9.2 ps on 49
-       endpoints (TNS -203.2 ps), the top's distributor registers fed from
-       the decoder and two skid-buffer registers fed from bank 0, in both
-       modes and both revisions; the top's own sign-off run meets hold
-       (+5.3 ps) through the partitions' models; r29's flat pass stood on
-       parasitics without via resistance
-     - r30
+     - met in both modes and both revisions: setup +11.3 ps at SS, hold
+       +15.2 ps at SS and +5.0 ps at FF (r30 missed hold at FF by 9.2 ps,
+       from the decoder into the distributor, before the views were
+       derated)
+     - r31
    * - Partition clock pins
      - bank 2's pin ends 20 ps after its tree figure, against the 10 ps
        asked
@@ -508,14 +505,8 @@ below is the one of the run named.
    * - Clock coupling
      - coupling on the clock spines is not checked
      - r27
-   * - Flat timing of revision B
-     - hold -0.6 and -0.4 ps at FF on two paths from bank 0's result FIFO
-       (``res_time[6]``, ``[4]``) into the top's first skid buffer; setup
-       +11.5 ps at SS; the top's own sign-off, through the bank's view,
-       meets them
-     - r29
-   * - Spare gates' dont_touch at the top
-     - lost on the top's 424 spare gates when its last ECO read the
-       database back from DEF (own spares check); the flag guards only
-       later optimisation runs, and revision B's ECO lifts it anyway
-     - r29
+   * - Partition GDS dates
+     - a partition's GDS carries the date of its stream, so a rerun of its
+       finishing stage gives new bytes, and the top's sign-off run fails its
+       levels check until the partitions' runs have judged them again
+     - r31

@@ -816,32 +816,34 @@ Final size
 ----------
 
 The planned 122,000 cells counted logic only. The routed engine holds
-184,220 standard cells without taps and fill (203,792 with taps), from
-149,512 synthesised. The split below is each level's final database in r27,
+184,801 standard cells without taps and fill (204,373 with taps), from
+149,512 synthesised. The split below is each level's final database, the
+partitions' of r27 (r30 and r31 left them unchanged) and the top's of r31,
 counted by ``scripts/cell_kinds.tcl``. Spares include their tie cells.
 
-=================  ===========  ===========  ===========
-Kind               ``ipe_bank``  Decoder      Top
-=================  ===========  ===========  ===========
-Logic              19,230       20,548       5,498
-Flops              6,733        5,123        3,228
-Clock tree         1,554        1,096        824
-Repeaters          1,516        1,856        2,809
-Hold buffers       3,657        2,956        2,796
-Spares and ties    1,235        1,218        568
-Taps and end caps  2,398        3,262        6,718
-Placed, no taps    33,925       32,797       15,723
-Synthesised        28,074       27,830       9,386
-=================  ===========  ===========  ===========
+=================  ============  ============  ============
+Kind               ``ipe_bank``  Decoder       Top
+=================  ============  ============  ============
+Logic              19,230        20,548        5,498
+Flops              6,733         5,123         3,228
+Clock tree         1,554         1,096         820
+Repeaters          1,516         1,856         2,831
+Hold buffers       3,657         2,956         3,359
+Spares and ties    1,235         1,218         568
+Taps and end caps  2,398         3,262         6,718
+Placed, no taps    33,925        32,797        16,304
+Synthesised        28,074        27,830        9,386
+=================  ============  ============  ============
 
 A partition grows by about a fifth from synthesis. Hold buffers make half of
 that, on scan paths and on the SRAMs' inputs, which need about 50 ps of hold,
 and the clock tree, spares and repair buffers the rest. Repair replaces
 most of the buffers that synthesis leaves in the logic, so the logic count
-falls by about 2,000 in each partition. The top grows by two thirds: its
+falls by about 2,000 in each partition. The top grows by three quarters: its
 wires run between five partitions through 10.8-um channels, so it needs
-2,809 repeaters, and its paths into and out of the partitions and its scan
-paths take 2,796 hold buffers. The channels' short rows also give the top
+2,831 repeaters, and its paths into and out of the partitions and its scan
+paths take 3,359 hold buffers (2,796 in r27: the top's constraints now derate
+the partitions' views for hold, see Clocks). The channels' short rows also give the top
 more taps and end caps than logic. The four banks make 74% of the engine.
 
 Known risks

@@ -85,9 +85,20 @@ r30    ipe_bank     revision B      +17.6     0         +9.0        0          0
 r30    ipe_top      revision B      +7.4      0         +5.2        0          0      2,575       signed off, 36 nets rerouted
 r30    all          flat timing     +11.2     0         -9.2        n/a        n/a    n/a         decoder into distributor
 r30    all          flat timing B   +11.2     0         -9.2        n/a        n/a    n/a         same paths as revision A
+r31    ipe_top      views (trial)   n/a       n/a       +7.2        n/a        n/a    n/a         late arcs: derate 0.87, 0.84
+r31    ipe_top      sign-off run    +0.2      0         +5.0        0          n/a    n/a         derated views; run stopped
+r31    all          flat timing     -6.2      -22.9     +5.0        n/a        n/a    n/a         res_ready's budget
+r31    ipe_top      ECO (trial)     n/a       n/a       n/a         n/a        4      n/a         swaps with a route: no end
+r31    ipe_top      sign-off run    +18.1     0         +5.0        0          0      2,603       setup pass; levels: new GDS
+r31    all          flat timing     +11.3     0         +5.0        n/a        n/a    n/a         both modes pass
+r31    all          flat timing B   +11.3     0         +5.0        n/a        n/a    n/a         both modes pass
+r31    ipe_bank     sign-off run    +18.4     0         +9.0        0          0      5,042       judged the new GDS again
+r31    ipe_decoder  sign-off run    +9.2      0         +5.9        0          0      4,517       judged the new GDS again
+r31    ipe_top      sign-off run    +18.1     0         +5.0        0          0      2,603       signed off, derated views
+r31    ipe_top      revision B      +18.2     0         +5.0        0          0      2,603       signed off, 37 nets rerouted
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a
-picture of each level's final layout (r27, the top's from r29) and of the bank and the top at
+picture of each level's final layout (r27, the top's from r31) and of the bank and the top at
 global route (r13, r14), drawn from each level's DEF by
 ``scripts/layout_image.py``.

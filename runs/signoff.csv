@@ -63,19 +63,19 @@ ipe_top,bench_latency_cycles,20
 ipe_top,bench_result_rate,0.9996
 ipe_top,bench_window_end_ns,16733
 ipe_top,bench_window_start_ns,14174.6
-ipe_top,cell_area_um2,2575.45
+ipe_top,cell_area_um2,2603.48
 ipe_top,core_area_um2,88249.8
 ipe_top,die_area_um2,89616.8
 ipe_top,excepted_endpoints,356
 ipe_top,exceptions,18
-ipe_top,hold_slack_ns,0.005282
+ipe_top,hold_slack_ns,0.005015
 ipe_top,max_delays_ns,17.4667
 ipe_top,period_ns,1.0667
-ipe_top,power_mw,262.04
-ipe_top,setup_slack_ns,0.007982
+ipe_top,power_mw,262.046
+ipe_top,setup_slack_ns,0.018098
 ipe_top,synth_cells,9386
 ipe_top,timed_endpoints,15692
-ipe_top,wire_length_um,284552
+ipe_top,wire_length_um,285352
 ipe_top_revb,bench_cycles,17888
 ipe_top_revb,bench_entry_rate,1
 ipe_top_revb,bench_lane_rate,1
@@ -83,16 +83,16 @@ ipe_top_revb,bench_latency_cycles,20
 ipe_top_revb,bench_result_rate,0.9996
 ipe_top_revb,bench_window_end_ns,16733
 ipe_top_revb,bench_window_start_ns,14174.6
-ipe_top_revb,cell_area_um2,2575.45
+ipe_top_revb,cell_area_um2,2603.48
 ipe_top_revb,core_area_um2,88249.8
 ipe_top_revb,die_area_um2,89616.8
 ipe_top_revb,excepted_endpoints,356
 ipe_top_revb,exceptions,18
-ipe_top_revb,hold_slack_ns,0.005172
+ipe_top_revb,hold_slack_ns,0.004971
 ipe_top_revb,max_delays_ns,17.4667
 ipe_top_revb,period_ns,1.0667
-ipe_top_revb,power_mw,262.043
-ipe_top_revb,setup_slack_ns,0.007446
+ipe_top_revb,power_mw,262.049
+ipe_top_revb,setup_slack_ns,0.018156
 ipe_top_revb,synth_cells,9420
 ipe_top_revb,timed_endpoints,15696
-ipe_top_revb,wire_length_um,285066
+ipe_top_revb,wire_length_um,285853

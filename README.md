@@ -12,29 +12,33 @@ four copies of the bank partition `ipe_bank`.
 
 ## Targets and results
 
-Every figure here comes from r30: one clean build by make, from an empty
-build folder, of commit `b6def47` (`make -j3 signoff-all SIGNOFF_FLAGS=--record`,
-both revisions, every level's `signoff run --record`, the own checks), with
-its record in `runs/r30_clean_build.rst`. Sign-off figures are from
+Every figure here comes from r31, with its record in
+`runs/r31_views_derate.rst`: the top rebuilt by make at commit `8a464ab`
+(constraints that derate the partitions' timing views, and a last setup
+pass of the top's own) on the partitions of r30's clean build of commit
+`b6def47`, whose files it left unchanged; revision B's top built again on
+it; a `signoff run --record` of every level of both revisions, flat timing
+and the own checks, at commit `d44d610` (whose flow files are those of
+`5b893f4`). Sign-off figures are from
 `signoff run` on its own extraction (SS and FF with 5% OCV, 32 ps of setup
 and 8 ps of hold uncertainty). SRAM timing and power rest on typical-only
 views and are estimates.
 
-| Target | Required | Revision A (r30) | Revision B (r30) |
+| Target | Required | Revision A (r31) | Revision B (r31) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at every level | PASS at every level: bank and decoder (28 checks each), top (29 checks) | bank PASS (29 checks); decoder as A; top PASS (30 checks) |
-| core_clk | 937.5 MHz (1.0667 ns) at SS, hold at FF | bank +18.4 / +9.0 ps, decoder +9.2 / +5.9 ps, top +8.0 / +5.3 ps; flat: setup +11.2 ps, hold -9.2 ps at FF on 49 endpoints (missed, see Open) | bank +17.6 / +9.0 ps, top +7.4 / +5.2 ps; flat setup +11.2 ps, hold -9.2 ps at FF (TNS -203.8 ps), the same paths as A (missed) |
-| Metal only | no cell added, removed, resized or moved; base layers as A | n/a | bank 0, 0, 0, 0, 50 nets rerouted (goal 82); top 0, 0, 0, 0, 36 nets rerouted (goal 64); no layer below M1 differs at any level |
+| core_clk | 937.5 MHz (1.0667 ns) at SS, hold at FF | bank +18.4 / +9.0 ps, decoder +9.2 / +5.9 ps, top +18.1 / +5.0 ps; flat: setup +11.3 ps at SS, hold +15.2 ps at SS and +5.0 ps at FF, both modes | bank +17.6 / +9.0 ps, top +18.2 / +5.0 ps; flat the same as A (setup +11.3 ps, hold +5.0 ps at FF) |
+| Metal only | no cell added, removed, resized or moved; base layers as A | n/a | bank 0, 0, 0, 0, 50 nets rerouted (goal 82); top 0, 0, 0, 0, 37 nets rerouted (goal 64); no layer below M1 differs at any level |
 | Latency, last beat to first result | at most 22 cycles | 20 cycles | 20 cycles |
 | Entry rate through the merge | at least 0.98 per cycle | 1.000 | 1.000 |
 | Result rate | at least 0.98 per cycle | 0.9996 | 0.9996 |
 | Lane rate | at least 0.98 per lane per cycle | 1.000 | 1.000 |
-| Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | placed, without taps and fill: bank 33,925, decoder 32,797, top 15,892 (the specification's final size gives each kind) | as A |
-| SLVT share | at most 28% of cells at each level | bank 2.4%, decoder 11.1%, top 14.0% | as A |
+| Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | placed, without taps and fill: bank 33,925, decoder 32,797, top 16,304 (the specification's final size gives each kind, from r29) | as A |
+| SLVT share | at most 28% of cells at each level | bank 2.4%, decoder 11.1%, top 13.6% | as A |
 | Utilization | bank 52%, decoder 54% | after placement with spares: bank 52.5%, decoder 54.7% | as A |
-| Spares | at least 2% of each level's cells, on clock and scan | bank 965 (2.84%), decoder 957 (2.92%), top 427 (2.69%) | left: bank 957 (2.82%), decoder 957 (2.92%), top 413 (2.60%) |
+| Spares | at least 2% of each level's cells, on clock and scan | bank 965 (2.84%), decoder 957 (2.92%), top 427 (2.62%) | left: bank 957 (2.82%), decoder 957 (2.92%), top 413 (2.53%) |
 | Static IR drop | 1.5% per level (3% in all) | bank 0.75%, decoder 0.24%, top 1.11% | bank 0.75%, top 1.11% |
-| Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | port registers at SS: bank 26.9 ps, decoder 48.1 ps, top 33.3 ps; clock-pin slew at TT: bank 24.6, decoder 33.3, top 36.5 ps | port registers: bank 27.5 ps, top 33.3 ps |
+| Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | port registers: bank 26.9 ps, decoder 48.1 ps, top 36.2 ps; clock-pin slew at TT: bank 24.6, decoder 33.3, top 36.3 ps | port registers: bank 27.5 ps, top 35.3 ps |
 | Outline | top 2:1, channels at most 12 um; die area at most bank 13,120, decoder 13,500, top 90,500 um2 | top 423.36 x 211.68 um (89,617 um2), channels 10.8 um; bank 136.73 x 95.04 (12,995 um2), decoder 63.94 x 208.98 (13,361 um2) | as A (frozen outline) |
 | Mutants | 26 of 30, 14 of 20 | passes at every level | passes |
 | Scan shift | every chain, near 1,000 flops, one clock | final netlists flushed: bank 7 chains of 969 to 975, decoder 5 of 1,042, top 3 (1,566, 93 on `reg_clk`, 1,566) | not run on revision B |
@@ -44,11 +48,10 @@ views and are estimates.
 
 ## Release
 
-Release 1.0 is not made. `signoff run --release` was run on r30's bank,
-decoder and revision B bank (SIGNOFF PASS at each: 29, 29 and 30 checks);
-the top's release runs were not started, because r30's flat timing of
-revision A misses hold (see Open) and the top's fix for it changes the
-top's databases of both revisions. No tag is set.
+Release 1.0 is not made: r31's runs are `--record` runs, and no
+`signoff run --release` was made on r31's top of either revision. r30's
+release runs passed at the bank, the decoder and revision B's bank, whose
+files r31 did not change. No tag is set.
 
 ## What is closed and what is open
 
@@ -57,19 +60,27 @@ of the top's clock, the bank's grid and revision B), the RTL of every unit at
 full size (frozen, see below), the self-checking testbench (ten runs for
 revision A, twelve for revision B), the constraints of both modes at every
 level, scan with chains reordered by clock leaf and a buffer tree on
-`scan_en`, spares at every level, and one clean build of both revisions by
-make from an empty build folder (r30), with a whole sign-off run of each
-level, flat timing of the hierarchy and the own checks.
+`scan_en`, spares at every level, one clean build of both revisions by make
+from an empty build folder (r30), the top rebuilt on it (r31), with a whole
+sign-off run of each level, flat timing of the hierarchy and the own checks.
 
-Revision A is signed off at every level in r30: SIGNOFF PASS at the bank,
-the decoder and the top. The partitions came out byte-identical to r27's.
-The top's last repairs run on its routed database
+Revision A is signed off at every level in r31: SIGNOFF PASS at the bank,
+the decoder and the top, and flat timing over every level's netlist and
+parasitics meets setup and hold in both modes. The partitions' timing views
+give each clock-to-output arc one table from the partition's late analysis,
+so the top read hold from the partitions 15 to 26 ps better than flat timing
+did (r30: +5.3 ps against -9.2 ps); the top's constraints now derate the
+views early to 0.87 (decoder) and 0.84 (banks), the derates at which the two
+agree path by path. The top's last repairs run on its routed database
 (`flow/ipe_top/hooks/fix_edits.tcl`): port registers move onto nets of their
 own clock gate's tree nearer the mean, at most 16 loads a net, slew and
 capacitance are repaired with 25% margins, cells are sized for setup and
-hold buffers added, and the whole top is routed again. A last pass
-(`fix_last.tcl`) then repairs what that route left on the routed wires with
-a route of its changed nets only.
+hold buffers added, and the whole top is routed again. A last hold pass
+(`fix_last.tcl`) then repairs what that route left with a route of its
+changed nets only, and a last setup pass (`flow/ipe_top/setup_last.tcl`)
+gives SLVT twins, which have the same layout, to the cells of paths within
+12 ps of setup (19 cells in r31, on `res_ready`'s paths into the result
+registers, which flat timing missed by 6.2 ps before it).
 
 Revision B is built in spare cells and metal only. Each change is a script
 on revision A's final database (`eco/bank_zero_quantity.tcl`,
@@ -79,45 +90,34 @@ the changed nets are routed in a session where every other net is held as
 special wiring, spliced into the patched DEF, and checked with the router's
 own rules; each net of a violation is routed again with the held net it
 meets, except that the top's change first sends back only its own net, with
-a keep-out over the violation for the next rounds (36 nets routed in 5
-rounds, against r29's 74 in 15). The top's change takes a spare buffer at
-the source end of each new wire longer than 60 um. Revision B is signed off at both changed levels in r30: the bank (SIGNOFF PASS, 29 checks, 0 cells added, removed, resized or moved, 50 nets rerouted) and the top (SIGNOFF PASS, 30 checks, setup +7.4 ps, hold +5.2 ps, 0 cells added, removed, resized or moved, 36 nets rerouted against the goal of 64). The layer
-comparison (`make compare-layers`, tables in `runs/layers_*.rst`) finds no change below M1 at any level (11 layers from M1 up differ in the bank, 13 at the top, none in the decoder)
-and fails on a bank with one cell moved and one resized (`make
-compare-layers-bad`). Hand-off views of every level and revision are built by
-`make handoff` with a manifest in `runs/` (r29's; not yet rebuilt from r30),
-and the integration notes are in `doc/integration.rst`.
-
-The ECO route's database, read back from its DEF, had lost the layers' via
-resistance until commit `387c3fc`: the flow's own parasitics of r29's top and
-of both revision B levels had none (the sign-off runs extract for themselves
-and were not affected). With it restored, r30's flat timing reads the top's
-clock later than r29's did.
+a keep-out over the violation for the next rounds. The top's change takes a
+spare buffer at the source end of each new wire longer than 60 um. Revision
+B is signed off at both changed levels: the bank (r30, SIGNOFF PASS, 29
+checks, 0 cells added, removed, resized or moved, 50 nets rerouted) and the
+top (r31, SIGNOFF PASS, 30 checks, setup +18.2 ps, hold +5.0 ps, 0 cells added, removed, resized or moved, 37 nets rerouted in 3 rounds against the goal of 64). The layer comparison (`make compare-layers`, tables
+in `runs/layers_*.rst`) finds no change below M1 at any level (11 layers
+from M1 up differ in the bank, 13 at the top, none in the decoder) and fails
+on a bank with one cell moved and one resized (`make compare-layers-bad`).
+Hand-off views of every level and revision are built by `make handoff` with
+a manifest in `runs/` (r31), and the integration notes are in
+`doc/integration.rst`.
 
 RTL freeze: the RTL is frozen at commit `f2ca4fa`. Later RTL changes name the
 report, review or failing test that asks for them.
 
 Open:
 
-- Flat timing of revision A misses hold at FF: -9.2 ps, 49 endpoints, TNS
-  -203.2 ps (r30), shift mode the same; 47 are the distributor's
-  `bank_ent_*` registers fed from the decoder's outputs, 2 the first skid
-  buffer fed from bank 0, and setup meets (+11.2 ps). The top's own sign-off
-  run, which sees the partitions through their timing models, meets hold
-  (+5.3 ps). r29's flat pass (+0.6 ps) stood on the top's parasitics
-  without via resistance. No fix has been tried yet: the top's hold repair
-  needs to see these paths as the flat run does.
-- Flat timing of revision B reads the same: -9.2 ps at FF, TNS -203.8 ps,
-  worst on the same decoder path (r30). Its own miss of r29 (-0.6 ps on two
-  paths from bank 0 into the first skid buffer) came from the via
-  resistance that revision B's bank lost through the ECO's DEF, now kept.
-- The top's port registers lie 33.3 ps from the mean against the
-  specification's 30 ps, and the decoder's 48.1 ps; the sign-off bar of
-  53.3 ps passes at both. Each has its attempts in `signoff/pending`.
+- Release 1.0 and its tag: no `--release` run of r31's tops (see Release).
+- The top's port registers lie 36.2 ps from the mean against the
+  specification's 30 ps (r31; 33.3 ps in r30), and the decoder's 48.1 ps;
+  the sign-off bar of 53.3 ps passes at both. Each has its attempts in
+  `signoff/pending`.
 - The bank's lane spare cluster stands 10.1 um from its anchors against the
-  own check's 10 um (check-spares fails on that line alone; the top's spares
-  now keep their dont_touch).
-- Release 1.0 (see Release) and the hand-off views of r30.
+  own check's 10 um (check-spares fails on that line alone).
+- A partition's GDS carries the date of its stream, so a finishing stage
+  run again (r31 changed its script) writes new GDS bytes, and the top's
+  sign-off run then fails its `levels` check until the partitions' runs have
+  judged them again (r31 ran them again).
 
 ## Layout
 
@@ -155,7 +155,7 @@ Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
     signoff run signoff/ipe_bank_revb.toml    # revision B's sign-off (also ipe_top_revb)
     make compare-layers compare-layers-bad    # layer comparison of the two revisions, and its bad input
     make spares-left spares-left-bad          # spares that revision B took and those left
-    make handoff RUN=r29                      # hand-off views of every level and revision, and their manifest
+    make handoff RUN=r31                      # hand-off views of every level and revision, and their manifest
     BLOCK=ipe_bank openroad -exit scripts/cell_kinds.tcl   # a level's final cells by kind
     make ci                                   # the test command: the landing checks
 
