@@ -51,7 +51,8 @@ views and are estimates.
 Release 1.0 is not made: r31's runs are `--record` runs, and no
 `signoff run --release` was made on r31's top of either revision. r30's
 release runs passed at the bank, the decoder and revision B's bank, whose
-files r31 did not change. No tag is set.
+databases r31 did not change (the bank's and the decoder's GDS were streamed
+again with a new date). No tag is set.
 
 ## What is closed and what is open
 
@@ -108,6 +109,11 @@ report, review or failing test that asks for them.
 Open:
 
 - Release 1.0 and its tag: no `--release` run of r31's tops (see Release).
+- r31 is not one make of one commit from an empty build folder: the top was
+  rebuilt by make on r30's partitions, and its runs were made one by one
+  (`make signoff-ipe_top` and the rest); r30 was the last whole
+  `make signoff-all` from an empty folder. The release runs of the next
+  build are to come from one commit.
 - The top's port registers lie 36.2 ps from the mean against the
   specification's 30 ps (r31; 33.3 ps in r30), and the decoder's 48.1 ps;
   the sign-off bar of 53.3 ps passes at both. Each has its attempts in
