@@ -11,15 +11,17 @@ among them, built in ASAP7 for 937.5 MHz. What the engine does at its ports
 and registers is given in Hurunui-IPE interface, and how it is built in
 Hurunui-IPE specification.
 
-The measured figures below name the run that made them. The latest build of
-all three levels is r31: r30's clean build of both revisions, whose partitions
-are byte-identical to r27's, with the top rebuilt under constraints that derate
-the partitions' timing views and revision B's top built again on it. Revision
-A is signed off at every level, and revision B at both changed levels
-(SIGNOFF PASS each, the partitions in r30 and r31, the tops in r31). Its
-remaining misses of the specification's own figures are listed under Known
-misses and estimates. Figures of the top that the fix did not touch (pins,
-supply grid) are r27's.
+The measured figures below name the run that made them. Release 1.0 is
+r32: one make of one commit (``8adb7c6``, tagged ``v1.0``) from an empty
+build folder, which built both revisions of every level and made each
+level's sign-off run with the release bars (SIGNOFF PASS at the bank, the
+decoder and the top of revision A, and at the bank and the top of revision
+B). Its final databases are byte-identical to r31's, so figures of r31 and
+of the runs before it that read the same files stand for r32 too; r30's
+clean build had made the partitions' files, which r31 and r32 left
+unchanged. Its remaining misses of the specification's own figures are
+listed under Known misses and estimates. Figures of the top that the fix
+did not touch (pins, supply grid) are r27's.
 
 Placing the engine
 ------------------
@@ -353,9 +355,11 @@ revision A views. The outline, the ports, the pins and their order, the
 placement, the clock tree and the layers below M1 stay as in revision A.
 Revision B's sign-off holds these frozen against revision A's final layout,
 and a layer-by-layer comparison of the two revisions' GDS shows that nothing
-below M1 changed at any level (r31). Revision B's bank is signed off (r30 and
-r31, SIGNOFF PASS), with no cell added, removed, resized or moved and 50 nets
-rerouted, and so is its top (r31, SIGNOFF PASS, setup +18.2 ps, hold +5.0 ps), with no cell added, removed, resized or moved and 37 nets rerouted against its goal of 64.
+below M1 changed at any level (r31, r32). Revision B's bank is signed off
+(r32, SIGNOFF PASS with the release bars), with no cell added, removed,
+resized or moved and 50 nets rerouted, and so is its top (r32, SIGNOFF PASS
+with the release bars, setup +18.2 ps, hold +5.0 ps), with no cell added,
+removed, resized or moved and 37 nets rerouted against its goal of 64.
 
 Spare cells
 -----------
@@ -381,7 +385,7 @@ level's cells; the top's later repairs added cells, and its 427 spares are
 2.62% of its 16,304 in r31. Revision B takes eight gates of the lane's
 cluster in each bank, and at the top two spare flops, ten gates and two grid
 buffers as repeaters on its long wires. Left after revision B (``make
-spares-left``, r31): bank 957 (2.82%), decoder 957 (2.92%), top 413
+spares-left``, r31 and r32): bank 957 (2.82%), decoder 957 (2.92%), top 413
 (2.53%).
 
 Hand-off views
@@ -412,7 +416,7 @@ the top's set alone. The top's netlist and SPEF keep the partitions as
 instances and its Liberty models read the partitions' models. Flat timing or a
 gate-level simulation of the engine therefore takes the partitions' sets too.
 The manifest gives each view with the run that built it: every view of both
-revisions was built again from r31's files. No release has been made.
+revisions was built from r32's files, the files of release 1.0.
 
 Liberty, SPEF and SDC
 ~~~~~~~~~~~~~~~~~~~~~
@@ -448,8 +452,9 @@ Any figure that depends on the SRAMs is an estimate.
 Known misses and estimates
 --------------------------
 
-Revision A and revision B are signed off at every level (r31). Each figure
-below is the one of the run named.
+Revision A and revision B are signed off at every level with the release
+bars (r32, release 1.0, whose files are r31's). Each figure below is the one
+of the run named.
 
 .. list-table::
    :header-rows: 1
@@ -482,8 +487,11 @@ below is the one of the run named.
        asked
      - r27
    * - Bank lane spare cluster
-     - 10.1 um from its anchors, against the spares check's 10 um
-     - r27
+     - 10.1 um from its anchors, against the spares check's 10 um: the
+       anchors' centre lies on a copy macro and the cluster stands on the
+       rows above it (a fit beside the macro gave 6.8 um in a trial at
+       placement, not built)
+     - r32
    * - Engine power
      - 262.1 mW, of which 233.5 mW rests on the SRAMs' typical views and
        the assumed macro powers (estimate)

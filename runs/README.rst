@@ -96,9 +96,16 @@ r31    ipe_bank     sign-off run    +18.4     0         +9.0        0          0
 r31    ipe_decoder  sign-off run    +9.2      0         +5.9        0          0      4,517       judged the new GDS again
 r31    ipe_top      sign-off run    +18.1     0         +5.0        0          0      2,603       signed off, derated views
 r31    ipe_top      revision B      +18.2     0         +5.0        0          0      2,603       signed off, 37 nets rerouted
+r32    ipe_bank     release run     +18.4     0         +9.0        0          0      5,042       release 1.0, same files
+r32    ipe_decoder  release run     +9.2      0         +5.9        0          0      4,517       release 1.0, same files
+r32    ipe_top      release run     +18.1     0         +5.0        0          0      2,603       release 1.0, same files
+r32    ipe_bank     rev. B release  +17.6     0         +9.0        0          0      5,042       release 1.0, frozen 7/7
+r32    ipe_top      rev. B release  +18.2     0         +5.0        0          0      2,603       release 1.0, frozen 7/7
+r32    all          flat timing     +11.3     0         +5.0        n/a        n/a    n/a         both revisions pass
+r32    ipe_bank     placement (tr)  n/a       n/a       n/a         n/a        n/a    n/a         spare cluster 6.8 um
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a
-picture of each level's final layout (r27, the top's from r31) and of the bank and the top at
+picture of each level's final layout (r27, the top's from r31, whose files r32 made again) and of the bank and the top at
 global route (r13, r14), drawn from each level's DEF by
 ``scripts/layout_image.py``.

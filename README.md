@@ -12,21 +12,21 @@ four copies of the bank partition `ipe_bank`.
 
 ## Targets and results
 
-Every figure here comes from r31, with its record in
-`runs/r31_views_derate.rst`: the top rebuilt by make at commit `8a464ab`
-(constraints that derate the partitions' timing views, and a last setup
-pass of the top's own) on the partitions of r30's clean build of commit
-`b6def47`, whose files it left unchanged; revision B's top built again on
-it; a `signoff run --record` of every level of both revisions, flat timing
-and the own checks, at commit `d44d610` (whose flow files are those of
-`5b893f4`). Sign-off figures are from
-`signoff run` on its own extraction (SS and FF with 5% OCV, 32 ps of setup
-and 8 ps of hold uncertainty). SRAM timing and power rest on typical-only
-views and are estimates.
+Every figure here comes from r32, release 1.0, with its record in
+`runs/r32_release.rst`: one `make -j3 signoff-all SIGNOFF_FLAGS=--release`
+of commit `8adb7c6` in a fresh clone with an empty build folder, which built
+both revisions of every level, made each level's whole `signoff run` with
+the release bars, flat timing and the own checks. Its final databases are
+byte-identical to r31's (record `runs/r31_views_derate.rst`), whose
+`--record` runs wrote `runs/signoff.csv`; each release run's record check
+found its figures within 2% of that file (they are equal). Sign-off figures
+are from `signoff run` on its own extraction (SS and FF with 5% OCV, 32 ps
+of setup and 8 ps of hold uncertainty). SRAM timing and power rest on
+typical-only views and are estimates.
 
-| Target | Required | Revision A (r31) | Revision B (r31) |
+| Target | Required | Revision A (r32) | Revision B (r32) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | PASS at every level: bank and decoder (28 checks each), top (29 checks) | bank PASS (29 checks); decoder as A; top PASS (30 checks) |
+| Sign-off | SIGNOFF PASS at every level | release runs PASS at every level: bank and decoder (29 checks each), top (30 checks) | release runs PASS: bank (30 checks); decoder as A; top (31 checks) |
 | core_clk | 937.5 MHz (1.0667 ns) at SS, hold at FF | bank +18.4 / +9.0 ps, decoder +9.2 / +5.9 ps, top +18.1 / +5.0 ps; flat: setup +11.3 ps at SS, hold +15.2 ps at SS and +5.0 ps at FF, both modes | bank +17.6 / +9.0 ps, top +18.2 / +5.0 ps; flat the same as A (setup +11.3 ps, hold +5.0 ps at FF) |
 | Metal only | no cell added, removed, resized or moved; base layers as A | n/a | bank 0, 0, 0, 0, 50 nets rerouted (goal 82); top 0, 0, 0, 0, 37 nets rerouted (goal 64); no layer below M1 differs at any level |
 | Latency, last beat to first result | at most 22 cycles | 20 cycles | 20 cycles |
@@ -48,11 +48,25 @@ views and are estimates.
 
 ## Release
 
-Release 1.0 is not made: r31's runs are `--record` runs, and no
-`signoff run --release` was made on r31's top of either revision. r30's
-release runs passed at the bank, the decoder and revision B's bank, whose
-databases r31 did not change (the bank's and the decoder's GDS were streamed
-again with a new date). No tag is set.
+Release 1.0 is commit `8adb7c6`, tagged `v1.0`. Run r32 built it from a
+fresh clone with an empty build folder in one make (see above), with each
+level's `signoff run` made with `--release`:
+
+| Level | Release verdict (r32) |
+|---|---|
+| `ipe_bank` | SIGNOFF PASS, 29 checks passed |
+| `ipe_decoder` | SIGNOFF PASS, 29 checks passed |
+| `ipe_top` | SIGNOFF PASS, 30 checks passed (levels 2 of 2) |
+| `ipe_bank_revb` | SIGNOFF PASS, 30 checks passed (frozen 7 of 7) |
+| `ipe_top_revb` | SIGNOFF PASS, 31 checks passed (frozen 7 of 7, levels 2 of 2) |
+
+Flat timing passes in both modes and both revisions, and the own checks
+pass but one: check-spares fails on the bank's lane spare cluster (10.1 um
+from its anchors against the check's 10 um), so the make ended with
+`make signoff-all failed: check-spares`. Release 1.0 goes out with that
+miss listed (see Open). The hand-off views of r32 are listed in
+`runs/handoff_manifest.rst`; the commits after `v1.0` add only this
+record, the manifest, the layer tables and documents.
 
 ## What is closed and what is open
 
@@ -61,11 +75,12 @@ of the top's clock, the bank's grid and revision B), the RTL of every unit at
 full size (frozen, see below), the self-checking testbench (ten runs for
 revision A, twelve for revision B), the constraints of both modes at every
 level, scan with chains reordered by clock leaf and a buffer tree on
-`scan_en`, spares at every level, one clean build of both revisions by make
-from an empty build folder (r30), the top rebuilt on it (r31), with a whole
-sign-off run of each level, flat timing of the hierarchy and the own checks.
+`scan_en`, spares at every level, and release 1.0: one build of both
+revisions by make from an empty build folder (r32, commit `8adb7c6`), with
+a whole sign-off run of each level made with the release bars, flat timing
+of the hierarchy and the own checks.
 
-Revision A is signed off at every level in r31: SIGNOFF PASS at the bank,
+Revision A is signed off at every level in r32: SIGNOFF PASS (release) at the bank,
 the decoder and the top, and flat timing over every level's netlist and
 parasitics meets setup and hold in both modes. The partitions' timing views
 give each clock-to-output arc one table from the partition's late analysis,
@@ -80,7 +95,7 @@ hold buffers added, and the whole top is routed again. A last hold pass
 (`fix_last.tcl`) then repairs what that route left with a route of its
 changed nets only, and a last setup pass (`flow/ipe_top/setup_last.tcl`)
 gives SLVT twins, which have the same layout, to the cells of paths within
-12 ps of setup (19 cells in r31, on `res_ready`'s paths into the result
+12 ps of setup (19 cells in r31 and r32, on `res_ready`'s paths into the result
 registers, which flat timing missed by 6.2 ps before it).
 
 Revision B is built in spare cells and metal only. Each change is a script
@@ -93,14 +108,16 @@ own rules; each net of a violation is routed again with the held net it
 meets, except that the top's change first sends back only its own net, with
 a keep-out over the violation for the next rounds. The top's change takes a
 spare buffer at the source end of each new wire longer than 60 um. Revision
-B is signed off at both changed levels: the bank (r30, SIGNOFF PASS, 29
-checks, 0 cells added, removed, resized or moved, 50 nets rerouted) and the
-top (r31, SIGNOFF PASS, 30 checks, setup +18.2 ps, hold +5.0 ps, 0 cells added, removed, resized or moved, 37 nets rerouted in 3 rounds against the goal of 64). The layer comparison (`make compare-layers`, tables
+B is signed off at both changed levels with the release bars (r32): the
+bank (SIGNOFF PASS, 30 checks, 0 cells added, removed, resized or moved, 50
+nets rerouted against the goal of 82) and the top (SIGNOFF PASS, 31 checks,
+setup +18.2 ps, hold +5.0 ps, 0 cells added, removed, resized or moved, 37
+nets rerouted in 3 rounds against the goal of 64). The layer comparison (`make compare-layers`, tables
 in `runs/layers_*.rst`) finds no change below M1 at any level (11 layers
 from M1 up differ in the bank, 13 at the top, none in the decoder) and fails
 on a bank with one cell moved and one resized (`make compare-layers-bad`).
 Hand-off views of every level and revision are built by `make handoff` with
-a manifest in `runs/` (r31), and the integration notes are in
+a manifest in `runs/` (r32), and the integration notes are in
 `doc/integration.rst`.
 
 RTL freeze: the RTL is frozen at commit `f2ca4fa`. Later RTL changes name the
@@ -108,22 +125,21 @@ report, review or failing test that asks for them.
 
 Open:
 
-- Release 1.0 and its tag: no `--release` run of r31's tops (see Release).
-- r31 is not one make of one commit from an empty build folder: the top was
-  rebuilt by make on r30's partitions, and its runs were made one by one
-  (`make signoff-ipe_top` and the rest); r30 was the last whole
-  `make signoff-all` from an empty folder. The release runs of the next
-  build are to come from one commit.
 - The top's port registers lie 36.2 ps from the mean against the
-  specification's 30 ps (r31; 33.3 ps in r30), and the decoder's 48.1 ps;
-  the sign-off bar of 53.3 ps passes at both. Each has its attempts in
-  `signoff/pending`.
+  specification's 30 ps (r32, as r31; 33.3 ps in r30), and the decoder's
+  48.1 ps; the sign-off bar of 53.3 ps passes at both. Each has its attempts
+  in `signoff/pending`.
 - The bank's lane spare cluster stands 10.1 um from its anchors against the
-  own check's 10 um (check-spares fails on that line alone).
+  own check's 10 um (check-spares fails on that line alone, r32). The
+  anchors' centre lies on the update's ask copy macro, and the cluster's
+  fit fills the rows above it first; a fit that also tries places beside the
+  macro put the cluster 6.8 um from its anchors in a trial at placement
+  (record r32). It moves spare cells of the base layers, so it waits for the
+  next build of every level and both revisions; it is not in release 1.0.
 - A partition's GDS carries the date of its stream, so a finishing stage
-  run again (r31 changed its script) writes new GDS bytes, and the top's
-  sign-off run then fails its `levels` check until the partitions' runs have
-  judged them again (r31 ran them again).
+  run again writes new GDS bytes, and the top's sign-off run then fails its
+  `levels` check until the partitions' runs have judged them again (one
+  make runs them in that order).
 
 ## Layout
 
@@ -153,6 +169,7 @@ Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
     make -j3 signoff                          # every level to GDS, signoff run at each level and the own checks
     make signoff-revb                         # revision B: ECO stages, signoff run of its bank and top, flat timing, spares left, layer comparison
     make signoff-all SIGNOFF_FLAGS=--record   # both revisions, each run recorded in runs/signoff.csv
+    make -j3 signoff-all SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5   # the release build (r32): every run with the release bars
     make check-layout check-spares check-scan-final flat-timing   # own checks on the final databases
     make check-reset-x                        # four-state reset simulation
     make images images-final                  # layout pictures
@@ -161,7 +178,7 @@ Python module, and the ASAP7 platform of OpenROAD-flow-scripts in
     signoff run signoff/ipe_bank_revb.toml    # revision B's sign-off (also ipe_top_revb)
     make compare-layers compare-layers-bad    # layer comparison of the two revisions, and its bad input
     make spares-left spares-left-bad          # spares that revision B took and those left
-    make handoff RUN=r31                      # hand-off views of every level and revision, and their manifest
+    make handoff RUN=r32                      # hand-off views of every level and revision, and their manifest
     BLOCK=ipe_bank openroad -exit scripts/cell_kinds.tcl   # a level's final cells by kind
     make ci                                   # the test command: the landing checks
 
