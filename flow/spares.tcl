@@ -84,10 +84,10 @@ proc spare_overlap {intervals x width} {
 }
 
 # Sites for the cells in a window around (x, y), filled row by row outward
-# from y. The window widens until every cell fits within the reach. The
-# cells are held FIRM, because with tie nets alone they would drift in the
-# timing-driven placement.
-proc spare_fit {insts x y} {
+# from y. The window widens until every cell fits within the reach, at most
+# passes times. Returns the plan (cell, row, position, width) or an empty
+# list.
+proc spare_plan {insts x y {passes 8}} {
   global spare_rows spare_taken spare_rows_at
   set widths {}
   set length 0
@@ -105,7 +105,7 @@ proc spare_fit {insts x y} {
   }
   set rows [lsort -real -index 0 $rows]
   set window [expr {max([tcl::mathfunc::max {*}$widths], sqrt($length * $height) * 1.2)}]
-  for {set pass 0} {$pass < 8} {incr pass} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
     set plan {}
     set next 0
     foreach entry $rows {
@@ -123,7 +123,7 @@ proc spare_fit {insts x y} {
             set position [expr {$left + (($end - $left + $site - 1) / $site) * $site}]
             continue
           }
-          lappend plan [list [lindex $insts $next] $index $position]
+          lappend plan [list [lindex $insts $next] $index $position $width]
           lappend held [list $position [expr {$position + $width}]]
           incr position $width
           incr next
@@ -131,21 +131,66 @@ proc spare_fit {insts x y} {
       }
       if {$next == [llength $insts]} break
     }
-    if {$next == [llength $insts]} {
-      foreach entry $plan {
-        lassign $entry inst index position
-        lassign [lindex $spare_rows $index] row_y orient
-        $inst setOrient $orient
-        $inst setLocation $position $row_y
-        $inst setPlacementStatus FIRM
-        lappend spare_taken($index) [list $position [expr {$position + [[$inst getMaster] getWidth]}]]
-      }
-      return
-    }
+    if {$next == [llength $insts]} { return $plan }
     set window [expr {$window * 1.5}]
   }
+  return {}
+}
+
+# mean distance of a plan's cells from (x, y)
+proc spare_plan_distance {plan height x y} {
+  global spare_rows
+  set sum 0.0
+  foreach entry $plan {
+    lassign $entry inst index position width
+    set sum [expr {$sum + hypot($position + $width / 2.0 - $x, [lindex $spare_rows $index 0] + $height / 2.0 - $y)}]
+  }
+  return [expr {$sum / [llength $plan]}]
+}
+
+# The cells on the sites of a plan, held FIRM, because with tie nets alone
+# they would drift in the timing-driven placement.
+proc spare_fit {insts x y {search 0}} {
+  global spare_rows spare_taken
   set unit [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  error [format "no room for a spare cluster at %.1f %.1f" [expr {$x / $unit}] [expr {$y / $unit}]]
+  set height [[[lindex $insts 0] getMaster] getHeight]
+  set best [spare_plan $insts $x $y]
+  # A cluster beside registers whose centre falls on a macro or on held
+  # sites is filled from the nearest rows above or below it, which can
+  # stand farther off than a place to its side (the bank's lane cluster,
+  # whose anchors' centre lies on a copy macro, 10.1 um off in r27). The
+  # window's centre is then tried on rings round the anchors' centre, every
+  # micron out to 12 um in 16 directions, with the window widened at most
+  # once so that the cluster stays compact and does not straddle a macro,
+  # and the plan whose cells lie nearest the anchors' centre on average is
+  # kept.
+  if {$search} {
+    set best_distance inf
+    if {[llength $best]} { set best_distance [spare_plan_distance $best $height $x $y] }
+    for {set radius 1} {$radius <= 12} {incr radius} {
+      for {set step 0} {$step < 16} {incr step} {
+        set angle [expr {$step * acos(-1) / 8.0}]
+        set plan [spare_plan $insts [expr {$x + $radius * $unit * cos($angle)}] [expr {$y + $radius * $unit * sin($angle)}] 2]
+        if {![llength $plan]} continue
+        set distance [spare_plan_distance $plan $height $x $y]
+        if {$distance < $best_distance} {
+          set best $plan
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {![llength $best]} {
+    error [format "no room for a spare cluster at %.1f %.1f" [expr {$x / $unit}] [expr {$y / $unit}]]
+  }
+  foreach entry $best {
+    lassign $entry inst index position width
+    lassign [lindex $spare_rows $index] row_y orient
+    $inst setOrient $orient
+    $inst setLocation $position $row_y
+    $inst setPlacementStatus FIRM
+    lappend spare_taken($index) [list $position [expr {$position + $width}]]
+  }
 }
 
 # Create one cluster at (x, y) and return its spares, ties left out.
@@ -346,7 +391,7 @@ proc recentre_spare_clusters {clusters} {
   foreach {label anchors members} $moves {
     lassign [spare_centre $members] old_x old_y
     lassign [spare_centre $anchors] x y
-    spare_fit $members $x $y
+    spare_fit $members $x $y 1
     lassign [spare_centre $members] new_x new_y
     puts [format "spare cluster %s: moved %.1f um, now %.1f um from its anchors" $label \
       [expr {hypot($new_x - $old_x, $new_y - $old_y) / $unit}] [expr {hypot($new_x - $x, $new_y - $y) / $unit}]]

@@ -101,17 +101,36 @@ above the macro: 10.7 um from the anchors at insertion, 10.0 um after the
 cluster was placed again on the timing-driven placement, and 10.1 um at the
 end, after repair and detailed placement moved the anchors.
 
-A trial at placement, in a separate clone on r32's floorplan (not
-committed, not in release 1.0): the window's centre tried on rings round
+A trial at placement, in a separate clone on r32's floorplan (not in
+release 1.0): the window's centre tried on rings round
 the anchors' centre, every micron out to 12 um in 16 directions, and the
 plan whose cells lie nearest the anchors' centre on average kept. With the
 window free to widen the chosen plan straddled the macro in one row, cells
 from x 63.5 to 82.9 um, and its centre fell on the macro (3.1 um): that
 plan only moves the check's centre, and was rejected. With the window
 widened at most once, the cluster stands west of the macro, x 66.1 to 67.5
-um and y 27.7 to 39.0 um, 6.8 um from the anchors at placement. It moves
-spare cells of the base layers, so it needs a new build of every level and
-both revisions, and has not been run past placement.
+um and y 27.7 to 39.0 um, 6.8 um from the anchors at placement. The same
+trial taken through the tree and global routing (the flow's stages at 8
+threads) left it 6.6 um from its anchors:
+
+=======================  ================  ================
+Bank at global route     r32 (release)     Trial
+=======================  ================  ================
+Cluster from anchors     10.1 um (final)   6.6 um
+Setup at SS              +29.2 ps          +9.5 ps
+Hold at FF               +9.3 ps           +11.2 ps
+Overflow                 0                 0
+Wire length              300,597 um        300,505 um
+Clock-pin slew           54.0 ps           54.0 ps
+=======================  ================  ================
+
+The 19.7 ps of setup lost at global route is not traced: moving 41 spare
+cells changes the whole global placement, and the release bank's own
+setup went from +29.2 ps here to +18.4 ps at sign-off. The fit was
+committed after release 1.0 (``flow/spares.tcl``, the named clusters'
+placement after the timing-driven placement); it moves spare cells of the
+base layers, so it needs a new build of every level and both revisions,
+which has not been made.
 
 Hand-off
 --------

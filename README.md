@@ -65,8 +65,10 @@ pass but one: check-spares fails on the bank's lane spare cluster (10.1 um
 from its anchors against the check's 10 um), so the make ended with
 `make signoff-all failed: check-spares`. Release 1.0 goes out with that
 miss listed (see Open). The hand-off views of r32 are listed in
-`runs/handoff_manifest.rst`; the commits after `v1.0` add only this
-record, the manifest, the layer tables and documents.
+`runs/handoff_manifest.rst`. The commits after `v1.0` add this record,
+the manifest, the layer tables and documents, and then a change of the
+bank's spare-cluster fit (`flow/spares.tcl`) that is not in release 1.0
+(see Open).
 
 ## What is closed and what is open
 
@@ -132,10 +134,15 @@ Open:
 - The bank's lane spare cluster stands 10.1 um from its anchors against the
   own check's 10 um (check-spares fails on that line alone, r32). The
   anchors' centre lies on the update's ask copy macro, and the cluster's
-  fit fills the rows above it first; a fit that also tries places beside the
-  macro put the cluster 6.8 um from its anchors in a trial at placement
-  (record r32). It moves spare cells of the base layers, so it waits for the
-  next build of every level and both revisions; it is not in release 1.0.
+  fit filled the rows above it first. Since release 1.0, `flow/spares.tcl`
+  also tries the window's centre on rings round the anchors' centre: in a
+  trial on r32's floorplan the cluster stands west of the macro, 6.8 um from
+  its anchors at placement and 6.6 um at global route, where the bank read
+  setup +9.5 ps and hold +11.2 ps against r32's +29.2 and +9.3 ps, with no
+  overflow (record r32). It moves spare cells of the base layers, so the
+  bank, the top and both revisions must be built and signed off again; main
+  after `v1.0` builds a bank that differs from release 1.0's from its
+  placement on, and no build of it has reached the detailed route.
 - A partition's GDS carries the date of its stream, so a finishing stage
   run again writes new GDS bytes, and the top's sign-off run then fails its
   `levels` check until the partitions' runs have judged them again (one
