@@ -123,6 +123,10 @@ ECO_ROUTE := flow/eco_common.tcl flow/eco_extract.tcl flow/eco_edit.tcl flow/eco
 # only (63, 69 and 89 violations in its rounds), so its fix routes the whole
 # top again.
 FIX_ROUTE_ALL_ipe_top := 1
+# The bank has no repairs of its own on the routed database: its fix_last.tcl
+# routes again the nets of the violations that its detailed route left, and
+# runs only when the route's report lists any.
+FIX_LAST_ON_VIOLATIONS_ipe_bank := 1
 FIX_IN = $(if $(wildcard flow/$(1)/hooks/fix_*.tcl),$(wildcard flow/$(1)/hooks/fix_*.tcl) $(ECO_ROUTE))
 
 build/%/eco.sum: FORCE build/%/5_route.odb
@@ -132,9 +136,10 @@ build/%/eco.sum: FORCE build/%/5_route.odb
 build/%/5_2_eco.odb: build/%/eco.sum
 	BLOCK=$* $(OPENROAD) flow/eco.tcl > build/$*/eco.log 2>&1 || (tail -20 build/$*/eco.log; exit 1)
 	BLOCK=$* ECO_APPLY=1 $(OPENROAD) flow/eco.tcl > build/$*/eco_apply.log 2>&1 || (tail -20 build/$*/eco_apply.log; exit 1)
-	$(if $(call FIX_IN,$*),BLOCK=$* ECO_ROUTE_ALL=$(FIX_ROUTE_ALL_$*) ECO_FROM=build/$*/5_2_eco.odb ECO_SCRIPT=flow/$*/hooks/fix_edits.tcl ECO_DIR=build/$*/fix \
+	$(if $(wildcard flow/$*/hooks/fix_edits.tcl),BLOCK=$* ECO_ROUTE_ALL=$(FIX_ROUTE_ALL_$*) ECO_FROM=build/$*/5_2_eco.odb ECO_SCRIPT=flow/$*/hooks/fix_edits.tcl ECO_DIR=build/$*/fix \
 	  ECO_OUT=build/$*/5_2_eco.odb scripts/eco_route.sh > build/$*/fix.log 2>&1 || (tail -20 build/$*/fix.log; exit 1))
-	$(if $(wildcard flow/$*/hooks/fix_last.tcl),BLOCK=$* ECO_FROM=build/$*/5_2_eco.odb ECO_SCRIPT=flow/$*/hooks/fix_last.tcl \
+	$(if $(wildcard flow/$*/hooks/fix_last.tcl),$(if $(FIX_LAST_ON_VIOLATIONS_$*),test ! -s build/$*/reports/5_route.drc.rpt || )BLOCK=$* \
+	  ECO_FROM=build/$*/5_2_eco.odb ECO_SCRIPT=flow/$*/hooks/fix_last.tcl \
 	  ECO_DIR=build/$*/fix_last ECO_OUT=build/$*/5_2_eco.odb scripts/eco_route.sh > build/$*/fix_last.log 2>&1 \
 	  || (tail -20 build/$*/fix_last.log; exit 1))
 
