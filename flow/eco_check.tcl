@@ -80,6 +80,35 @@ proc touches_pin {block names box} {
   }
   return 0
 }
+# A violation between shapes of one changed net alone, with nothing else
+# named, that the last round's check found the same (type, net and box) is
+# left to the sign-off checks, which judge the final database: the route
+# gives the same wires from the same input, so sending the net back again
+# changes nothing. In r33's top, the M2 enclosures of a flop's clock pin
+# access (a VIA12 and a VIA23 8 nm apart, joined by the net's M2 wire) read
+# as Metal Spacing and end-of-line keep-out here in the last four of eight
+# rounds, while the route session's own check of the same box found nothing
+# and the sign-off run's routing check of a database finished from that
+# round passed its rules item.
+set previous {}
+set last_report $eco_dir/check_[expr {$round - 1}].rpt
+if {[file exists $last_report]} {
+  set source [open $last_report]
+  set last_type ""
+  set last_sources ""
+  foreach line [split [read $source] \n] {
+    if {[regexp {violation type: (.*)} $line -> last_type]} {
+      set last_type [string trim $last_type]
+    } elseif {[regexp {srcs:(.*)} $line -> last_sources]} {
+      set last_sources [string trim $last_sources]
+    } elseif {[regexp {bbox = } $line]} {
+      dict set previous [list $last_type $last_sources [string trim $line]] 1
+    }
+  }
+  close $source
+}
+set left {}
+
 set source [open $eco_dir/check.rpt]
 set lines [split [read $source] \n]
 close $source
@@ -92,6 +121,8 @@ foreach line $lines {
     set type [string trim $type]
   } elseif {[regexp {srcs:(.*)} $line -> sources]} {
     set nets {}
+    set sources [string trim $sources]
+    set named [llength [regexp -all -inline {\S+} $sources]]
     # The report escapes brackets as the database does, so the line is
     # split on spaces rather than read as a Tcl list.
     foreach source [regexp -all -inline {\S+} $sources] {
@@ -104,6 +135,10 @@ foreach line $lines {
   } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
     if {![llength $ours] || [dict exists $seen [list $type $nets $line]]} continue
     dict set seen [list $type $nets $line] 1
+    if {$named == 1 && [llength $ours] == 1 && [dict exists $previous [list $type $sources [string trim $line]]]} {
+      dict set left [list $type $sources [string trim $line]] 1
+      continue
+    }
     incr count
     set others {}
     foreach net $nets {
@@ -121,7 +156,10 @@ foreach line $lines {
     }
   }
 }
-puts "violations on changed nets $count, nets to route again [dict size $again]"
+foreach item [dict keys $left] {
+  puts "left to sign-off, the same as the last round: [join $item {; }]"
+}
+puts "violations on changed nets $count, nets to route again [dict size $again], left to sign-off [dict size $left]"
 if {[llength $keepouts]} {
   set sink [open $eco_dir/keepout.txt a]
   foreach keepout $keepouts { puts $sink $keepout }

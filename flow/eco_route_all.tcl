@@ -24,4 +24,19 @@ global_route {*}$congestion_args -congestion_iterations 30 -verbose
 
 if {![info exists route_iterations]} { set route_iterations 40 }
 detailed_route -output_drc $eco_dir/route.drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+# Nets that the route left without a wire go to the rounds of changed nets,
+# which route them with every other net held: r33's top came out of this
+# route with the input net of one hold buffer unrouted and no violation
+# reported, an open that only the sign-off run's routing check found.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend unrouted [$net getName] }
+}
+puts "nets left unrouted [llength $unrouted]"
+set sink [open $eco_dir/nets.txt w]
+puts $sink [join [lsort $unrouted] \n]
+close $sink
+if {[llength $unrouted]} { write_def $eco_dir/patched.def }
 write_db $::env(ECO_OUT)

@@ -27,8 +27,13 @@ if [ -n "$ECO_ROUTE_ALL" ]; then
     echo "eco route: violations left in $ECO_DIR/route.drc.rpt"
     exit 1
   fi
-  echo "eco route: $ECO_OUT written"
-  exit 0
+  grep "^nets left unrouted" "$ECO_DIR/route_all.log" || { echo "eco route: no count of unrouted nets"; exit 1; }
+  if [ ! -s "$ECO_DIR/nets.txt" ]; then
+    echo "eco route: $ECO_OUT written"
+    exit 0
+  fi
+  # the nets that the whole route left unrouted, in rounds of their own
+  cp "$ECO_DIR/nets.txt" "$ECO_DIR/nets_all.txt"
 fi
 
 round=1
