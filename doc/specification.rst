@@ -724,9 +724,11 @@ anchor registers: on the free sites whose cells lie nearest the anchors'
 centre on average, tried on rings round that centre, so that a cluster
 whose anchors' centre falls on a macro stands beside the macro rather than
 on the rows above it (a change made after release 1.0; the bank's lane
-cluster of release 1.0 stands 10.1 um from its anchors). Their count is a fraction of the cells at that point (3.4%
-in the partitions, 4.5% at the top), chosen for the growth through repair, the
-tree and hold buffers, so that it stays above 2% of the final cells.
+cluster of release 1.0 stands 10.1 um from its anchors, and 6.7 um in the
+first bank built with the change, r33). Their count is a fraction of the
+cells at that point (3.4% in the partitions, 4.5% at the top), chosen for
+the growth through repair, the tree and hold buffers, so that it stays
+above 2% of the final cells.
 
 Revision B makes two changes in metal only, with spare cells. Each is proved
 equivalent to the patched RTL and signed off again.

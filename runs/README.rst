@@ -103,6 +103,13 @@ r32    ipe_bank     rev. B release  +17.6     0         +9.0        0          0
 r32    ipe_top      rev. B release  +18.2     0         +5.0        0          0      2,603       release 1.0, frozen 7/7
 r32    all          flat timing     +11.3     0         +5.0        n/a        n/a    n/a         both revisions pass
 r32    ipe_bank     placement (tr)  n/a       n/a       n/a         n/a        n/a    n/a         spare cluster 6.8 um
+r33    ipe_bank     global route    +9.5      0         +11.2       0          n/a    n/a         as the r32 trial
+r33    ipe_bank     sign-off run    +11.8     0         +9.6        0          1      5,039       M3 spacing to VSS: FAIL
+r33    ipe_bank     sign-off run    +11.8     0         +9.6        0          0      5,039       last-violation route
+r33    ipe_decoder  sign-off run    +9.2      0         +5.9        0          0      4,517       same files as r32
+r33    ipe_bank     revision B      +11.8     0         +9.6        0          0      5,039       frozen 7/7, 43 nets
+r33    ipe_top      global route    -13.5     -13.5     +12.4       0          n/a    n/a         bank cfg_rdata 10.5 ps later
+r33    ipe_top      last pass       +7.0      0         +10.1       0          4      n/a         eight rounds; ECO route fixed
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a

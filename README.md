@@ -66,9 +66,10 @@ from its anchors against the check's 10 um), so the make ended with
 `make signoff-all failed: check-spares`. Release 1.0 goes out with that
 miss listed (see Open). The hand-off views of r32 are listed in
 `runs/handoff_manifest.rst`. The commits after `v1.0` add this record,
-the manifest, the layer tables and documents, and then a change of the
-bank's spare-cluster fit (`flow/spares.tcl`) that is not in release 1.0
-(see Open).
+the manifest, the layer tables and documents, and then changes that are
+not in release 1.0: the bank's spare-cluster fit (`flow/spares.tcl`), the
+bank's last-violation route (`flow/ipe_bank/hooks/fix_last.tcl`) and two
+fixes of the ECO route (see Open and record r33).
 
 ## What is closed and what is open
 
@@ -131,18 +132,29 @@ Open:
   specification's 30 ps (r32, as r31; 33.3 ps in r30), and the decoder's
   48.1 ps; the sign-off bar of 53.3 ps passes at both. Each has its attempts
   in `signoff/pending`.
-- The bank's lane spare cluster stands 10.1 um from its anchors against the
-  own check's 10 um (check-spares fails on that line alone, r32). The
-  anchors' centre lies on the update's ask copy macro, and the cluster's
-  fit filled the rows above it first. Since release 1.0, `flow/spares.tcl`
-  also tries the window's centre on rings round the anchors' centre: in a
-  trial on r32's floorplan the cluster stands west of the macro, 6.8 um from
-  its anchors at placement and 6.6 um at global route, where the bank read
-  setup +9.5 ps and hold +11.2 ps against r32's +29.2 and +9.3 ps, with no
-  overflow (record r32). It moves spare cells of the base layers, so the
-  bank, the top and both revisions must be built and signed off again; main
-  after `v1.0` builds a bank that differs from release 1.0's from its
-  placement on, and no build of it has reached the detailed route.
+- The bank's lane spare cluster of release 1.0 stands 10.1 um from its
+  anchors against the own check's 10 um (check-spares fails on that line
+  alone, r32). The anchors' centre lies on the update's ask copy macro, and
+  the cluster's fit filled the rows above it first. Since release 1.0,
+  `flow/spares.tcl` also tries the window's centre on rings round the
+  anchors' centre. r33 built main with it (record `runs/r33_record.rst`):
+  the bank's cluster stands 6.7 um from its anchors, every item of the
+  spares check passes on that bank, and the bank (SIGNOFF PASS, 28 checks,
+  setup +11.8 ps, hold +9.6 ps), its revision B (PASS, 29 checks, frozen
+  7/7, 43 nets rerouted) and the decoder (PASS, unchanged) are signed off
+  with `--record`. The top on the new bank is not: its last pass on the
+  routed database stopped after eight rounds (a same-net item at one clock
+  pin's access, repeated), and a database finished from that state had one
+  open, a net that the fix's whole route had left unrouted. Both are fixed
+  in the ECO route after r33's second part; the third part, building the
+  top again with them, had not finished when this was written (see the
+  record). So main after `v1.0` has no build of every level that signs
+  off, and release 1.0 (r32) stays the signed-off design.
+- The bank's setup on main is +11.8 ps against release 1.0's +18.4 ps
+  (r33); the paths were not traced. The top read -13.5 ps at global route
+  on the new bank's views (r32: +18.3 ps), on `cfg_rdata` from a bank into
+  the register port, whose clock-to-output in the bank's view is 10.5 ps
+  longer; it read +7.0 ps at the end of its fix (the flow's estimate).
 - A partition's GDS carries the date of its stream, so a finishing stage
   run again writes new GDS bytes, and the top's sign-off run then fails its
   `levels` check until the partitions' runs have judged them again (one
