@@ -785,11 +785,21 @@ the changed net is not made, and the held net joins as before. Tried on
 r29's top, this converged in 5 rounds with 4 held nets sent back (36 nets
 routed), where sending back both nets took 15 rounds and 41 held nets. The
 keep-outs are obstructions of the route's session only and are not in the
-database. The top's last timing repairs
+database. A violation between shapes of one changed net alone that the
+check finds again unchanged in the next round is left to the sign-off
+checks: the same input gives the same wires, and in r33's top such an item
+(two via enclosures at a clock pin's access, joined by the net's own wire)
+stopped the rounds, while the route session's own check and the sign-off
+routing check's rules did not flag it. The top's last timing repairs
 on its routed database in revision A (port registers onto other leaves of
 their own clock gate, slew repair, sizing and hold buffers, about 330 nets)
 did not converge in that route, and route the whole top again, which
-revision A's base layers allow.
+revision A's base layers allow. Nets that such a whole route leaves without
+a wire (one in r33's top, found only as an open by the sign-off run) are
+then routed in rounds of changed nets of their own. The bank's detailed
+route can also end with a violation that its last iterations do not clear
+(one M3 spacing to VSS in r33); the bank then routes the nets of the
+route's violations again in the same way.
 
 Sizing parameter
 ----------------

@@ -168,7 +168,7 @@ Open:
 | `rtl/` | SystemVerilog, one module per file (`common`, `decoder`, `bank`, `top`) |
 | `tb/` | engine testbench, reference model, and our models of the macros |
 | `constraints/` | SDC for each level in the modes `func` and `shift` |
-| `flow/` | Tcl flow over Yosys and OpenROAD, with setup, clock and floorplan files per level and the top's own clock steps in `flow/ipe_top/hooks` |
+| `flow/` | Tcl flow over Yosys and OpenROAD, with setup, clock and floorplan files per level and the top's own clock steps in `flow/ipe_top/hooks`, with the last passes on the routed database of the top and the bank in `flow/LEVEL/hooks` |
 | `scripts/` | own checks (floorplan and layout targets, spares, constraint setup, IR estimate, reset simulation, scan flush, flat timing, layout pictures, cells by kind, CI) |
 | `eco/` | revision B's RTL patches, its ECO scripts and the make rules that apply and build them |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits |
