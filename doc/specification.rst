@@ -794,9 +794,11 @@ routing check's rules did not flag it. The top's last timing repairs
 on its routed database in revision A (port registers onto other leaves of
 their own clock gate, slew repair, sizing and hold buffers, about 330 nets)
 did not converge in that route, and route the whole top again, which
-revision A's base layers allow. Nets that such a whole route leaves without
-a wire (one in r33's top, found only as an open by the sign-off run) are
-then routed in rounds of changed nets of their own. The bank's detailed
+revision A's base layers allow. A net with pins to join and no wire, after
+an ECO's edits or after such a whole route, is routed in the rounds of
+changed nets too: in r33's top, the last pass's repairs left one net with
+its pins unchanged and no wire, which only the sign-off run found, as an
+open. The bank's detailed
 route can also end with a violation that its last iterations do not clear
 (one M3 spacing to VSS in r33); the bank then routes the nets of the
 route's violations again in the same way.

@@ -60,6 +60,18 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] 1 }
   }
 }
+# A net that has pins to join and no wire after the edits is routed too,
+# whether or not its pins changed: in r33's top, the last pass's repairs left
+# one net with the same pins as before and no wire, and the routes of the
+# changed nets never took it up (an open found only by the sign-off run).
+set wireless 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![dict exists $changed [$net getName]]} { incr wireless }
+  dict set changed [$net getName] 1
+}
+puts "nets without a wire after the edits, not otherwise changed $wireless"
 puts "changed nets [dict size $changed]"
 
 foreach name [dict keys $changed] {

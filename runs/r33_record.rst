@@ -29,8 +29,8 @@ Part   Commit       What it built and found
                     eight rounds with violations left (the make failed at
                     19:58).
 3      ``ef58915``  20:38. The ECO route's two fixes below; the bank again
-                    from its timing ECO, the top from its timing ECO. Not
-                    finished when this record was written (see the end).
+                    from its timing ECO, the top from its timing ECO.
+                    Stopped at 21:42 in the top's fix (see Part 3).
 =====  ===========  =====================================================
 
 The bank
@@ -100,9 +100,10 @@ wire. Read on copies of that state:
 - A database finished from the last round, given ``signoff run
   signoff/ipe_top.toml --only routing``: the rules item passed, and the
   opens item failed on one net, ``_00632_`` (``hold4394/A`` does not reach
-  ``_09743_/A``). That net had no wire in the fix's output: the fix's whole
-  route had left it unrouted and reported no violation, and the last pass
-  did not change it.
+  ``_09743_/A``). That net had no wire in the last pass's start (its
+  database after the edits) and was not among its 118 changed nets, so no
+  round routed it. The fix's own output was deleted with the failed stage,
+  and the cause was first taken to be the fix's whole route (see part 3).
 - Sending back, with a net that repeats a violation of its own, the held
   nets of the cells within 0.5 um of it: the clock net's items went, but the
   rounds then grew (13, 8, 2, 1, 2, 1, 7, 7, 23 and 46 violations in rounds
@@ -111,7 +112,8 @@ wire. Read on copies of that state:
 Commit ``ef58915`` therefore changes the ECO route in two places. A whole
 route's nets left without a wire are listed and go to rounds of changed
 nets of their own (on the copy, ``_00632_`` routed with no violation in one
-round). A violation between shapes of one changed net alone, with nothing
+round; part 3 showed that the whole route had not left it, see below). A
+violation between shapes of one changed net alone, with nothing
 else named, that the round before found the same (type, net and box) is
 left to the sign-off checks and no longer sent back, since the same input
 gives the same wires (on the copy, the four items were left and the round
@@ -122,10 +124,27 @@ changes of revision B.
 Part 3
 ------
 
-PART3
+Part 3 started at 20:38. The bank's timing ECO and last pass ran again and
+gave the same database as part 2, so its finish, GDS and views were kept
+(byte-identical); its sign-off run and revision B's bank's ran again
+(revision B's bank: SIGNOFF PASS, 29 checks). The top's timing ECO and fix
+ran again: the fix's whole route ended with no violation and listed no net
+without a wire, and ``_00632_`` has its wire in that output. So the net
+lost its wire in the last pass's edits, not in the whole route. Then the
+new list of unrouted nets, written as one empty line, was read as a list
+that was not empty, and the fix went on into rounds of changed nets with
+no net; the make was stopped at 21:42, before the top's last pass.
 
-Not run or not finished in r33: the top's and revision B's top's sign-off
-runs, flat timing of either revision, the own checks that read the final
+The fix after r33 (``scripts/eco_route.sh``) reads an empty list as empty,
+and the ECO's edit step (``flow/eco_edit.tcl``) adds to the changed nets
+every net with pins to join and no wire after the edits, whatever changed
+it. On a copy of part 3's fix output, the edit step with the last pass's
+script (extraction and edits only, no route) found one net without a wire
+that had not otherwise changed, ``_00632_``, and counted 119 changed nets
+against the 118 of part 2. Neither change has been taken through a route.
+
+Not run or not finished in r33: the top's last pass, its last setup pass
+and finish, the top's and revision B's top's sign-off runs, flat timing of either revision, the own checks that read the final
 databases, the layer comparison and the hand-off views. ``runs/signoff.csv``
 still holds r31's figures, those of release 1.0: the rows that r33's
 ``--record`` runs wrote for the bank, the decoder and revision B's bank are

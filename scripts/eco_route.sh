@@ -28,7 +28,7 @@ if [ -n "$ECO_ROUTE_ALL" ]; then
     exit 1
   fi
   grep "^nets left unrouted" "$ECO_DIR/route_all.log" || { echo "eco route: no count of unrouted nets"; exit 1; }
-  if [ ! -s "$ECO_DIR/nets.txt" ]; then
+  if ! grep -q . "$ECO_DIR/nets.txt"; then
     echo "eco route: $ECO_OUT written"
     exit 0
   fi

@@ -145,11 +145,13 @@ Open:
   with `--record`. The top on the new bank is not: its last pass on the
   routed database stopped after eight rounds (a same-net item at one clock
   pin's access, repeated), and a database finished from that state had one
-  open, a net that the fix's whole route had left unrouted. Both are fixed
-  in the ECO route after r33's second part; the third part, building the
-  top again with them, had not finished when this was written (see the
-  record). So main after `v1.0` has no build of every level that signs
-  off, and release 1.0 (r32) stays the signed-off design.
+  open, a net that the pass's edits had left without a wire and no round
+  routed. The ECO route now leaves a repeated same-net item to sign-off and
+  routes every net left without a wire; r33's third part stopped in the
+  top's fix on a fault of that change (an empty list read as not empty),
+  fixed since, and the top on the new bank has not reached its sign-off
+  run (see the record). So main after `v1.0` has no build of every level
+  that signs off, and release 1.0 (r32) stays the signed-off design.
 - The bank's setup on main is +11.8 ps against release 1.0's +18.4 ps
   (r33); the paths were not traced. The top read -13.5 ps at global route
   on the new bank's views (r32: +18.3 ps), on `cfg_rdata` from a bank into
