@@ -110,6 +110,7 @@ r33    ipe_decoder  sign-off run    +9.2      0         +5.9        0          0
 r33    ipe_bank     revision B      +11.8     0         +9.6        0          0      5,039       frozen 7/7, 43 nets
 r33    ipe_top      global route    -13.5     -13.5     +12.4       0          n/a    n/a         bank cfg_rdata 10.5 ps later
 r33    ipe_top      last pass       +7.0      0         +10.1       0          4      n/a         eight rounds; ECO route fixed
+r33    ipe_top      fix (part 3)    n/a       n/a       n/a         0          0      n/a         no net unrouted; stopped
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a

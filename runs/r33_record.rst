@@ -126,8 +126,9 @@ Part 3
 
 Part 3 started at 20:38. The bank's timing ECO and last pass ran again and
 gave the same database as part 2, so its finish, GDS and views were kept
-(byte-identical); its sign-off run and revision B's bank's ran again
-(revision B's bank: SIGNOFF PASS, 29 checks). The top's timing ECO and fix
+(byte-identical); the sign-off runs of the bank, the decoder and revision
+B's bank ran again and passed as in part 2 (28, 28 and 29 checks), and so
+did the reset check. The top's timing ECO and fix
 ran again: the fix's whole route ended with no violation and listed no net
 without a wire, and ``_00632_`` has its wire in that output. So the net
 lost its wire in the last pass's edits, not in the whole route. Then the
@@ -144,8 +145,10 @@ that had not otherwise changed, ``_00632_``, and counted 119 changed nets
 against the 118 of part 2. Neither change has been taken through a route.
 
 Not run or not finished in r33: the top's last pass, its last setup pass
-and finish, the top's and revision B's top's sign-off runs, flat timing of either revision, the own checks that read the final
-databases, the layer comparison and the hand-off views. ``runs/signoff.csv``
+and finish, the top's and revision B's top's sign-off runs, flat timing of
+either revision, the own checks that read the final databases (scan flush,
+layout, spares of every level, spares left), the layer comparison and the
+hand-off views. ``runs/signoff.csv``
 still holds r31's figures, those of release 1.0: the rows that r33's
 ``--record`` runs wrote for the bank, the decoder and revision B's bank are
 not committed, since the top's have not been written.
