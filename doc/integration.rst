@@ -490,9 +490,10 @@ of the run named.
      - 10.1 um from its anchors, against the spares check's 10 um: the
        anchors' centre lies on a copy macro and the cluster stands on the
        rows above it. The fit beside the macro, after release 1.0, gave a
-       signed-off bank with the cluster 6.7 um from its anchors (r33); the
-       top on that bank is not yet signed off
-     - r32, r33
+       signed-off bank with the cluster 6.7 um from its anchors (r33), and
+       every level built with it signed off and the spares check passed
+       (r34, main after release 1.0; not yet released)
+     - r32, r33, r34
    * - Engine power
      - 262.1 mW, of which 233.5 mW rests on the SRAMs' typical views and
        the assumed macro powers (estimate)

@@ -725,7 +725,7 @@ centre on average, tried on rings round that centre, so that a cluster
 whose anchors' centre falls on a macro stands beside the macro rather than
 on the rows above it (a change made after release 1.0; the bank's lane
 cluster of release 1.0 stands 10.1 um from its anchors, and 6.7 um in the
-first bank built with the change, r33). Their count is a fraction of the
+banks built with the change, r33 and r34). Their count is a fraction of the
 cells at that point (3.4% in the partitions, 4.5% at the top), chosen for
 the growth through repair, the tree and hold buffers, so that it stays
 above 2% of the final cells.
@@ -834,22 +834,22 @@ Final size
 ----------
 
 The planned 122,000 cells counted logic only. The routed engine holds
-184,801 standard cells without taps and fill (204,373 with taps), from
-149,512 synthesised. The split below is each level's final database, the
-partitions' of r27 (r30 and r31 left them unchanged) and the top's of r31,
-counted by ``scripts/cell_kinds.tcl``. Spares include their tie cells.
+184,757 standard cells without taps and fill (204,329 with taps), from
+149,512 synthesised. The split below is each level's final database in r34,
+counted by ``scripts/cell_kinds.tcl``; the decoder's is the same database
+as r27's. Spares include their tie cells.
 
 =================  ============  ============  ============
 Kind               ``ipe_bank``  Decoder       Top
 =================  ============  ============  ============
-Logic              19,230        20,548        5,498
+Logic              19,230        20,548        5,499
 Flops              6,733         5,123         3,228
-Clock tree         1,554         1,096         820
-Repeaters          1,516         1,856         2,831
-Hold buffers       3,657         2,956         3,359
+Clock tree         1,554         1,096         809
+Repeaters          1,514         1,856         2,829
+Hold buffers       3,622         2,956         3,475
 Spares and ties    1,235         1,218         568
 Taps and end caps  2,398         3,262         6,718
-Placed, no taps    33,925        32,797        16,304
+Placed, no taps    33,888        32,797        16,408
 Synthesised        28,074        27,830        9,386
 =================  ============  ============  ============
 
@@ -859,10 +859,10 @@ and the clock tree, spares and repair buffers the rest. Repair replaces
 most of the buffers that synthesis leaves in the logic, so the logic count
 falls by about 2,000 in each partition. The top grows by three quarters: its
 wires run between five partitions through 10.8-um channels, so it needs
-2,831 repeaters, and its paths into and out of the partitions and its scan
-paths take 3,359 hold buffers (2,796 in r27: the top's constraints now derate
+2,829 repeaters, and its paths into and out of the partitions and its scan
+paths take 3,475 hold buffers (2,796 in r27: the top's constraints now derate
 the partitions' views for hold, see Clocks). The channels' short rows also give the top
-more taps and end caps than logic. The four banks make 74% of the engine.
+more taps and end caps than logic. The four banks make 73% of the engine.
 
 Known risks
 -----------

@@ -209,6 +209,12 @@ proc eco_timing_pin {iterm} {
 # nets did not converge there (22, 16, 32, 35 and 37 violations in its
 # rounds); from the source end it converged in 15 rounds.
 set eco_max_wire 60.0
+# One spare buffer drives at most eco_max_reach um: on r34's top the source
+# repeater (a BUFx2 beside the wait flop) drove 185.2 um to spare_status_8/A1,
+# which read 0.449 ns of slew at SS against 0.32 ns; r32's 164.6 um from one
+# BUFx2 passed. A longer wire is cut into equal parts, each driven by the
+# free spare buffer nearest its start on the straight line to the load.
+set eco_max_reach 120.0
 set eco_repeaters 0
 proc eco_take_near {cell x y role} {
   global eco_taken eco_rows unit
@@ -230,7 +236,7 @@ proc eco_take_near {cell x y role} {
 }
 
 proc eco_connect_far {inst pin net role} {
-  global unit eco_max_wire eco_repeaters
+  global unit eco_max_wire eco_max_reach eco_repeaters
   lassign [eco_centre [list $inst]] x y
   set near ""
   foreach iterm [$net getITerms] {
@@ -247,12 +253,20 @@ proc eco_connect_far {inst pin net role} {
     eco_connect $inst $pin $net
     return
   }
-  set buffer [eco_take_near BUFx2* $from_x $from_y "$role repeater"]
-  set far [eco_net eco_repeater_[incr eco_repeaters]]
-  eco_connect $buffer A $net
-  eco_connect $buffer Y $far
-  eco_connect $inst $pin $far
-  puts [format "eco: %s/%s is %.1f um from %s, repeated by %s" [$inst getName] $pin [expr {$near / $unit}] [$net getName] [$buffer getName]]
+  set parts [expr {int(ceil($near / $unit / $eco_max_reach))}]
+  set names {}
+  for {set part 0} {$part < $parts} {incr part} {
+    set point_x [expr {$from_x + ($x - $from_x) * $part / double($parts)}]
+    set point_y [expr {$from_y + ($y - $from_y) * $part / double($parts)}]
+    set buffer [eco_take_near BUFx2* $point_x $point_y "$role repeater [expr {$part + 1}] of $parts"]
+    set far [eco_net eco_repeater_[incr eco_repeaters]]
+    eco_connect $buffer A $net
+    eco_connect $buffer Y $far
+    set net $far
+    lappend names [$buffer getName]
+  }
+  eco_connect $inst $pin $net
+  puts [format "eco: %s/%s is %.1f um from its net, repeated by %s" [$inst getName] $pin [expr {$near / $unit}] [join $names ", "]]
 }
 
 # registers

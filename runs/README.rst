@@ -111,9 +111,18 @@ r33    ipe_bank     revision B      +11.8     0         +9.6        0          0
 r33    ipe_top      global route    -13.5     -13.5     +12.4       0          n/a    n/a         bank cfg_rdata 10.5 ps later
 r33    ipe_top      last pass       +7.0      0         +10.1       0          4      n/a         eight rounds; ECO route fixed
 r33    ipe_top      fix (part 3)    n/a       n/a       n/a         0          0      n/a         no net unrouted; stopped
+r34    ipe_bank     sign-off run    +11.8     0         +9.6        0          0      5,039       same files as r33
+r34    ipe_decoder  sign-off run    +9.2      0         +5.9        0          0      4,517       same files as r33
+r34    ipe_bank     revision B      +11.8     0         +9.6        0          0      5,039       frozen 7/7, 43 nets
+r34    ipe_top      global route    +1.5      0         +3.6        0          n/a    n/a         tree repair not repeated
+r34    ipe_top      last pass       -1.6      -1.6      +5.6        0          0      n/a         18 nets, 2 rounds
+r34    ipe_top      sign-off run    +27.7     0         +5.6        0          0      2,610       signed off, one make
+r34    ipe_top      revision B      +27.2     0         +5.5        0          0      2,610       FAIL: slew at one spare
+r34    all          flat timing     +11.2     0         +3.8        n/a        n/a    n/a         both modes, both revisions
+r34    all          own checks      n/a       n/a       n/a         n/a        n/a    n/a         all pass, spares 6.7 um
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a
-picture of each level's final layout (r27, the top's from r31, whose files r32 made again) and of the bank and the top at
+picture of each level's final layout (the decoder's from r27, the bank's and the top's from r34) and of the bank and the top at
 global route (r13, r14), drawn from each level's DEF by
 ``scripts/layout_image.py``.

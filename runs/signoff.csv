@@ -6,18 +6,18 @@ ipe_bank,bench_latency_cycles,20
 ipe_bank,bench_result_rate,0.9996
 ipe_bank,bench_window_end_ns,16733
 ipe_bank,bench_window_start_ns,14174.6
-ipe_bank,cell_area_um2,5042.23
+ipe_bank,cell_area_um2,5039.3
 ipe_bank,core_area_um2,12498.7
 ipe_bank,die_area_um2,12994.6
 ipe_bank,excepted_endpoints,0
 ipe_bank,exceptions,2
-ipe_bank,hold_slack_ns,0.008964
+ipe_bank,hold_slack_ns,0.009636
 ipe_bank,period_ns,1.0667
-ipe_bank,power_mw,58.6201
-ipe_bank,setup_slack_ns,0.018368
+ipe_bank,power_mw,58.6209
+ipe_bank,setup_slack_ns,0.011782
 ipe_bank,synth_cells,28074
 ipe_bank,timed_endpoints,28696
-ipe_bank,wire_length_um,236717
+ipe_bank,wire_length_um,236705
 ipe_bank_revb,bench_cycles,17888
 ipe_bank_revb,bench_entry_rate,1
 ipe_bank_revb,bench_lane_rate,1
@@ -25,18 +25,18 @@ ipe_bank_revb,bench_latency_cycles,20
 ipe_bank_revb,bench_result_rate,0.9996
 ipe_bank_revb,bench_window_end_ns,16733
 ipe_bank_revb,bench_window_start_ns,14174.6
-ipe_bank_revb,cell_area_um2,5042.23
+ipe_bank_revb,cell_area_um2,5039.3
 ipe_bank_revb,core_area_um2,12498.7
 ipe_bank_revb,die_area_um2,12994.6
 ipe_bank_revb,excepted_endpoints,0
 ipe_bank_revb,exceptions,2
-ipe_bank_revb,hold_slack_ns,0.008964
+ipe_bank_revb,hold_slack_ns,0.00963
 ipe_bank_revb,period_ns,1.0667
-ipe_bank_revb,power_mw,58.6207
-ipe_bank_revb,setup_slack_ns,0.017577
+ipe_bank_revb,power_mw,58.6217
+ipe_bank_revb,setup_slack_ns,0.011774
 ipe_bank_revb,synth_cells,28088
 ipe_bank_revb,timed_endpoints,28696
-ipe_bank_revb,wire_length_um,237323
+ipe_bank_revb,wire_length_um,237348
 ipe_decoder,bench_cycles,17888
 ipe_decoder,bench_entry_rate,1
 ipe_decoder,bench_lane_rate,1
@@ -63,19 +63,19 @@ ipe_top,bench_latency_cycles,20
 ipe_top,bench_result_rate,0.9996
 ipe_top,bench_window_end_ns,16733
 ipe_top,bench_window_start_ns,14174.6
-ipe_top,cell_area_um2,2603.48
+ipe_top,cell_area_um2,2609.5
 ipe_top,core_area_um2,88249.8
 ipe_top,die_area_um2,89616.8
 ipe_top,excepted_endpoints,356
 ipe_top,exceptions,18
-ipe_top,hold_slack_ns,0.005015
+ipe_top,hold_slack_ns,0.005551
 ipe_top,max_delays_ns,17.4667
 ipe_top,period_ns,1.0667
-ipe_top,power_mw,262.046
-ipe_top,setup_slack_ns,0.018098
+ipe_top,power_mw,262.028
+ipe_top,setup_slack_ns,0.027746
 ipe_top,synth_cells,9386
 ipe_top,timed_endpoints,15692
-ipe_top,wire_length_um,285352
+ipe_top,wire_length_um,284449
 ipe_top_revb,bench_cycles,17888
 ipe_top_revb,bench_entry_rate,1
 ipe_top_revb,bench_lane_rate,1
@@ -83,16 +83,16 @@ ipe_top_revb,bench_latency_cycles,20
 ipe_top_revb,bench_result_rate,0.9996
 ipe_top_revb,bench_window_end_ns,16733
 ipe_top_revb,bench_window_start_ns,14174.6
-ipe_top_revb,cell_area_um2,2603.48
+ipe_top_revb,cell_area_um2,2609.5
 ipe_top_revb,core_area_um2,88249.8
 ipe_top_revb,die_area_um2,89616.8
 ipe_top_revb,excepted_endpoints,356
 ipe_top_revb,exceptions,18
-ipe_top_revb,hold_slack_ns,0.004971
+ipe_top_revb,hold_slack_ns,0.005514
 ipe_top_revb,max_delays_ns,17.4667
 ipe_top_revb,period_ns,1.0667
-ipe_top_revb,power_mw,262.049
-ipe_top_revb,setup_slack_ns,0.018156
+ipe_top_revb,power_mw,262.032
+ipe_top_revb,setup_slack_ns,0.027248
 ipe_top_revb,synth_cells,9420
 ipe_top_revb,timed_endpoints,15696
-ipe_top_revb,wire_length_um,285853
+ipe_top_revb,wire_length_um,284959
