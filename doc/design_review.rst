@@ -288,8 +288,11 @@ bank was being routed, the others before their builds or scripts.
        limit (0.370 ns against 0.32).
      - medium
      - A new connection longer than 60 um takes the free spare buffer
-       nearest its source end.
-     - Revision B's ``electrical`` group (PASS in r29)
+       nearest its source end, and one longer than 120 um is cut into
+       equal parts, each with a spare buffer (r34: one buffer on 185 um
+       read 0.449 ns)
+     - Revision B's ``electrical`` group (PASS in r29; FAIL in r34's make
+       on one pin, PASS after the 120-um rule)
 
 A set and a clear of RESULT_WAIT in one cycle cannot be told apart at the
 ports, as for CREDIT_STALL, so the bench passes a version in which the clear

@@ -762,8 +762,10 @@ equivalent to the patched RTL and signed off again.
    change takes two flops and a few gates. A new connection longer than
    60 um takes the free spare buffer nearest its source end, because the wires
    from the wait flop and from ``access_wdata[1]`` to the status cluster run
-   100 to 165 um, and unrepeated they broke the slew limit (0.370 ns on
-   r27's top).
+   100 to 185 um, and unrepeated they broke the slew limit (0.370 ns on
+   r27's top). One spare buffer drives at most 120 um: a longer connection
+   is cut into equal parts, each driven by the free spare buffer nearest its
+   start (on r34's top one buffer drove 185 um and read 0.449 ns).
 
 Each change is a script on revision A's final database. It finds its spares
 by name in the cluster beside the anchor, takes their inputs off the ties and

@@ -118,6 +118,7 @@ r34    ipe_top      global route    +1.5      0         +3.6        0          n
 r34    ipe_top      last pass       -1.6      -1.6      +5.6        0          0      n/a         18 nets, 2 rounds
 r34    ipe_top      sign-off run    +27.7     0         +5.6        0          0      2,610       signed off, one make
 r34    ipe_top      revision B      +27.2     0         +5.5        0          0      2,610       FAIL: slew at one spare
+r34    ipe_top      revision B      +27.3     0         +5.5        0          0      2,610       two repeaters, 39 nets
 r34    all          flat timing     +11.2     0         +3.8        n/a        n/a    n/a         both modes, both revisions
 r34    all          own checks      n/a       n/a       n/a         n/a        n/a    n/a         all pass, spares 6.7 um
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================

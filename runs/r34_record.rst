@@ -125,7 +125,21 @@ one buffer to any wire over 60 um, whatever its length. Since r34 it cuts a
 wire longer than 120 um into equal parts, each driven by the free spare
 buffer nearest the part's start on the straight line to the load (here
 ``spare_result_8`` and ``spare_grid6_5`` in the channel between the bank
-rows, parts of about 79 and 107 um). That change is not part of r34.
+rows, parts of about 79 and 107 um).
+
+With that change (commit ``ea53620``), ``make revb-top`` in the same folder
+built revision B's top again (its ECO, views and GDS; nothing else was out
+of date): 33 changed nets, routed in 4 rounds (19, 4, 2 and 0 violations on
+the changed nets). Its sign-off run (``signoff run
+signoff/ipe_top_revb.toml -j 10 --record``, by hand, the make's command at
+10 cores) passed: SIGNOFF PASS, 30 checks, setup +27.3 ps at SS, hold
++5.5 ps at FF, frozen 7/7 (0 cells added, removed, resized or moved, 39 nets
+rerouted against the goal of 64); ``electrical`` passed every item, its
+worst slew a pin of revision A's (``wire6356/A``, 0.291 ns at SS). Spares
+left, the layer comparison and revision B's flat timing were made again
+(``make spares-left compare-layers flat-timing-revb``) and passed: top
+spares left 412 (2.51%), nothing differs below M1, func hold +5.0 ps at FF
+and shift +5.5 ps.
 
 Flat timing and the own checks
 ------------------------------

@@ -88,11 +88,11 @@ ipe_top_revb,core_area_um2,88249.8
 ipe_top_revb,die_area_um2,89616.8
 ipe_top_revb,excepted_endpoints,356
 ipe_top_revb,exceptions,18
-ipe_top_revb,hold_slack_ns,0.005514
+ipe_top_revb,hold_slack_ns,0.005489
 ipe_top_revb,max_delays_ns,17.4667
 ipe_top_revb,period_ns,1.0667
 ipe_top_revb,power_mw,262.032
-ipe_top_revb,setup_slack_ns,0.027248
+ipe_top_revb,setup_slack_ns,0.027251
 ipe_top_revb,synth_cells,9420
 ipe_top_revb,timed_endpoints,15696
-ipe_top_revb,wire_length_um,284959
+ipe_top_revb,wire_length_um,284966

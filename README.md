@@ -25,9 +25,9 @@ power rest on typical-only views and are estimates.
 
 | Target | Required | Revision A (r34) | Revision B (r34) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | PASS at every level: bank and decoder (28 checks each), top (29 checks) | bank PASS (29 checks); decoder as A; top FAIL: 29 checks passed, `electrical` failed on one pin's slew (see Open) |
-| core_clk | 937.5 MHz (1.0667 ns) at SS, hold at FF | bank +11.8 / +9.6 ps, decoder +9.2 / +5.9 ps, top +27.7 / +5.6 ps; flat: setup +11.2 ps at SS, hold +15.2 ps at SS and +3.8 ps at FF (func), +5.6 ps at FF (shift) | bank +11.8 / +9.6 ps, top +27.2 / +5.5 ps; flat timing passes in both modes |
-| Metal only | no cell added, removed, resized or moved; base layers as A | n/a | bank 0, 0, 0, 0, 43 nets rerouted (goal 82); top 0, 0, 0, 0, 37 nets rerouted (goal 64); no layer below M1 differs at any level |
+| Sign-off | SIGNOFF PASS at every level | PASS at every level: bank and decoder (28 checks each), top (29 checks) | PASS: bank (29 checks); decoder as A; top (30 checks, its change built again with the repeater rule below) |
+| core_clk | 937.5 MHz (1.0667 ns) at SS, hold at FF | bank +11.8 / +9.6 ps, decoder +9.2 / +5.9 ps, top +27.7 / +5.6 ps; flat: setup +11.2 ps at SS, hold +15.2 ps at SS and +3.8 ps at FF (func), +5.6 ps at FF (shift) | bank +11.8 / +9.6 ps, top +27.3 / +5.5 ps; flat: setup +11.2 ps at SS, hold +5.0 ps at FF (func), +5.5 ps at FF (shift) |
+| Metal only | no cell added, removed, resized or moved; base layers as A | n/a | bank 0, 0, 0, 0, 43 nets rerouted (goal 82); top 0, 0, 0, 0, 39 nets rerouted (goal 64); no layer below M1 differs at any level |
 | Latency, last beat to first result | at most 22 cycles | 20 cycles | 20 cycles |
 | Entry rate through the merge | at least 0.98 per cycle | 1.000 | 1.000 |
 | Result rate | at least 0.98 per cycle | 0.9996 | 0.9996 |
@@ -35,7 +35,7 @@ power rest on typical-only views and are estimates.
 | Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | placed, without taps and fill: bank 33,888, decoder 32,797, top 16,408 (the specification's final size gives each kind) | as A |
 | SLVT share | at most 28% of cells at each level | bank 2.4%, decoder 11.1%, top 13.9% | as A |
 | Utilization | bank 52%, decoder 54% | after placement with spares: bank 52.5%, decoder 54.7% | as A |
-| Spares | at least 2% of each level's cells, on clock and scan | bank 965 (2.85%), decoder 957 (2.92%), top 427 (2.60%); the bank's lane cluster 6.7 um from its anchors | left: bank 957 (2.82%), decoder 957 (2.92%), top 413 (2.52%) |
+| Spares | at least 2% of each level's cells, on clock and scan | bank 965 (2.85%), decoder 957 (2.92%), top 427 (2.60%); the bank's lane cluster 6.7 um from its anchors | left: bank 957 (2.82%), decoder 957 (2.92%), top 412 (2.51%) |
 | Static IR drop | 1.5% per level (3% in all) | bank 0.75%, decoder 0.24%, top 1.11% | bank 0.75%, top 1.11% |
 | Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | port registers: bank 25.0 ps, decoder 48.1 ps, top 38.3 ps; clock-pin slew at TT: bank 24.9, decoder 33.3, top 44.3 ps | port registers: bank 25.0 ps, top 38.3 ps |
 | Outline | top 2:1, channels at most 12 um; die area at most bank 13,120, decoder 13,500, top 90,500 um2 | top 423.36 x 211.68 um (89,617 um2), channels 10.8 um; bank 136.73 x 95.04 (12,995 um2), decoder 63.94 x 208.98 (13,361 um2) | as A (frozen outline) |
@@ -105,13 +105,16 @@ special wiring, spliced into the patched DEF, and checked with the router's
 own rules; each net of a violation is routed again with the held net it
 meets, except that the top's change first sends back only its own net, with
 a keep-out over the violation for the next rounds. The top's change takes a
-spare buffer at the source end of each new wire longer than 60 um. Revision
-B is signed off at the bank in r34 (SIGNOFF PASS, 29 checks, 0 cells
-added, removed, resized or moved, 43 nets rerouted against the goal of 82).
-Its top fails one item (29 checks passed, setup +27.2 ps, hold +5.5 ps, 0
-cells added, removed, resized or moved, 37 nets rerouted in 4 rounds against
-the goal of 64; see Open). Both were signed off with the release bars in
-release 1.0 (r32). The layer comparison (`make compare-layers`, tables
+spare buffer at the source end of each new wire longer than 60 um, and cuts
+a wire longer than 120 um into equal parts, each driven by the free spare
+buffer nearest its start. Revision B is signed off at both changed levels
+in r34: the bank (SIGNOFF PASS, 29 checks, 0 cells added, removed, resized
+or moved, 43 nets rerouted against the goal of 82) and the top (SIGNOFF
+PASS, 30 checks, setup +27.3 ps, hold +5.5 ps, 0 cells added, removed,
+resized or moved, 39 nets rerouted in 4 rounds against the goal of 64),
+the top after its change was built again with the second repeater (see
+record r34: the make's run had failed one pin's slew). Both were signed off
+with the release bars in release 1.0 (r32). The layer comparison (`make compare-layers`, tables
 in `runs/layers_*.rst`) finds no change below M1 at any level (11 layers
 from M1 up differ in the bank, 13 at the top, none in the decoder) and fails
 on a bank with one cell moved and one resized (`make compare-layers-bad`).
@@ -128,13 +131,6 @@ Open:
   specification's 30 ps (r34; 36.2 ps in r31 and r32, 33.3 ps in r30), and
   the decoder's 48.1 ps; the sign-off bar of 53.3 ps passes at both. Each
   has its attempts in `signoff/pending`.
-- Revision B's top fails `electrical` in r34 on one pin: spare_status_8/A1
-  reads 0.449 ns of slew at SS against 0.32 ns. The change's wire from the
-  wait flop in the result cluster to the status cluster is 185.2 um here
-  (164.6 um in r32, which passed), and one spare BUFx2 at its source end
-  drives it all. The change's script (`eco/top_result_wait.tcl`) now cuts
-  a wire longer than 120 um into equal parts, each driven by a spare buffer;
-  that change has not yet been taken through a sign-off run.
 - Main's build r34 has not had its release runs: they compare each run's
   figures with `runs/signoff.csv`, which r34's runs wrote, so they come in a
   make of the commit that holds that file. Release 1.0 (r32) stays the
