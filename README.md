@@ -19,7 +19,10 @@ SIGNOFF_FLAGS=--record SIGNOFF_JOBS=5` the second time, the first start's
 flags having been refused by the sign-off command), which built both
 revisions of every level, made each level's whole `signoff run` with
 `--record` (they wrote `runs/signoff.csv`), flat timing and the own checks.
-Sign-off figures are from `signoff run` on its own extraction (SS and FF
+Revision B's top failed one pin's slew in that make; it was built again in
+the same folder at commit `ea53620` (`make revb-top`, with the change's
+repeater rule) and its run made with `--record` by hand, and its figures
+and the revision B checks after it come from there. Sign-off figures are from `signoff run` on its own extraction (SS and FF
 with 5% OCV, 32 ps of setup and 8 ps of hold uncertainty). SRAM timing and
 power rest on typical-only views and are estimates.
 
@@ -133,7 +136,9 @@ Open:
   has its attempts in `signoff/pending`.
 - Main's build r34 has not had its release runs: they compare each run's
   figures with `runs/signoff.csv`, which r34's runs wrote, so they come in a
-  make of the commit that holds that file. Release 1.0 (r32) stays the
+  make of the commit that holds that file, and revision B's top of r34
+  was built after the make, so the release build starts again from an
+  empty folder. Release 1.0 (r32) stays the
   released design, with its spares miss (the bank's lane cluster 10.1 um
   from its anchors), which main's fit clears (6.7 um, r33 and r34).
 - The top's database after the clock tree's repair does not repeat exactly:
