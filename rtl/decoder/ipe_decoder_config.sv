@@ -162,11 +162,10 @@ module ipe_decoder_config
     end
   end
 
-  // staging and read data
+  // Staging and read data. The staging register keeps no reset, so a half-1 write that a core reset interrupts
+  // writes the same word again.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n)
-      staging <= '0;
-    else if (state == CONFIG_DECODE && ready && hash_access && request_write && !table_half)
+    if (state == CONFIG_DECODE && ready && hash_access && request_write && !table_half)
       staging <= request_data;
   end
 

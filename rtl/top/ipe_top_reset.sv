@@ -72,15 +72,16 @@ module ipe_top_reset
   );
 
   always_ff @(posedge reg_clk) begin
-    if (!engine_sync_rst_n) begin
+    if (!engine_sync_rst_n || !reg_sync_rst_n) begin
       engine_settled <= '0;
     end else begin
       engine_settled <= {engine_settled[0], 1'b1};
     end
   end
 
-  // Either reset takes reg_ack low at once, because the gate asserts with the reset itself. After a core
-  // reset the gate opens two cycles late, when the withdrawn acknowledge has crossed and cleared reg_ack.
-  assign reg_ack_enable = reg_sync_rst_n && engine_sync_rst_n && engine_settled[1];
+  // The gate is a reg_clk flop, so reg_ack changes only at a reg_clk edge: either reset closes it at the first
+  // edge after the reset asserts. After a core reset the gate opens two cycles late, when the withdrawn
+  // acknowledge has crossed and cleared reg_ack.
+  assign reg_ack_enable = engine_settled[1];
 
 endmodule
