@@ -188,8 +188,11 @@ Hurunui-IPE specification, Register-port crossing). The constraints bound
 each crossing path to one period of the capturing clock (1066.7 ps into
 ``core_clk``, 6.4 ns into ``reg_clk``), with no hold check. The crossings check
 of r27 found each crossing in one of these schemes. At the pins the chip sees
-the four-phase handshake of Hurunui-IPE interface, Access protocol, and an
-access takes about 10 ``reg_clk`` cycles.
+the four-phase handshake of Hurunui-IPE interface, Access protocol. An access
+takes at most 10 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, apart from
+a core reset and the clearing after it. ``reg_ack`` and ``reg_rdata`` change
+only at ``reg_clk`` rising edges. Either reset takes ``reg_ack`` low at the
+first ``reg_clk`` edge after it asserts.
 
 Resets
 ------

@@ -107,11 +107,14 @@ dropped and counted in the channel's ``DROPS`` register. An entry that passes
 is counted in ``ENTRIES``.
 
 A message is malformed, and counted in ``MALFORMED``, when its size is below
-10, when the frame ends inside it, or, for a book refresh, when EL is below 24
-or the entries do not fit in the message size. A malformed book refresh gives
-no entry that lies beyond the fault. After a message size below 10 the rest of
-the frame is skipped, because the next message cannot be found. A frame that
-ends inside its packet header is counted as malformed.
+10, when the frame ends inside it, or, for a book refresh, when its size ends
+inside the group header (below 15 + BL), when EL is below 24 or when the
+entries do not fit in the message size. A malformed book refresh gives no
+entry that lies beyond the fault. After a message size below 10 the rest of
+the frame is skipped, because the next message cannot be found. After any
+other malformed message, decoding goes on at the next message, found from the
+message size. A frame that ends inside its packet header is counted as
+malformed.
 
 Flow control
 ~~~~~~~~~~~~
@@ -124,7 +127,8 @@ its full beat rate. The four channels merge into one entry per cycle, picked
 round robin among the channels that have an entry ready. The entries of one
 channel keep their order. Entries of different channels are ordered by the
 pick, and the pick is fair: a channel with an entry waits for at most three
-others.
+others. After a core reset each channel takes its next beat as the first beat
+of a new frame.
 
 Lookup
 ~~~~~~
@@ -155,8 +159,9 @@ Word bits   Hash table word field
 
 An entry hits a way when that way's word at its set is valid and holds the
 same security ID. With hits in several ways the lowest way wins. A miss drops
-the entry and counts it in ``MISSES``. Software places every instrument, and
-never places one ID in two ways.
+the entry and counts it in ``MISSES``. Software places every instrument. One
+ID stands in two ways only while it moves, with the same bank and index in
+both words.
 
 Book updates
 ------------
@@ -165,13 +170,14 @@ Each bank keeps one record for each side (bid, ask) of each of its 128
 indexes. A record is a valid bit, a 40-bit signed price and a 24-bit quantity.
 An entry updates the record of its index and side as follows.
 
-===============  ====================================================================
+===============  ==============================================================================
 Update action    New record
-===============  ====================================================================
+===============  ==============================================================================
 new (0)          valid, the entry's price and quantity
 change (1)       valid, the entry's price and quantity
-delete (2)       invalid if the record is valid with the entry's price, else unchanged
-===============  ====================================================================
+delete (2)       invalid, with price and quantity kept, if the record is valid with the entry's
+                 price, else unchanged
+===============  ==============================================================================
 
 A register clear of an index makes both of its records invalid. Every update
 is applied in the order in which the entries reach the bank, and each one
@@ -242,7 +248,8 @@ Q(S), Q(A) and Q(B) are the quantities of the two records that the row uses.
 The arithmetic is exact (43 bits of price and 26 of quantity are enough). A
 quantity above 2^24 - 1 is published as 2^24 - 1. A recompute publishes a
 result only when both of its records are valid. A price outside the 40-bit
-signed range is not published and is counted in the bank's ``OVERFLOWS``.
+signed range, with both records valid, is not published and is counted in the
+bank's ``OVERFLOWS``.
 
 The implied quantity is 0 when the spread's quantity is 0, or when the leg's
 quantity shifted right by its ratio code is 0 (a leg quantity of 3 at a ratio
@@ -336,8 +343,9 @@ The register port is a four-phase handshake on reg_clk. The requester raises
 holds them until ``reg_ack`` rises. ``reg_ack`` rises when the access is done,
 with ``reg_rdata`` valid after a read. The requester then drops ``reg_req``,
 and the engine drops ``reg_ack``. The next request may rise only once
-``reg_ack`` is low. An access takes about 10 reg_clk cycles, more while a
-table is busy. Addresses are word addresses. A read of an address that no
+``reg_ack`` is low. An access takes at most 10 reg_clk cycles from the rise
+of ``reg_req`` to the rise of ``reg_ack``, apart from a core reset and the
+clearing after it. Addresses are word addresses. A read of an address that no
 register uses returns 0, and a write there is ignored. Both are acknowledged.
 
 Every register write is idempotent, so a write that a core reset interrupts can
@@ -431,7 +439,8 @@ Offset           Name         Access  Use
 0x582            OVERFLOWS    RO      implied prices out of range, not published
 ===============  ===========  ======  ===========================================================
 
-DEFINITION uses the same staging as the hash table. A definition write takes
+Each bank stages DEFINITION half 0 in a staging register of its own, as the
+decoder does for HASH. A definition write takes
 effect for updates that enter the bank's pipeline after its acknowledge.
 Software changes a definition only while no entry for its instruments or
 spreads is on the way. A write to VALID, with any data, clears both records of
@@ -455,9 +464,10 @@ Core reset
 ~~~~~~~~~~
 
 From the second core_clk edge after ``core_rst_n`` falls until the tables are
-cleared, ``chanN_tready`` and ``res_valid`` are low, the engine time, counters and sequence number are 0,
-and every book record, implied store word, definition and hash word is
-cleared. Clearing takes 256
+cleared, ``chanN_tready`` and ``res_valid`` are low, the counters and sequence
+number are 0, SCRATCH and the STATUS flags read 0, and every book record,
+implied store word, definition and hash word is cleared. The engine time is 0
+during the reset and counts from its release (see Timestamps). Clearing takes 256
 cycles in the decoder and 128 in each bank, counted from the release of the
 reset inside the partition. A register access to a table that is still
 clearing waits, and STATUS.READY reads 0 until clearing ends.
@@ -465,16 +475,21 @@ clearing waits, and STATUS.READY reads 0 until clearing ends.
 A register access in flight when core reset asserts is executed again once the
 reset ends. ``reg_ack`` does not rise while the core side is in reset. If
 ``reg_ack`` had already risen and the requester still holds ``reg_req``,
-``reg_ack`` falls during the reset and rises again when the access is executed
-again. If the requester had already dropped ``reg_req``, the access is complete
-and nothing is repeated. Read data taken with an acknowledge is always correct
-for its access.
+``reg_ack`` falls at the first reg_clk rising edge after ``core_rst_n`` falls,
+which the minimum reset always contains, and rises again when the access is
+executed again. If the requester had already dropped ``reg_req``, the access
+is complete and nothing is repeated. If ``reg_ack`` rose before the reset and
+the requester drops ``reg_req`` before ``core_rst_n`` rises, the access is not
+executed again. Read data taken with an acknowledge is always correct for its
+access. ``reg_ack`` and ``reg_rdata`` change only at reg_clk rising edges,
+during either reset as well.
 
 Register reset
 ~~~~~~~~~~~~~~
 
-A register reset alone abandons the access in flight on the reg_clk side:
-``reg_ack`` is low from the reset on. The core side finishes that access in
+A register reset alone abandons the access in flight on the reg_clk side.
+``reg_ack`` falls at the first reg_clk rising edge after ``reg_rst_n`` falls
+and stays low through the reset. The core side finishes that access in
 full, a write included, and drops its read data, and raises no acknowledge
 for it. A request that rises after the reset is taken only once the core side
 has finished the abandoned access, so its acknowledge and read data are its

@@ -128,7 +128,8 @@ The core reset needs 8 cycles for the following reasons.
 The register reset needs 4 cycles for the following reasons.
 
 * The reg side's flops clear within two reg_clk edges of the reset, which
-  drops the request toward the core side and ``reg_ack``. With the two edges
+  drops the request toward the core side. ``reg_ack`` falls at the first
+  edge (see Register-port crossing). With the two edges
   of release, the request stays low for at least 5 reg_clk periods, about 30
   core_clk cycles.
 * The core side needs 3 cycles to see the request fall, and drops an
@@ -172,7 +173,15 @@ two resets:
 * Every register write is idempotent, so executing one again does no harm.
   A 64-bit table word (hash word or definition) is written as half 0 into a
   staging register and then as half 1, which writes the whole word, and
-  writing both halves again gives the same word.
+  writing both halves again gives the same word. The staging registers, the
+  decoder's and each bank's, keep no reset, so a half-1 write that a core
+  reset interrupts writes the same word when it is executed again.
+* ``reg_ack`` is the reg side's acknowledge flop gated by a second reg_clk
+  flop, which either reset clears at the first reg_clk edge after it asserts
+  and which opens two edges after the release of the reg_clk side's copy of
+  the core reset. So ``reg_ack`` changes only at a reg_clk edge. The gate flop
+  samples a reset that asserts at any time. A late sample is resolved for the
+  rest of the reg_clk period less the port's 2.9 ns output budget.
 
 For example, suppose the core side has acknowledged a read of RESULT_COUNT when
 a core reset arrives. If the reg side had already taken the acknowledge, the
@@ -398,12 +407,14 @@ does it in this order:
 1. Remove the old instrument from the lookup by writing its hash word with
    valid 0. Entries that reach the lookup after the write miss.
 2. Wait for the old instrument's entries to drain from the decoder, the
-   distributor and the bank. While ``res_ready`` is high this takes well
+   distributor and the bank. They drain only while ``res_ready`` is high, so
+   the wait must be one in which ``res_ready`` stays high. It then takes well
    under a microsecond.
-3. Clear the index by a write of VALID. The clear is ordered with the update
-   pipeline, so an update that is still on its way cannot make the old
-   records valid again, and a queued recompute for the index publishes
-   nothing.
+3. Clear the index by a write of VALID. A queued recompute for the index then
+   publishes nothing. The clear enters the update pipeline ahead of the
+   entries still waiting in the bank's input FIFO, so an entry of the old
+   instrument that is still on its way at the clear is applied after it and
+   makes the old record valid again.
 4. Write the new definition, and redefine any spread that named the old
    instrument as a leg.
 5. Place the new instrument in the lookup.
