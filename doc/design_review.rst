@@ -70,7 +70,8 @@ plan as written. S2 held for a first draft of the register crossing.
        in core reset, an interrupted access is executed again, register
        writes are idempotent, and the reg side starts only with its
        synchronized acknowledge low.
-     - ``resets``, case ``R7 core reset sweep``
+     - ``resets``, cases ``R7 core reset sweep``,
+       ``R7 HASH core reset sweep`` and ``reg_ack across a core reset``
    * - R8
      - Zero-testing two 24-bit quantities with two-input spares takes about
        48 gates, and a read-only status register has no write strobe.

@@ -29,6 +29,7 @@ package ipe_tb_env_pkg;
   typedef enum int {
     PORT_IDLE,
     PORT_WAIT_ACK,
+    PORT_HOLD,
     PORT_WAIT_DROP
   } port_state_e;
 
@@ -50,6 +51,7 @@ package ipe_tb_env_pkg;
     longint done_cycle;
     realtime drop_time;
     int ack_rises;
+    int hold;
 
     function new(bit is_write, logic [15:0] register_address, logic [31:0] write_data);
       write = is_write;
@@ -60,6 +62,7 @@ package ipe_tb_env_pkg;
       done = 0;
       abandoned = 0;
       ack_rises = 0;
+      hold = 0;
     endfunction
   endclass
 
@@ -320,6 +323,7 @@ package ipe_tb_env_pkg;
     realtime window_end_time;
 
     // resets and engine time
+    realtime core_fall_time;
     int core_low_ticks;
     int core_low_edges;
     longint release_cycle;
@@ -337,6 +341,8 @@ package ipe_tb_env_pkg;
     port_state_e port_state;
     int accesses;
     int port_wait;
+    int hold_left;
+    bit port_timing_watched;
 
     function new(virtual ipe_bench_if bus);
       vif = bus;
@@ -381,6 +387,8 @@ package ipe_tb_env_pkg;
       port_access = null;
       port_state = PORT_IDLE;
       port_wait = 0;
+      hold_left = 0;
+      port_timing_watched = 0;
       accesses = 0;
     endfunction
 
@@ -413,6 +421,7 @@ package ipe_tb_env_pkg;
     task run_core();
       forever begin
         @(negedge vif.core_clk);
+        core_fall_time = $realtime;
         core_tick();
       end
     endtask
@@ -798,11 +807,12 @@ package ipe_tb_env_pkg;
           if (ack) begin
             port_access.read_data = vif.reg_rdata;
             port_access.ack_cycle = cycle;
-            if (port_access.ack_rises == 0)
-              port_access.drop_time = $realtime;
             port_access.ack_rises++;
-            vif.reg_req = 1'b0;
-            port_state = PORT_WAIT_DROP;
+            hold_left = port_access.hold;
+            if (hold_left > 0)
+              port_state = PORT_HOLD;
+            else
+              drop_request();
           end else if (port_wait > 4000) begin
             error($sformatf("register access to %04h not acknowledged", port_access.address));
             vif.reg_req = 1'b0;
@@ -810,6 +820,18 @@ package ipe_tb_env_pkg;
             port_access.abandoned = 1;
             port_access = null;
             port_state = PORT_IDLE;
+          end
+        end
+        // An acknowledge that falls while the request is held was withdrawn by a core reset, and the
+        // access waits for the acknowledge of its replay.
+        PORT_HOLD: begin
+          if (!ack) begin
+            port_state = PORT_WAIT_ACK;
+            port_wait = 0;
+          end else begin
+            hold_left--;
+            if (hold_left == 0)
+              drop_request();
           end
         end
         default: begin
@@ -821,6 +843,12 @@ package ipe_tb_env_pkg;
           end
         end
       endcase
+    endfunction
+
+    function void drop_request();
+      port_access.drop_time = $realtime;
+      vif.reg_req = 1'b0;
+      port_state = PORT_WAIT_DROP;
     endfunction
 
     function void post(RegisterAccess access);

@@ -22,6 +22,10 @@ package ipe_tb_tests_pkg;
   } timed_entry_t;
 
   class Tests;
+    // HASH word of the case with a register reset while an access waits
+    localparam int WAITING_WAY = 3;
+    localparam int WAITING_SET = 77;
+
     Env env;
     real core_period;
     real reg_period;
@@ -129,8 +133,10 @@ package ipe_tb_tests_pkg;
       logic [31:0] status;
       for (int i = 0; i < limit; i++) begin
         env.reg_read(REG_STATUS, status);
-        if (status[STATUS_READY])
+        if (status[STATUS_READY]) begin
+          env.port_timing_watched = 1;
           return;
+        end
       end
       env.error("STATUS.READY never rose");
     endtask
@@ -1399,6 +1405,9 @@ package ipe_tb_tests_pkg;
       wait_ready();
       env.expect_read(REG_ID, ID_VALUE, "ID after start");
 
+      env.note("CASE reg_ack across a core reset: core reset between reg_clk edges while a read is held acknowledged");
+      ack_across_core_reset();
+
       setup_reset_groups();
       traffic_on = 1;
       fork
@@ -1501,6 +1510,9 @@ package ipe_tb_tests_pkg;
           end
         end
 
+      env.note("CASE R7 HASH core reset sweep: core reset in each cycle of a HASH half-1 write");
+      sweep_hash_write();
+
       // register reset in each cycle of an access, then at once an access of its own
       env.note("CASE R7 reg reset sweep: register reset in each cycle of a register access");
       scratch = 32'h1357_9BDF;
@@ -1536,7 +1548,7 @@ package ipe_tb_tests_pkg;
         RegisterAccess next;
         logic [63:0] word;
         logic [15:0] address;
-        address = env.decoder_address(3 * 512 + 77 * 2);
+        address = env.decoder_address(WAITING_WAY * 512 + WAITING_SET * 2);
         word = {32'h0000_0155, 32'($urandom)};
         if (write)
           env.reg_write(address, word[31:0]);
@@ -1561,15 +1573,174 @@ package ipe_tb_tests_pkg;
                               next.read_data, scratch));
         wait_ready();
 
-        // the write lands in full; its low half is whatever the staging held
+        // The write lands in full after the clear, with the half 0 staged before the core reset.
         if (write) begin
-          logic [31:0] data_low;
+          env.expect_read(address, word[31:0], "abandoned HASH write, half 0");
           env.expect_read(address + 1, word[63:32], "abandoned HASH write, half 1");
-          env.reg_read(address, data_low);
-          if (data_low != word[31:0] && data_low != 0)
-            env.error($sformatf("abandoned HASH write, half 0 reads %08h", data_low));
         end
       end
+    endtask
+
+    // Half 0 has bit 0, the valid bit, clear, so the word is an invalid entry that no lookup hits.
+    function logic [63:0] invalid_hash_word();
+      logic [63:0] word;
+      word = {32'($urandom), 32'($urandom)};
+      word[0] = 1'b0;
+      if (word[31:0] == 0)
+        word[1] = 1'b1;
+      return word;
+    endfunction
+
+    // The half-1 write that a core reset interrupts is executed again after the reset and writes the whole
+    // word, its half 0 from the staging register. Only a write acknowledged and released before the reset
+    // ended is not repeated, and the table clear leaves that word 0.
+    task sweep_hash_write();
+      int way;
+      int set;
+      logic [15:0] address;
+      logic [63:0] word;
+      longint write_length;
+      int completed;
+
+      // a set that no instrument and no other case uses
+      do begin
+        way = $urandom_range(0, 3);
+        set = $urandom_range(0, 255);
+      end while (env.model.hash[way][set] != '0 || (way == WAITING_WAY && set == WAITING_SET));
+      address = env.decoder_address(way * 512 + set * 2);
+
+      // length of an undisturbed half-1 write, in core cycles
+      begin
+        RegisterAccess probe;
+        word = invalid_hash_word();
+        env.reg_write(address, word[31:0]);
+        probe = new(1, address + 1, word[63:32]);
+        env.post(probe);
+        env.finish_access(probe);
+        env.model.hash[way][set] = word;
+        write_length = probe.done_cycle - probe.request_cycle + 8;
+      end
+
+      completed = 0;
+      for (int k = 0; k <= write_length; k++) begin
+        RegisterAccess hit;
+        logic [31:0] low;
+        logic [31:0] high;
+        logic [63:0] expected;
+        bit complete;
+
+        word = invalid_hash_word();
+        env.reg_write(address, word[31:0]);
+        hit = new(1, address + 1, word[63:32]);
+        env.post(hit);
+        while (!hit.started)
+          @(negedge env.vif.core_clk);
+        env.wait_cycles(k);
+        pulse_core_reset();
+        env.finish_access(hit);
+        wait_ready();
+        env.reg_read(address, low);
+        env.reg_read(address + 1, high);
+
+        complete = hit.ack_rises > 0 && hit.drop_time < core_reset_time + 8 * core_period;
+        expected = complete ? '0 : word;
+        completed += complete;
+        if (hit.abandoned)
+          env.error($sformatf("HASH half-1 write abandoned by a core reset %0d cycles in", k));
+        if ({high, low} !== expected && complete)
+          env.error($sformatf("HASH half-1 write done before a core reset %0d cycles in: way %0d set %0d reads %016h, not cleared",
+                              k, way, set, {high, low}));
+        else if ({high, low} !== expected)
+          env.error($sformatf("HASH half-1 write hit by a core reset %0d cycles in: way %0d set %0d reads %016h, expected %016h",
+                              k, way, set, {high, low}, expected));
+        env.model.hash[way][set] = expected;
+      end
+      env.note($sformatf("HASH way %0d set %0d: %0d writes, %0d of them done before the reset ended", way, set,
+                         write_length + 1, completed));
+    endtask
+
+    // A read whose requester holds reg_req for 8 reg_clk cycles after reg_ack rises, hit by a core reset at
+    // k/8 of the reg_clk period after the edge at which reg_ack rose. The port must take reg_ack down at a
+    // reg_clk edge, not at the reset, and raise it again for the replay.
+    task ack_across_core_reset();
+      int apart;
+      apart = 0;
+      for (int eighth = 1; eighth < 8; eighth++) begin
+        bit counted;
+        held_read_reset(eighth, counted);
+        if (counted)
+          apart++;
+      end
+      if (apart < 5)
+        env.error($sformatf("only %0d of 7 core resets fell at least 0.5 ns from a reg_clk edge with reg_ack high",
+                            apart));
+      wait_ready();
+    endtask
+
+    // Counted is set when the reset fell while reg_ack was high, at least 0.5 ns from a reg_clk rising edge.
+    task held_read_reset(int eighth, output bit counted);
+      RegisterAccess hit;
+      realtime rise;
+      realtime target;
+      realtime next_fall;
+      realtime fall;
+      real phase;
+      real offset;
+      real distance;
+      bit ack_before;
+
+      counted = 0;
+      hit = new(0, REG_ID, '0);
+      hit.hold = 8;
+      env.post(hit);
+
+      // reg_ack seen just after the edge
+      do begin
+        @(posedge env.vif.reg_clk);
+        rise = $realtime;
+        #0.01;
+      end while (!env.vif.reg_ack && !hit.done);
+      if (hit.done) begin
+        env.error("ID read with a held request never acknowledged");
+        return;
+      end
+
+      // The engine sees the reset 0.1 ns plus its phase after a core_clk falling edge, and the phase is set just
+      // before that edge. A target beyond the phase range of one edge falls at the next, with no phase.
+      target = rise + eighth * reg_period / 8.0;
+      next_fall = env.core_fall_time + core_period;
+      while (next_fall - 0.05 <= $realtime || target - next_fall - 0.1 > core_period - 0.25)
+        next_fall += core_period;
+      phase = target - next_fall - 0.1;
+      if (phase < 0.0)
+        phase = 0.0;
+      #(next_fall - 0.05 - $realtime);
+      ack_before = env.vif.reg_ack;
+      env.vif.core_reset_phase = phase;
+      env.vif.core_reset_request = 1'b0;
+      @(negedge env.vif.core_rst_n);
+      fall = $realtime;
+      core_reset_time = fall;
+
+      // release after 8 core_clk cycles
+      env.wait_cycles(7);
+      @(negedge env.vif.core_clk);
+      env.vif.core_reset_request = 1'b1;
+      #(0.15 + phase);
+
+      offset = fall - rise;
+      offset -= reg_period * $floor(offset / reg_period);
+      distance = (offset < reg_period - offset) ? offset : reg_period - offset;
+      counted = ack_before && fall - rise < reg_period && distance >= 0.5;
+      env.note($sformatf("core_rst_n fell %0.3f ns after the reg_clk edge at which reg_ack rose (aimed at %0.3f), reg_ack %0b",
+                         fall - rise, target - rise, ack_before));
+
+      env.finish_access(hit);
+      if (hit.abandoned || hit.read_data != ID_VALUE)
+        env.error($sformatf("ID read held across a core reset %0.3f ns after the edge returned %08h", fall - rise,
+                            hit.read_data));
+      else if (hit.ack_cycle <= env.release_cycle)
+        env.error($sformatf("reg_ack stayed high across a core reset %0.3f ns after the edge", fall - rise));
     endtask
 
     // run: updates

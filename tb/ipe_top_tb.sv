@@ -114,6 +114,42 @@ module ipe_top_tb;
     .scan_out    (bus.scan_out)
   );
 
+  // The register port's outputs are reg_clk flops, and from the first READY on they may change only at a
+  // reg_clk rising edge. Changes are gathered until the falling edge, so that one at the rising edge counts
+  // whichever way the edge's events are ordered.
+  realtime reg_rise_time;
+  realtime port_change_time[$];
+  string port_change_name[$];
+
+  always @(posedge bus.reg_clk)
+    reg_rise_time = $realtime;
+
+  always @(bus.reg_ack)
+    if (env != null && env.port_timing_watched) begin
+      port_change_time.push_back($realtime);
+      port_change_name.push_back("reg_ack");
+    end
+
+  always @(bus.reg_rdata)
+    if (env != null && env.port_timing_watched) begin
+      port_change_time.push_back($realtime);
+      port_change_name.push_back("reg_rdata");
+    end
+
+  always @(negedge bus.reg_clk) begin
+    foreach (port_change_time[i])
+      if (port_change_time[i] != reg_rise_time) begin
+        realtime after;
+        after = port_change_time[i] - reg_rise_time;
+        if (after < 0.0)
+          after += REG_PERIOD;
+        env.error($sformatf("%s changed at %0.3f ns, %0.3f ns after a reg_clk rising edge", port_change_name[i],
+                            port_change_time[i], after));
+      end
+    port_change_time.delete();
+    port_change_name.delete();
+  end
+
   function automatic real phase_within(real phase, real period);
     return (phase >= 0.0 && phase < period - 0.2) ? phase : 0.0;
   endfunction
