@@ -12,7 +12,8 @@ four copies of the bank partition `ipe_bank`.
 
 ## Targets and results
 
-Every figure here comes from r34, with its record in `runs/r34_record.rst`:
+Every figure here comes from r34, on the RTL before commit `8b6f20d` (see
+below), with its record in `runs/r34_record.rst`:
 commit `fe0460c` built from a fresh clone with an empty build folder by one
 make command started twice in that folder (`make -j3 signoff-all
 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=5` the second time, the first start's
@@ -128,8 +129,26 @@ a manifest in `runs/` (r32, release 1.0; not yet made for r34), and the integrat
 RTL freeze: the RTL is frozen at commit `f2ca4fa`. Later RTL changes name the
 report, review or failing test that asks for them.
 
+RTL after r34: commit `8b6f20d` changes the register port across a core
+reset. The testbench cases "R7 HASH core reset sweep" (a HASH half-1 write
+that a core reset interrupts stored a zero low half when executed again) and
+"reg_ack across a core reset" (`reg_ack` fell at the instant `core_rst_n`
+fell, between reg_clk edges), and the S2 case's exact half-0 read, fail on
+the RTL before it. The decoder's HASH staging register now keeps no reset,
+and `reg_ack`'s gate is the reg_clk flop `engine_settled[1]` alone, which
+either reset clears at the next reg_clk edge. On this RTL `signoff run --only
+lock,design,bench,coverage,mutants` of the top and `--only lock,design,bench`
+of revision B's top pass, and so does the four-state reset simulation. The
+layout and sign-off figures above are r34's, of the RTL before this change;
+the decoder and the top of both revisions are not yet laid out and signed
+off on it.
+
 Open:
 
+- The RTL change of commit `8b6f20d` (the decoder's staging register and
+  `reg_ack`'s gate) is not yet laid out: the decoder and the top of both
+  revisions need a new layout and sign-off run on it, with flat timing and
+  the own checks. Until then the figures of r34 are of the RTL before it.
 - The top's port registers lie 38.3 ps from the mean against the
   specification's 30 ps (r34; 36.2 ps in r31 and r32, 33.3 ps in r30), and
   the decoder's 48.1 ps; the sign-off bar of 53.3 ps passes at both. Each
