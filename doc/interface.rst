@@ -475,8 +475,9 @@ clearing waits, and STATUS.READY reads 0 until clearing ends.
 A register access in flight when core reset asserts is executed again once the
 reset ends. ``reg_ack`` does not rise while the core side is in reset. If
 ``reg_ack`` had already risen and the requester still holds ``reg_req``,
-``reg_ack`` falls at the first reg_clk rising edge after ``core_rst_n`` falls,
-which the minimum reset always contains, and rises again when the access is
+``reg_ack`` falls at the first reg_clk rising edge after ``core_rst_n`` falls
+(the second if it falls within a flop's setup time of the first), which the
+minimum reset always contains, and rises again when the access is
 executed again. If the requester had already dropped ``reg_req``, the access
 is complete and nothing is repeated. If ``reg_ack`` rose before the reset and
 the requester drops ``reg_req`` before ``core_rst_n`` rises, the access is not
@@ -489,7 +490,7 @@ Register reset
 
 A register reset alone abandons the access in flight on the reg_clk side.
 ``reg_ack`` falls at the first reg_clk rising edge after ``reg_rst_n`` falls
-and stays low through the reset. The core side finishes that access in
+(the second if it falls within a flop's setup time of the first) and stays low through the reset. The core side finishes that access in
 full, a write included, and drops its read data, and raises no acknowledge
 for it. A request that rises after the reset is taken only once the core side
 has finished the abandoned access, so its acknowledge and read data are its

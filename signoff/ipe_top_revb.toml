@@ -75,12 +75,12 @@ reason = "held by the core side while its acknowledge is high, and loaded by the
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-reason = "asserted asynchronously into the two-flop reset synchronisers of core_clk and of the reg_clk side's engine reset, and released through them; every other flop takes the synchronisers' outputs as a synchronous reset, the reg_ack gate flops on reg_clk at the first edge after the reset asserts, so reg_ack falls at a reg_clk edge"
+reason = "asserted asynchronously into the two-flop reset synchronisers of core_clk and of the reg_clk side's engine reset, and released through them; every other flop takes the synchronisers' outputs as a synchronous reset, the reg_ack gate flop samples the asserted reset at the next reg_clk edge (the one after if the reset falls inside its setup time, a reg_clk cycle given to resolve before reg_ack is read), so reg_ack falls at a reg_clk edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-reason = "asserted asynchronously into the two-flop reset synchroniser of reg_clk and released through it; every other flop takes its output as a synchronous reset, the reg_ack gate flops at the first reg_clk edge after the reset asserts, so reg_ack falls at a reg_clk edge"
+reason = "asserted asynchronously into the two-flop reset synchroniser of reg_clk and released through it; every other flop takes its output as a synchronous reset, the reg_ack gate flop samples the asserted reset at the next reg_clk edge (the one after if the reset falls inside its setup time), so reg_ack falls at a reg_clk edge"
 
 # Revision B's own targets: spare cells and wiring only (specification,
 # spares and revision B)
