@@ -19,6 +19,13 @@ run edit flow/eco_edit.tcl
 cp "$ECO_DIR/nets.txt" "$ECO_DIR/nets_all.txt"
 grep "^changed nets" "$ECO_DIR/edit.log"
 
+# Edits that change no net leave the routed database as it is.
+if [ -z "$ECO_ROUTE_ALL" ] && ! grep -q . "$ECO_DIR/nets.txt"; then
+  cp "$ECO_DIR/patched.odb" "$ECO_OUT"
+  echo "eco route: no net changed, $ECO_OUT written as the edits left it"
+  exit 0
+fi
+
 # A change that may move the base layers can route the whole level again.
 if [ -n "$ECO_ROUTE_ALL" ]; then
   run route_all flow/eco_route_all.tcl
