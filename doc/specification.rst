@@ -490,7 +490,7 @@ core's north edge (r20).
 Level            Die (um)            Core (um)           Utilization at placement
 ===============  ==================  ==================  =======================
 ``ipe_bank``     136.728 x 95.040    134.568 x 92.880    52.5%
-``ipe_decoder``  63.936 x 208.980    61.776 x 206.820    54.7%
+``ipe_decoder``  63.936 x 208.980    61.776 x 206.820    54.6%
 ``ipe_top``      423.360 x 211.680   421.200 x 209.520   partitions and strips
 ===============  ==================  ==================  =======================
 
@@ -847,23 +847,22 @@ Final size
 ----------
 
 The planned 122,000 cells counted logic only. The routed engine holds
-184,757 standard cells without taps and fill (204,329 with taps), from
-149,512 synthesised. The split below is each level's final database in r34,
-counted by ``scripts/cell_kinds.tcl``; the decoder's is the same database
-as r27's. Spares include their tie cells.
+186,291 standard cells without taps and fill (205,863 with taps), from
+149,580 synthesised (the top's by Yosys's count). The split below is each level's final database in r35,
+counted by ``scripts/cell_kinds.tcl``. Spares include their tie cells.
 
 =================  ============  ============  ============
 Kind               ``ipe_bank``  Decoder       Top
 =================  ============  ============  ============
-Logic              19,230        20,548        5,499
+Logic              19,230        20,615        5,513
 Flops              6,733         5,123         3,228
-Clock tree         1,554         1,096         809
-Repeaters          1,514         1,856         2,829
-Hold buffers       3,622         2,956         3,475
+Clock tree         1,554         1,086         800
+Repeaters          1,514         1,762         3,461
+Hold buffers       3,622         3,957         3,408
 Spares and ties    1,235         1,218         568
 Taps and end caps  2,398         3,262         6,718
-Placed, no taps    33,888        32,797        16,408
-Synthesised        28,074        27,830        9,386
+Placed, no taps    33,888        33,761        16,978
+Synthesised        28,074        27,901        9,383
 =================  ============  ============  ============
 
 A partition grows by about a fifth from synthesis. Hold buffers make half of
@@ -872,9 +871,9 @@ and the clock tree, spares and repair buffers the rest. Repair replaces
 most of the buffers that synthesis leaves in the logic, so the logic count
 falls by about 2,000 in each partition. The top grows by three quarters: its
 wires run between five partitions through 10.8-um channels, so it needs
-2,829 repeaters, and its paths into and out of the partitions and its scan
-paths take 3,475 hold buffers (2,796 in r27: the top's constraints now derate
-the partitions' views for hold, see Clocks). The channels' short rows also give the top
+3,461 repeaters, and its paths into and out of the partitions and its scan
+paths take 3,408 hold buffers (the top's constraints derate the partitions'
+views for hold, see Clocks). The channels' short rows also give the top
 more taps and end caps than logic. The four banks make 73% of the engine.
 
 Known risks

@@ -121,9 +121,19 @@ r34    ipe_top      revision B      +27.2     0         +5.5        0          0
 r34    ipe_top      revision B      +27.3     0         +5.5        0          0      2,610       two repeaters, 39 nets
 r34    all          flat timing     +11.2     0         +3.8        n/a        n/a    n/a         both modes, both revisions
 r34    all          own checks      n/a       n/a       n/a         n/a        n/a    n/a         all pass, spares 6.7 um
+r35    ipe_bank     sign-off run    +11.8     0         +9.6        0          0      5,039       same figures as r34
+r35    ipe_decoder  global route    +6.4      0         +11.7       0          n/a    n/a         register-port change
+r35    ipe_decoder  sign-off run    +6.6      0         +9.0        0          0      4,577       signed off, new RTL
+r35    ipe_bank     revision B      +11.8     0         +9.6        0          0      5,039       frozen 7/7, 43 nets
+r35    ipe_top      global route    -8.0      n/a       +12.5       0          n/a    n/a         clock pin 152.5 ps slew
+r35    ipe_top      last pass       -20.7     -41.2     +7.8        0          0      n/a         no net changed; stopped
+r35    ipe_top      sign-off run    +34.0     0         +7.8        0          0      n/a         FAIL: slew, clock slew
+r35    ipe_top      revision B      n/a       n/a       n/a         n/a        n/a    n/a         ECO script stopped
+r35    all          flat timing     +12.6     0         +1.4        n/a        n/a    n/a         both modes, revision A
+r35    all          own checks      n/a       n/a       n/a         n/a        n/a    n/a         all pass
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a
-picture of each level's final layout (the decoder's from r27, the bank's and the top's from r34) and of the bank and the top at
+picture of each level's final layout (the bank's from r34, the decoder's and the top's from r35) and of the bank and the top at
 global route (r13, r14), drawn from each level's DEF by
 ``scripts/layout_image.py``.

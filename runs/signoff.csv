@@ -44,18 +44,18 @@ ipe_decoder,bench_latency_cycles,20
 ipe_decoder,bench_result_rate,0.9996
 ipe_decoder,bench_window_end_ns,16733
 ipe_decoder,bench_window_start_ns,14174.6
-ipe_decoder,cell_area_um2,4516.9
+ipe_decoder,cell_area_um2,4577.3
 ipe_decoder,core_area_um2,12776.5
 ipe_decoder,die_area_um2,13361.3
 ipe_decoder,excepted_endpoints,0
 ipe_decoder,exceptions,2
-ipe_decoder,hold_slack_ns,0.005867
+ipe_decoder,hold_slack_ns,0.008963
 ipe_decoder,period_ns,1.0667
-ipe_decoder,power_mw,23.6431
-ipe_decoder,setup_slack_ns,0.009229
-ipe_decoder,synth_cells,27830
-ipe_decoder,timed_endpoints,21636
-ipe_decoder,wire_length_um,217532
+ipe_decoder,power_mw,23.6213
+ipe_decoder,setup_slack_ns,0.006584
+ipe_decoder,synth_cells,27901
+ipe_decoder,timed_endpoints,21638
+ipe_decoder,wire_length_um,211726
 ipe_top,bench_cycles,17888
 ipe_top,bench_entry_rate,1
 ipe_top,bench_lane_rate,1

@@ -12,41 +12,40 @@ four copies of the bank partition `ipe_bank`.
 
 ## Targets and results
 
-Every figure here comes from r34, on the RTL before commit `8b6f20d` (see
-below), with its record in `runs/r34_record.rst`:
-commit `fe0460c` built from a fresh clone with an empty build folder by one
-make command started twice in that folder (`make -j3 signoff-all
-SIGNOFF_FLAGS=--record SIGNOFF_JOBS=5` the second time, the first start's
-flags having been refused by the sign-off command), which built both
-revisions of every level, made each level's whole `signoff run` with
-`--record` (they wrote `runs/signoff.csv`), flat timing and the own checks.
-Revision B's top failed one pin's slew in that make; it was built again in
-the same folder at commit `ea53620` (`make revb-top`, with the change's
-repeater rule) and its run made with `--record` by hand, and its figures
-and the revision B checks after it come from there. Sign-off figures are from `signoff run` on its own extraction (SS and FF
-with 5% OCV, 32 ps of setup and 8 ps of hold uncertainty). SRAM timing and
-power rest on typical-only views and are estimates.
+Every figure here comes from r35, with its record in `runs/r35_record.rst`:
+commit `8d4574c` (the RTL with the register-port change of commit `8b6f20d`,
+see below) built from an empty build folder by make, each level's
+`signoff run` made with `--record` (the partitions' runs wrote `runs/signoff.csv`; the top's run had not ended, past its `lvs` group, when this was committed), flat
+timing and the own checks; the top's last two stages ran again at commit
+`af66659` after its hold pass had stopped on an empty net list. On this RTL
+the bank, the decoder and revision B's bank are signed off; the top's run
+fails `electrical` (19 pins of slew at FF) and `clocks` (one clock pin's
+slew), and revision B's top stopped in its change's script (see What is
+open). Sign-off figures are from `signoff
+run` on its own extraction (SS and FF with 5% OCV, 32 ps of setup and 8 ps
+of hold uncertainty). SRAM timing and power rest on typical-only views and
+are estimates.
 
-| Target | Required | Revision A (r34) | Revision B (r34) |
+| Target | Required | Revision A (r35) | Revision B (r35) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | PASS at every level: bank and decoder (28 checks each), top (29 checks) | PASS: bank (29 checks); decoder as A; top (30 checks, its change built again with the repeater rule below) |
-| core_clk | 937.5 MHz (1.0667 ns) at SS, hold at FF | bank +11.8 / +9.6 ps, decoder +9.2 / +5.9 ps, top +27.7 / +5.6 ps; flat: setup +11.2 ps at SS, hold +15.2 ps at SS and +3.8 ps at FF (func), +5.6 ps at FF (shift) | bank +11.8 / +9.6 ps, top +27.3 / +5.5 ps; flat: setup +11.2 ps at SS, hold +5.0 ps at FF (func), +5.5 ps at FF (shift) |
-| Metal only | no cell added, removed, resized or moved; base layers as A | n/a | bank 0, 0, 0, 0, 43 nets rerouted (goal 82); top 0, 0, 0, 0, 39 nets rerouted (goal 64); no layer below M1 differs at any level |
+| Sign-off | SIGNOFF PASS at every level | PASS: bank and decoder (28 checks each); FAIL: top (its run had not ended when this was written: of the groups it had finished, `electrical`: 19 pins of slew at FF, worst 0.335 ns against 0.32 ns; `clocks`: one clock pin at 139.8 ps of slew at TT against 60 ps) | PASS: bank (29 checks); decoder as A; top not built (its change's script stopped) |
+| core_clk | 937.5 MHz (1.0667 ns) at SS, hold at FF | bank +11.8 / +9.6 ps, decoder +6.6 / +9.0 ps, top +34.0 / +7.8 ps; flat: setup +12.6 ps at SS, hold +24.9 ps at SS and +1.4 ps at FF (func), +1.4 ps at FF (shift) | bank +11.8 / +9.6 ps; top not built (its change's script stopped) |
+| Metal only | no cell added, removed, resized or moved; base layers as A | n/a | bank 0, 0, 0, 0, 43 nets rerouted (goal 82); top not run; layer comparison not run |
 | Latency, last beat to first result | at most 22 cycles | 20 cycles | 20 cycles |
 | Entry rate through the merge | at least 0.98 per cycle | 1.000 | 1.000 |
 | Result rate | at least 0.98 per cycle | 0.9996 | 0.9996 |
 | Lane rate | at least 0.98 per lane per cycle | 1.000 | 1.000 |
-| Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | placed, without taps and fill: bank 33,888, decoder 32,797, top 16,408 (the specification's final size gives each kind) | as A |
-| SLVT share | at most 28% of cells at each level | bank 2.4%, decoder 11.1%, top 13.9% | as A |
-| Utilization | bank 52%, decoder 54% | after placement with spares: bank 52.5%, decoder 54.7% | as A |
-| Spares | at least 2% of each level's cells, on clock and scan | bank 965 (2.85%), decoder 957 (2.92%), top 427 (2.60%); the bank's lane cluster 6.7 um from its anchors | left: bank 957 (2.82%), decoder 957 (2.92%), top 412 (2.51%) |
-| Static IR drop | 1.5% per level (3% in all) | bank 0.75%, decoder 0.24%, top 1.11% | bank 0.75%, top 1.11% |
-| Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | port registers: bank 25.0 ps, decoder 48.1 ps, top 38.3 ps; clock-pin slew at TT: bank 24.9, decoder 33.3, top 44.3 ps | port registers: bank 25.0 ps, top 38.3 ps |
+| Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | placed, without taps and fill: bank 33,888, decoder 33,761, top 16,978 (the specification's final size gives each kind) | as A |
+| SLVT share | at most 28% of cells at each level | bank 2.4%, decoder 10.3%, top 6.7% | as A |
+| Utilization | bank 52%, decoder 54% | after placement with spares: bank 52.5%, decoder 54.6% | as A |
+| Spares | at least 2% of each level's cells, on clock and scan | bank 965 (2.85%), decoder 957 (2.83%), top 427 (2.52%); the bank's lane cluster 6.7 um from its anchors | bank: left after its change not counted (spares-left runs after revision B's top) |
+| Static IR drop | 1.5% per level (3% in all) | bank 0.75%, decoder 0.24%, top 1.11% | bank 0.75% |
+| Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | port registers: bank 25.0 ps, decoder 49.5 ps, top not read in r35; clock-pin slew at TT: bank 24.9, decoder 28.1, top 139.8 ps (FAIL) | port registers: bank 25.0 ps |
 | Outline | top 2:1, channels at most 12 um; die area at most bank 13,120, decoder 13,500, top 90,500 um2 | top 423.36 x 211.68 um (89,617 um2), channels 10.8 um; bank 136.73 x 95.04 (12,995 um2), decoder 63.94 x 208.98 (13,361 um2) | as A (frozen outline) |
-| Mutants | 26 of 30, 14 of 20 | passes at every level | passes |
+| Mutants | 26 of 30, 14 of 20 | passes at every level (decoder 28 of 30 and 19 of 20) | bank passes |
 | Scan shift | every chain, near 1,000 flops, one clock | final netlists flushed: bank 7 chains of 969 to 975, decoder 5 of 1,042, top 3 (1,566, 93 on `reg_clk`, 1,566) | not run on revision B |
 | Reset | no control output unknown after reset | none in the four-state RTL simulation | not run on revision B's RTL |
-| Coverage | 90% of lines and branches | passes at every level | passes |
+| Coverage | 90% of lines and branches | passes at every level | bank passes |
 | Macros | 40 at two lanes | 32 at one lane (7 a bank, 4 in the decoder) | as A |
 
 ## Release
@@ -76,12 +75,15 @@ full size (frozen, see below), the self-checking testbench (ten runs for
 revision A, twelve for revision B), the constraints of both modes at every
 level, scan with chains reordered by clock leaf and a buffer tree on
 `scan_en`, spares at every level, release 1.0 (r32, commit `8adb7c6`, with
-the release bars), and main's build r34 (commit `fe0460c`): both revisions
-built by make from an empty build folder, a whole sign-off run of each
-level made with `--record`, flat timing of the hierarchy and every own
-check passed.
+the release bars), and main's build r34 (commit `fe0460c`, the RTL before
+the register-port change): both revisions built by make from an empty build
+folder, a whole sign-off run of each level made with `--record`, flat timing
+of the hierarchy and every own check passed. On the current RTL (r35) the
+bank, the decoder and revision B's bank are signed off, flat timing meets
+setup and hold in both modes, and the reset simulation, layout check and
+spares check pass; the top and revision B's top are open.
 
-Revision A is signed off at every level in r34: SIGNOFF PASS at the bank,
+On the RTL before commit `8b6f20d`, revision A was signed off at every level in r34: SIGNOFF PASS at the bank,
 the decoder and the top, and flat timing over every level's netlist and
 parasitics meets setup and hold in both modes. The partitions' timing views
 give each clock-to-output arc one table from the partition's late analysis,
@@ -98,7 +100,9 @@ changed nets only, and a last setup pass (`flow/ipe_top/setup_last.tcl`)
 gives SLVT twins, which have the same layout, to the cells of paths within
 12 ps of setup (19 cells in r31 and r32, on `res_ready`'s paths into the result
 registers, which flat timing missed by 6.2 ps before it; 9 in r34, which
-took the top from -1.6 to +27.7 ps).
+took the top from -1.6 to +27.7 ps; 40 in r35, from -20.7 to +36.5 ps by
+the flow's figures). A hold or setup pass that changes no net leaves the
+database as it is.
 
 Revision B is built in spare cells and metal only. Each change is a script
 on revision A's final database (`eco/bank_zero_quantity.tcl`,
@@ -111,8 +115,10 @@ meets, except that the top's change first sends back only its own net, with
 a keep-out over the violation for the next rounds. The top's change takes a
 spare buffer at the source end of each new wire longer than 60 um, and cuts
 a wire longer than 120 um into equal parts, each driven by the free spare
-buffer nearest its start. Revision B is signed off at both changed levels
-in r34: the bank (SIGNOFF PASS, 29 checks, 0 cells added, removed, resized
+buffer nearest its start. On the current RTL revision B's bank is signed
+off in r35 (SIGNOFF PASS, 29 checks, 0 cells added, removed, resized or
+moved, 43 nets rerouted against the goal of 82); its top is not. On the RTL
+before it, revision B was signed off at both changed levels in r34: the bank (SIGNOFF PASS, 29 checks, 0 cells added, removed, resized
 or moved, 43 nets rerouted against the goal of 82) and the top (SIGNOFF
 PASS, 30 checks, setup +27.3 ps, hold +5.5 ps, 0 cells added, removed,
 resized or moved, 39 nets rerouted in 4 rounds against the goal of 64),
@@ -136,22 +142,27 @@ that a core reset interrupts stored a zero low half when executed again) and
 fell, between reg_clk edges), and the S2 case's exact half-0 read, fail on
 the RTL before it. The decoder's HASH staging register now keeps no reset,
 and `reg_ack`'s gate is the reg_clk flop `engine_settled[1]` alone, which
-either reset clears at the next reg_clk edge. On this RTL `signoff run --only
-lock,design,bench,coverage,mutants` of the top and `--only lock,design,bench`
-of revision B's top pass, and so does the four-state reset simulation. The
-layout and sign-off figures above are r34's, of the RTL before this change;
-the decoder and the top of both revisions are not yet laid out and signed
-off on it.
+either reset clears at the next reg_clk edge. r35 laid every level out
+again on it (see above); the top's sign-off run passed its bench with these
+cases (14 runs) and its gate simulations.
 
 Open:
 
-- The RTL change of commit `8b6f20d` (the decoder's staging register and
-  `reg_ack`'s gate) is not yet laid out: the decoder and the top of both
-  revisions need a new layout and sign-off run on it, with flat timing and
-  the own checks. Until then the figures of r34 are of the RTL before it.
+- The top on the current RTL fails sign-off (r35). `electrical` finds 19
+  pins over 0.32 ns of slew at FF (worst `_12430_/B` and `_12424_/B`,
+  0.335 ns), loads of `net2513`, which one BUFx12f drives to 90 loads; the
+  last setup pass gave both gates their SLVT twins and checks hold but not
+  slew. `clocks` finds the clock pin of `u_reset.decoder_rst_n` at 139.8 ps
+  of slew at TT against 60 ps: its clock net, driven by a repeater that the
+  repairs put on the clock, also drives ten leaf buffers. Revision B's top
+  stopped in `eco/top_result_wait.tcl`, which takes the driver of
+  `read_data[1]`'s D net as the read gate, where r35's top has a placement
+  buffer; its sign-off run, spares left, revision B's flat timing and the
+  layer comparison were not made. Until these pass, the signed-off top is
+  r34's, of the RTL before commit `8b6f20d` (record r35).
 - The top's port registers lie 38.3 ps from the mean against the
   specification's 30 ps (r34; 36.2 ps in r31 and r32, 33.3 ps in r30), and
-  the decoder's 48.1 ps; the sign-off bar of 53.3 ps passes at both. Each
+  the decoder's 49.5 ps (r35; 48.1 ps before); the sign-off bar of 53.3 ps passes at both. Each
   has its attempts in `signoff/pending`.
 - Main's build r34 has not had its release runs: they compare each run's
   figures with `runs/signoff.csv`, which r34's runs wrote, so they come in a
