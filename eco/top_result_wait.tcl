@@ -401,9 +401,21 @@ set hit [lindex $hits 0]
 # The partitions' read data reaches read_data[1]'s D gate late, so the flag
 # joins the gate's input from the top registers' read mux instead. Case
 # analysis finds that input: with address 1 and the hit term high, D must
-# follow it, and its cone must hold no partition or port.
-set read_gate [[eco_driver $read_d] getInst]
-set read_pin [eco_timing_pin [eco_driver $read_d]]
+# follow it, and its cone must hold no partition or port. The read gate is
+# the first cell back from D that is not a buffer: r35's placement put a
+# buffer (place2366) between the gate and D.
+set read_driver [eco_driver $read_d]
+for {set depth 0} {$read_driver ne "" && $depth < 8} {incr depth} {
+  if {![regexp {^(BUF|HB)} [[[$read_driver getInst] getMaster] getName]]} break
+  set buffer_in [[[$read_driver getInst] findITerm A] getNet]
+  if {$buffer_in eq "NULL"} { error "eco: buffer [[$read_driver getInst] getName] before read_data\[1\] has no input net" }
+  set read_driver [eco_driver $buffer_in]
+}
+if {$read_driver eq "" || [regexp {^(BUF|HB)} [[[$read_driver getInst] getMaster] getName]]} {
+  error "eco: no read gate within 8 buffers of read_data\[1\]'s D"
+}
+set read_gate [$read_driver getInst]
+set read_pin [eco_timing_pin $read_driver]
 set cases [list [eco_timing_pin [eco_driver $hit]] 1]
 foreach flop $address {
   lappend cases [eco_timing_pin [$flop findITerm QN]] [expr {$flop ne [lindex $address 0]}]

@@ -14,7 +14,11 @@
 # guard at FF through its cell is undone. The first session extracts the
 # routed wires and chooses the swaps, and the second applies them to the
 # routed database, because extraction drops the router's patches from the
-# database that it reads. The resizer's own setup repair crashed on this
+# database that it reads. A swap also adds input capacitance on the
+# nets that feed the cell: r35's ten SLVT swaps among the loads of net2513
+# took their far pins from 322.8 ps to 335.3 ps of slew at FF, against the
+# Liberty limit of 320 ps. A swap after which a pin of a net into the cell
+# comes within the slew guard of that limit is undone as well. The resizer's own setup repair crashed on this
 # database (the global router's callback on a resized cell, and its buffer
 # removal), and a route of the changed nets did not converge on a net that
 # the swaps had no need to move.
@@ -27,6 +31,8 @@ set out build/$block_name
 set swap_file $out/setup_swaps.txt
 set setup_guard 12.0
 set hold_guard 5.0
+set slew_limit 320.0
+set slew_guard 20.0
 
 read_platform $macros [partition_lefs $blackboxes]
 read_corners $macros [partition_libs $blackboxes]
@@ -84,6 +90,23 @@ proc pin_instance {pin} {
   return [$iterm getInst]
 }
 
+# the worst slew, in ps, at the input pins of the nets that feed a cell's inputs
+proc input_net_slew {pin} {
+  set worst 0.0
+  foreach input [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $input direction] ne "input"} continue
+    set net [get_nets -quiet -of_objects $input]
+    if {$net eq ""} continue
+    foreach load [get_pins -leaf -of_objects $net] {
+      if {[get_property $load direction] ne "input"} continue
+      set slew [get_property $load slew_max]
+      if {![string is double -strict $slew]} { error "setup pass: no slew at [get_full_name $load]" }
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
 # clock buffers, spares and dont_touch cells keep their cells
 proc swappable {inst} {
   if {[string match spare* [$inst getName]] || [$inst isDoNotTouch]} { return 0 }
@@ -132,18 +155,22 @@ for {set round 1} {$round <= 10} {incr round} {
   }
   if {![llength $chosen]} break
   set undone 0
+  set undone_slew 0
   foreach choice $chosen {
     lassign $choice inst pin
     set hold [find_timing_paths -path_delay min -through $pin -corner fast]
-    if {[llength $hold] && [sta::time_sta_ui [[lindex $hold 0] slack]] < $hold_guard} {
+    set hold_short [expr {[llength $hold] && [sta::time_sta_ui [[lindex $hold 0] slack]] < $hold_guard}]
+    set slew_high [expr {!$hold_short && [input_net_slew $pin] > $slew_limit - $slew_guard}]
+    if {$slew_high} { incr undone_slew }
+    if {$hold_short || $slew_high} {
       $inst swapMaster [$db findMaster [lindex [dict get $swaps [$inst getName]] 0]]
       dict set swaps [$inst getName] {}
       incr undone
       incr slvt_cells -1
     }
   }
-  puts [format "setup round %d: %d endpoints under %.0f ps, %d swaps, %d undone for hold" \
-    $round [llength $ends] $setup_guard [llength $chosen] $undone]
+  puts [format "setup round %d: %d endpoints under %.0f ps, %d swaps, %d undone for hold or slew (%d for slew)" \
+    $round [llength $ends] $setup_guard [llength $chosen] $undone $undone_slew]
 }
 
 set file [open $swap_file w]

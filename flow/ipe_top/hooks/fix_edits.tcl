@@ -34,6 +34,7 @@ dict for {pin corners} $latencies {
   set fast [expr {[dict get $corners fast] * 1e12}]
   set iterm [sta::sta_to_db_pin $pin]
   dict set arrival [[$iterm getInst] getName] [list $slow $fast]
+  dict set clock_pins [[$iterm getInst] getName] $pin
   dict set sums slow [expr {[dict get $sums slow] + $slow}]
   dict set sums fast [expr {[dict get $sums fast] + $fast}]
   set net [$iterm getNet]
@@ -155,6 +156,87 @@ foreach name [lsort [dict keys $port_registers]] {
     [expr {$net_slow - $mean_slow}] [expr {$net_fast - $mean_fast}] [net_loads $net]]
 }
 puts "port registers moved $moved"
+
+# Registers whose clock pin the tree left on a long wire. In r35 the tree
+# hung u_reset.decoder_rst_n on a repeater's net (wire3371) with ten leaf
+# buffers 129 um away, and its clock pin read 147.8 ps of slew at SS after
+# the tree and 139.8 ps at TT in the sign-off run, against the
+# specification's 60 ps at TT; every other clock pin of the top read under
+# 40 ps at SS (r35's routed database). Such a register moves to a net of its
+# own gated clock with room within port_clock_reach whose registers arrive
+# within port_clock_target of the mean at both corners. Where there is none
+# (r35's register had none: the leaves beside it are of clock gates), a
+# repeater at the middle of the wire drives it: each half of the wire has a
+# quarter of the whole wire's RC, so the clock pin's slew falls to that of a
+# short wire, and the repeater's delay takes the place of the delay that
+# the long wire had.
+set clock_pin_slew_limit 45.0
+set repeated 0
+set rehung 0
+foreach name [lsort [dict keys $arrival]] {
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  set pin [dict get $clock_pins $name]
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} { error "fix: no slew at $name/CLK" }
+  if {$slew <= $clock_pin_slew_limit} continue
+  lassign [dict get $arrival $name] slow fast
+  set old_net [$clock_pin getNet]
+  set source [gating_source $old_net]
+  if {![llength $source]} { error "no clock source found for $name" }
+  lassign [inst_centre $inst] x y
+  set best {}
+  set best_distance 1e18
+  dict for {net_name times} $candidates {
+    if {$net_name eq [$old_net getName]} continue
+    lassign $times net_slow net_fast
+    if {abs($net_slow - $mean_slow) > $port_clock_target || abs($net_fast - $mean_fast) > $port_clock_target} continue
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [gating_source $net] ne $source} continue
+    if {[net_loads $net] >= $leaf_load_limit} continue
+    lassign [inst_centre [$driver getInst]] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance / double($unit) > $port_clock_reach || $distance >= $best_distance} continue
+    set best_distance $distance
+    set best [list $net $net_slow $net_fast]
+  }
+  if {[llength $best]} {
+    lassign $best net net_slow net_fast
+    $clock_pin disconnect
+    $clock_pin connect $net
+    incr rehung
+    puts [format "register %s at %.1f ps of clock-pin slew moves from %s to %s at %+.1f / %+.1f ps, %.1f um away" $name $slew \
+      [$old_net getName] [$net getName] [expr {$net_slow - $mean_slow}] [expr {$net_fast - $mean_fast}] \
+      [expr {$best_distance / double($unit)}]]
+    continue
+  }
+  set driver [$old_net getFirstOutput]
+  if {$driver eq "NULL"} { error "fix: clock net [$old_net getName] of $name has no driver" }
+  lassign [inst_centre [$driver getInst]] dx dy
+  set repeater_name clock_pin_repeater_$repeated
+  if {[$block findInst $repeater_name] ne "NULL" || [$block findNet $repeater_name] ne "NULL"} {
+    error "fix: $repeater_name exists already"
+  }
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $repeater_name]
+  set repeater_net [odb::dbNet_create $block $repeater_name]
+  $repeater_net setSigType CLOCK
+  [$repeater findITerm A] connect $old_net
+  [$repeater findITerm Y] connect $repeater_net
+  $clock_pin disconnect
+  $clock_pin connect $repeater_net
+  set mx [expr {($dx + $x) / 2}]
+  set my [expr {($dy + $y) / 2}]
+  $repeater setLocation $mx $my
+  $repeater setPlacementStatus PLACED
+  incr repeated
+  puts [format "register %s at %.1f ps of clock-pin slew, %+.1f / %+.1f ps from the mean, no net of its clock within %.0f um: repeater %s at %.1f %.1f um, halfway along the %.1f um from %s" \
+    $name $slew [expr {$slow - $mean_slow}] [expr {$fast - $mean_fast}] $port_clock_reach $repeater_name \
+    [expr {$mx / double($unit)}] [expr {$my / double($unit)}] \
+    [expr {(abs($dx - $x) + abs($dy - $y)) / double($unit)}] [[$driver getInst] getName]]
+}
+puts "registers moved for clock-pin slew $rehung, repeated $repeated"
 
 # Buffers of the tree left with no load, a leaf's delay buffers too
 set removed 0
