@@ -97,7 +97,7 @@ proc input_net_slew {pin} {
     if {[get_property $input direction] ne "input"} continue
     set net [get_nets -quiet -of_objects $input]
     if {$net eq ""} continue
-    foreach load [get_pins -leaf -of_objects $net] {
+    foreach load [get_pins -of_objects $net] {
       if {[get_property $load direction] ne "input"} continue
       set slew [get_property $load slew_max]
       if {![string is double -strict $slew]} { error "setup pass: no slew at [get_full_name $load]" }
