@@ -10,6 +10,7 @@ build/ipe_decoder/%: THREADS := 4
 build/ipe_top/%: THREADS := 10
 build/ipe_top/5_2_eco.odb: THREADS := 4
 build/ipe_top/5_3_setup.odb: THREADS := 4
+build/ipe_top/5_4_clock.odb: THREADS := 4
 build/ipe_bank_revb/%: THREADS := 4
 build/ipe_top_revb/%: THREADS := 4
 RTL_DIR ?= rtl
@@ -149,7 +150,7 @@ build/%/5_2_eco.odb: build/%/eco.sum
 # (flow/ipe_top/setup_last.tcl). r31's top met setup by 0.2 ps in its
 # sign-off run and missed it by 6.2 ps in flat timing, which counts the port
 # budgets from another register.
-LAST_ECO_ipe_top := 5_3_setup
+LAST_ECO_ipe_top := 5_4_clock
 finish_from = build/$(1)/$(or $(LAST_ECO_$(1)),5_2_eco).odb
 
 build/ipe_top/setup.sum: FORCE build/ipe_top/5_2_eco.odb
@@ -161,6 +162,20 @@ build/ipe_top/5_3_setup.odb: build/ipe_top/setup.sum
 	  || (tail -20 build/ipe_top/setup_last.log; exit 1)
 	BLOCK=ipe_top SETUP_APPLY=1 $(OPENROAD) flow/ipe_top/setup_last.tcl > build/ipe_top/setup_apply.log 2>&1 \
 	  || (tail -20 build/ipe_top/setup_apply.log; exit 1)
+
+# The top's last clock pass on the routed database (flow/ipe_top/clock_last.tcl):
+# the input of each clock repeater that the fix gave a register moves up its
+# branch so that the register arrives near the mean, hold is repaired, and
+# the changed nets are routed. r36's repeater put u_reset.decoder_rst_n at
+# +57.5 ps from the mean at SS, past the port registers' bar.
+build/ipe_top/clock.sum: FORCE build/ipe_top/5_3_setup.odb
+	$(call content_hash,build/ipe_top/5_3_setup.odb flow/ipe_top/clock_last.tcl flow/ipe_top/setup.tcl \
+	  flow/ipe_top/clock.tcl constraints/ipe_top.func.sdc $(COMMON_PNR) $(ECO_ROUTE))
+
+build/ipe_top/5_4_clock.odb: build/ipe_top/clock.sum
+	BLOCK=ipe_top ECO_FROM=build/ipe_top/5_3_setup.odb ECO_SCRIPT=flow/ipe_top/clock_last.tcl ECO_DIR=build/ipe_top/clock_last \
+	  ECO_OUT=build/ipe_top/5_4_clock.odb scripts/eco_route.sh > build/ipe_top/clock_last.log 2>&1 \
+	  || (tail -20 build/ipe_top/clock_last.log; exit 1)
 
 # fill, final database, DEF and GDS
 build/%/finish.sum: FORCE $$(call finish_from,$$*)

@@ -1,0 +1,143 @@
+# The top's last clock pass on its routed database: the input of each clock
+# repeater that the fix gave a register, moved up its branch so that the
+# register arrives near the mean, with a route of the changed nets only
+#
+# The fix puts a repeater halfway along a register's clock wire where the
+# wire is long (flow/ipe_top/hooks/fix_edits.tcl). In r36 the repeater took
+# u_reset.decoder_rst_n's clock-pin slew from 171.2 ps to 61.3 ps at SS, but
+# its delay and the two halves of the wire took the register from +20.7 ps
+# to +57.5 ps from the mean arrival at SS (+37.5 ps at FF), against the
+# specification's 30 ps for port registers and the sign-off bar of 53.3 ps.
+# The branch above the repeater's net is a chain of one-load delay buffers
+# that stand together (port_leaf_delay*, 20 to 27 ps each at SS), so moving
+# the repeater's input from the chain's end to an earlier net of it keeps
+# the repeater's wire as it is and takes off the delay of the buffers
+# between the two nets. The register's arrival is estimated as its arrival
+# now less the difference of the two drivers' output arrivals, and the net
+# whose estimate lies nearest the mean at the worse of SS and FF is taken.
+# The earlier net's driver takes the repeater's wire as one more load, which
+# delays the rest of the chain a little, so a net is taken only if its
+# estimate is within the port target at both corners. Hold is repaired
+# after the move, as in the last hold pass.
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco_dir/start.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/$block_name.func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+report_stage clock_last_start
+
+set port_clock_target 25.0
+set chain_depth 8
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock_name]
+set sums {slow 0.0 fast 0.0}
+set arrival {}
+dict for {pin corners} $latencies {
+  if {![dict exists $corners slow] || ![dict exists $corners fast]} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  dict set arrival [[$iterm getInst] getName] [list [expr {[dict get $corners slow] * 1e12}] [expr {[dict get $corners fast] * 1e12}]]
+  dict set sums slow [expr {[dict get $sums slow] + [dict get $corners slow] * 1e12}]
+  dict set sums fast [expr {[dict get $sums fast] + [dict get $corners fast] * 1e12}]
+}
+set count [dict size $arrival]
+if {!$count} { error "clock pass: no register arrivals" }
+set mean_slow [expr {[dict get $sums slow] / $count}]
+set mean_fast [expr {[dict get $sums fast] / $count}]
+puts [format "registers %d, mean arrival slow %.1f ps, fast %.1f ps" $count $mean_slow $mean_fast]
+
+# a driver's output arrival at both corners, in ps
+sta::worst_slack_cmd max
+proc output_arrival {iterm} {
+  global clock_name
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {$pin eq "" || $pin eq "NULL"} { error "clock pass: no timing pin for [[$iterm getInst] getName]" }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock_name slow] || ![dict exists $times $clock_name fast]} {
+    error "clock pass: no clock arrival at [[$iterm getInst] getName]"
+  }
+  return [list [expr {[dict get $times $clock_name slow] * 1e12}] [expr {[dict get $times $clock_name fast] * 1e12}]]
+}
+
+set repeaters 0
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clock_pin_repeater_* [$inst getName]]} continue
+  incr repeaters
+  set out [[$inst findITerm Y] getNet]
+  set registers {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $arrival [[$iterm getInst] getName]]} { lappend registers [[$iterm getInst] getName] }
+  }
+  if {[llength $registers] != 1} { error "clock pass: repeater [$inst getName] drives [llength $registers] registers" }
+  set name [lindex $registers 0]
+  lassign [dict get $arrival $name] slow fast
+  set off_slow [expr {$slow - $mean_slow}]
+  set off_fast [expr {$fast - $mean_fast}]
+  set input [[$inst findITerm A] getNet]
+  set driver [$input getFirstOutput]
+  if {$driver eq "NULL"} { error "clock pass: repeater [$inst getName] has no driver" }
+  lassign [output_arrival $driver] base_slow base_fast
+  set best {}
+  set best_score [expr {max(abs($off_slow), abs($off_fast))}]
+  set net $input
+  for {set depth 0} {$depth < $chain_depth} {incr depth} {
+    set upper_driver [$net getFirstOutput]
+    if {$upper_driver eq "NULL"} break
+    set buffer [$upper_driver getInst]
+    if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} break
+    set net [[$buffer findITerm A] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} break
+    set candidate_driver [$net getFirstOutput]
+    if {$candidate_driver eq "NULL"} break
+    lassign [output_arrival $candidate_driver] net_slow net_fast
+    set est_slow [expr {$off_slow - ($base_slow - $net_slow)}]
+    set est_fast [expr {$off_fast - ($base_fast - $net_fast)}]
+    set score [expr {max(abs($est_slow), abs($est_fast))}]
+    puts [format "  %s: %s, driver %s, register estimated at %+.1f / %+.1f ps" [$inst getName] [$net getName] \
+      [[$candidate_driver getInst] getName] $est_slow $est_fast]
+    if {$score <= $port_clock_target && $score < $best_score} {
+      set best_score $score
+      set best [list $net $est_slow $est_fast]
+    }
+  }
+  if {![llength $best]} {
+    puts [format "repeater %s of %s at %+.1f / %+.1f ps: no net of its branch brings it nearer within %.0f ps" \
+      [$inst getName] $name $off_slow $off_fast $port_clock_target]
+    continue
+  }
+  lassign $best net est_slow est_fast
+  set pin [$inst findITerm A]
+  $pin disconnect
+  $pin connect $net
+  incr moved
+  puts [format "repeater %s of %s at %+.1f / %+.1f ps moves from %s to %s, estimated %+.1f / %+.1f ps" \
+    [$inst getName] $name $off_slow $off_fast [$input getName] [$net getName] $est_slow $est_fast]
+}
+puts "clock repeaters $repeaters, moved $moved"
+
+# Without estimate_parasitics the repairs keep the extracted wires of every
+# net that they leave alone.
+set_parasitics_model
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 5 -setup_margin 2 -max_buffer_percent 1
+
+# Only new and resized cells take places: every other cell is locked.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name]} continue
+  if {[lindex [dict get $places $name] 1] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+report_clock_tree clock_last_end
+report_stage clock_last_end

@@ -92,16 +92,23 @@ did (r30: +5.3 ps against -9.2 ps); the top's constraints now derate the
 views early to 0.87 (decoder) and 0.84 (banks), the derates at which the two
 agree path by path. The top's last repairs run on its routed database
 (`flow/ipe_top/hooks/fix_edits.tcl`): port registers move onto nets of their
-own clock gate's tree nearer the mean, at most 16 loads a net, slew and
+own clock gate's tree nearer the mean, at most 16 loads a net, a register
+whose clock pin reads over 45 ps of slew moves to a net of its own clock
+within 40 um or, with none there, gets a repeater halfway along its clock
+wire, slew and
 capacitance are repaired with 25% margins, cells are sized for setup and
 hold buffers added, and the whole top is routed again. A last hold pass
 (`fix_last.tcl`) then repairs what that route left with a route of its
-changed nets only, and a last setup pass (`flow/ipe_top/setup_last.tcl`)
+changed nets only; in it, a buffer-driven net whose pins come within 20 ps
+of the 320 ps slew limit on the extracted wires gets a twin buffer for its
+farther half of loads. A last setup pass (`flow/ipe_top/setup_last.tcl`)
 gives SLVT twins, which have the same layout, to the cells of paths within
 12 ps of setup (19 cells in r31 and r32, on `res_ready`'s paths into the result
 registers, which flat timing missed by 6.2 ps before it; 9 in r34, which
 took the top from -1.6 to +27.7 ps; 40 in r35, from -20.7 to +36.5 ps by
-the flow's figures). A hold or setup pass that changes no net leaves the
+the flow's figures); a swap after which a pin of a net into the cell reads
+within 20 ps of the slew limit is undone, as one that leaves under 5 ps of
+hold is. A hold or setup pass that changes no net leaves the
 database as it is.
 
 Revision B is built in spare cells and metal only. Each change is a script
