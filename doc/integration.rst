@@ -304,7 +304,7 @@ The engine has 36 muxed-D scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
 Each chain stays inside one level and holds flops of one clock only.
 
 ==============  ===============  ==========  ====================
-Chains          Level            Clock       Flops in each (r35)
+Chains          Level            Clock       Flops in each (r36)
 ==============  ===============  ==========  ====================
 0, 2            ``ipe_top``      core_clk    1,566
 1               ``ipe_top``      reg_clk     93
@@ -323,9 +323,11 @@ inverting output and a chain inverts at each flop (see Hurunui-IPE
 specification, Scan). The pattern tool takes the parity of each chain from the
 netlist.
 
-The final netlists of r35 were shifted through all chains at 10 ns
-(``check-scan-final``). Flat timing over every level meets shift hold with
-+24.9 ps at SS and +1.4 ps at FF (r35). Capture and test patterns are not
+The final netlists of r36 were shifted through all chains at 10 ns
+(``check-scan-final``). Flat timing over every level reads shift hold of
++27.7 ps at SS and -3.8 ps at FF (r36): one path from the decoder into a top
+register, the same as in functional mode, is open (r35's top met it with
++1.4 ps). Capture and test patterns are not
 covered by any check.
 
 Revision B

@@ -847,8 +847,8 @@ Final size
 ----------
 
 The planned 122,000 cells counted logic only. The routed engine holds
-186,291 standard cells without taps and fill (205,863 with taps), from
-149,580 synthesised (the top's by Yosys's count). The split below is each level's final database in r35,
+186,341 standard cells without taps and fill (205,913 with taps), from
+149,575 synthesised (the top's by Yosys's count). The split below is each level's final database in r35 (the top's in r36),
 counted by ``scripts/cell_kinds.tcl``. Spares include their tie cells.
 
 =================  ============  ============  ============
@@ -856,13 +856,13 @@ Kind               ``ipe_bank``  Decoder       Top
 =================  ============  ============  ============
 Logic              19,230        20,615        5,513
 Flops              6,733         5,123         3,228
-Clock tree         1,554         1,086         800
+Clock tree         1,554         1,086         801
 Repeaters          1,514         1,762         3,461
-Hold buffers       3,622         3,957         3,408
+Hold buffers       3,622         3,957         3,457
 Spares and ties    1,235         1,218         568
 Taps and end caps  2,398         3,262         6,718
-Placed, no taps    33,888        33,761        16,978
-Synthesised        28,074        27,901        9,383
+Placed, no taps    33,888        33,761        17,028
+Synthesised        28,074        27,901        9,378
 =================  ============  ============  ============
 
 A partition grows by about a fifth from synthesis. Hold buffers make half of
@@ -872,7 +872,7 @@ most of the buffers that synthesis leaves in the logic, so the logic count
 falls by about 2,000 in each partition. The top grows by three quarters: its
 wires run between five partitions through 10.8-um channels, so it needs
 3,461 repeaters, and its paths into and out of the partitions and its scan
-paths take 3,408 hold buffers (the top's constraints derate the partitions'
+paths take 3,457 hold buffers (the top's constraints derate the partitions'
 views for hold, see Clocks). The channels' short rows also give the top
 more taps and end caps than logic. The four banks make 73% of the engine.
 

@@ -12,35 +12,36 @@ four copies of the bank partition `ipe_bank`.
 
 ## Targets and results
 
-Every figure here comes from r35, with its record in `runs/r35_record.rst`:
-commit `8d4574c` (the RTL with the register-port change of commit `8b6f20d`,
-see below) built from an empty build folder by make, each level's
-`signoff run` made with `--record` (the partitions' runs wrote `runs/signoff.csv`; the top's run had not ended, past its `lvs` group, when this was committed), flat
-timing and the own checks; the top's last two stages ran again at commit
-`af66659` after its hold pass had stopped on an empty net list. On this RTL
-the bank, the decoder and revision B's bank are signed off; the top's run
-fails `electrical` (19 pins of slew at FF) and `clocks` (one clock pin's
-slew), and revision B's top stopped in its change's script (see What is
-open). Sign-off figures are from `signoff
+Every figure here comes from r35 and r36, with their records in
+`runs/r35_record.rst` and `runs/r36_record.rst`. r35 built every level from
+an empty build folder at commit `8d4574c` (the RTL with the register-port
+change of commit `8b6f20d`, see below); r36 made the top's stages again from
+its timing ECO on, with the fixes of commits `f46b8c4`, `feffed4` and
+`bc08f5f`, then revision B's top, each level's `signoff run` with `--record`
+(they wrote `runs/signoff.csv`; revision B's top's run had not ended when
+this was committed), flat timing and the own checks. On this RTL the bank,
+the decoder, the top and revision B's bank are signed off; flat timing
+misses hold at FF by 3.8 ps on one path from the decoder into the top, and
+revision B's top's run is open (see What is open). Sign-off figures are from `signoff
 run` on its own extraction (SS and FF with 5% OCV, 32 ps of setup and 8 ps
 of hold uncertainty). SRAM timing and power rest on typical-only views and
 are estimates.
 
-| Target | Required | Revision A (r35) | Revision B (r35) |
+| Target | Required | Revision A (r35, top r36) | Revision B (r35, top r36) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | PASS: bank and decoder (28 checks each); FAIL: top (its run had not ended when this was written: of the groups it had finished, `electrical`: 19 pins of slew at FF, worst 0.335 ns against 0.32 ns; `clocks`: one clock pin at 139.8 ps of slew at TT against 60 ps) | PASS: bank (29 checks); decoder as A; top not built (its change's script stopped) |
-| core_clk | 937.5 MHz (1.0667 ns) at SS, hold at FF | bank +11.8 / +9.6 ps, decoder +6.6 / +9.0 ps, top +34.0 / +7.8 ps; flat: setup +12.6 ps at SS, hold +24.9 ps at SS and +1.4 ps at FF (func), +1.4 ps at FF (shift) | bank +11.8 / +9.6 ps; top not built (its change's script stopped) |
-| Metal only | no cell added, removed, resized or moved; base layers as A | n/a | bank 0, 0, 0, 0, 43 nets rerouted (goal 82); top not run; layer comparison not run |
+| Sign-off | SIGNOFF PASS at every level | PASS: bank and decoder (28 checks each, r36's runs), top (29 checks, r36) | PASS: bank (29 checks, r35); decoder as A; top built (r36), its run not ended when this was committed |
+| core_clk | 937.5 MHz (1.0667 ns) at SS, hold at FF | bank +11.8 / +9.6 ps, decoder +6.6 / +9.0 ps, top +13.1 / +3.9 ps; flat (r36): setup +12.6 ps at SS, hold +27.7 ps at SS and -3.8 ps at FF (FAIL, func and shift) | bank +11.8 / +9.6 ps; top: its run not ended |
+| Metal only | no cell added, removed, resized or moved; base layers as A | n/a | bank 0, 0, 0, 0, 43 nets rerouted (goal 82); top: 33 changed nets routed in 3 rounds (r36), its frozen check not yet read |
 | Latency, last beat to first result | at most 22 cycles | 20 cycles | 20 cycles |
 | Entry rate through the merge | at least 0.98 per cycle | 1.000 | 1.000 |
 | Result rate | at least 0.98 per cycle | 0.9996 | 0.9996 |
 | Lane rate | at least 0.98 per lane per cycle | 1.000 | 1.000 |
-| Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | placed, without taps and fill: bank 33,888, decoder 33,761, top 16,978 (the specification's final size gives each kind) | as A |
-| SLVT share | at most 28% of cells at each level | bank 2.4%, decoder 10.3%, top 6.7% | as A |
+| Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | placed, without taps and fill: bank 33,888, decoder 33,761, top 17,028 (the specification's final size gives each kind) | as A |
+| SLVT share | at most 28% of cells at each level | bank 2.4%, decoder 10.3%, top 6.6% | as A |
 | Utilization | bank 52%, decoder 54% | after placement with spares: bank 52.5%, decoder 54.6% | as A |
 | Spares | at least 2% of each level's cells, on clock and scan | bank 965 (2.85%), decoder 957 (2.83%), top 427 (2.52%); the bank's lane cluster 6.7 um from its anchors | bank: left after its change not counted (spares-left runs after revision B's top) |
 | Static IR drop | 1.5% per level (3% in all) | bank 0.75%, decoder 0.24%, top 1.11% | bank 0.75% |
-| Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | port registers: bank 25.0 ps, decoder 49.5 ps, top not read in r35; clock-pin slew at TT: bank 24.9, decoder 28.1, top 139.8 ps (FAIL) | port registers: bank 25.0 ps |
+| Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | port registers: bank 25.0 ps, decoder 49.5 ps, top 46.6 ps (both pending, sign-off bar 53.3 ps); clock-pin slew at TT: bank 24.9, decoder 28.1, top 45.8 ps | port registers: bank 25.0 ps |
 | Outline | top 2:1, channels at most 12 um; die area at most bank 13,120, decoder 13,500, top 90,500 um2 | top 423.36 x 211.68 um (89,617 um2), channels 10.8 um; bank 136.73 x 95.04 (12,995 um2), decoder 63.94 x 208.98 (13,361 um2) | as A (frozen outline) |
 | Mutants | 26 of 30, 14 of 20 | passes at every level (decoder 28 of 30 and 19 of 20) | bank passes |
 | Scan shift | every chain, near 1,000 flops, one clock | final netlists flushed: bank 7 chains of 969 to 975, decoder 5 of 1,042, top 3 (1,566, 93 on `reg_clk`, 1,566) | not run on revision B |
@@ -78,10 +79,12 @@ level, scan with chains reordered by clock leaf and a buffer tree on
 the release bars), and main's build r34 (commit `fe0460c`, the RTL before
 the register-port change): both revisions built by make from an empty build
 folder, a whole sign-off run of each level made with `--record`, flat timing
-of the hierarchy and every own check passed. On the current RTL (r35) the
-bank, the decoder and revision B's bank are signed off, flat timing meets
-setup and hold in both modes, and the reset simulation, layout check and
-spares check pass; the top and revision B's top are open.
+of the hierarchy and every own check passed. On the current RTL the
+bank and the decoder (r35's layouts, signed off again in r36), the top
+(r36, SIGNOFF PASS, 29 checks) and revision B's bank (r35) are signed off;
+the reset simulation (r35), layout check, spares check and scan flush (r36)
+pass; flat timing (r36) meets setup but misses hold at FF by 3.8 ps, and
+revision B's top's run had not ended when this was committed.
 
 On the RTL before commit `8b6f20d`, revision A was signed off at every level in r34: SIGNOFF PASS at the bank,
 the decoder and the top, and flat timing over every level's netlist and
@@ -106,7 +109,7 @@ gives SLVT twins, which have the same layout, to the cells of paths within
 12 ps of setup (19 cells in r31 and r32, on `res_ready`'s paths into the result
 registers, which flat timing missed by 6.2 ps before it; 9 in r34, which
 took the top from -1.6 to +27.7 ps; 40 in r35, from -20.7 to +36.5 ps by
-the flow's figures); a swap after which a pin of a net into the cell reads
+the flow's figures; 34 in r36, from -39.0 to +13.1 ps); a swap after which a pin of a net into the cell reads
 within 20 ps of the slew limit is undone, as one that leaves under 5 ps of
 hold is. A hold or setup pass that changes no net leaves the
 database as it is.
@@ -124,7 +127,9 @@ spare buffer at the source end of each new wire longer than 60 um, and cuts
 a wire longer than 120 um into equal parts, each driven by the free spare
 buffer nearest its start. On the current RTL revision B's bank is signed
 off in r35 (SIGNOFF PASS, 29 checks, 0 cells added, removed, resized or
-moved, 43 nets rerouted against the goal of 82); its top is not. On the RTL
+moved, 43 nets rerouted against the goal of 82); its top was built in r36
+(33 changed nets, routed in 3 rounds) and its sign-off run had not ended
+when this was committed. On the RTL
 before it, revision B was signed off at both changed levels in r34: the bank (SIGNOFF PASS, 29 checks, 0 cells added, removed, resized
 or moved, 43 nets rerouted against the goal of 82) and the top (SIGNOFF
 PASS, 30 checks, setup +27.3 ps, hold +5.5 ps, 0 cells added, removed,
@@ -155,20 +160,21 @@ cases (14 runs) and its gate simulations.
 
 Open:
 
-- The top on the current RTL fails sign-off (r35). `electrical` finds 19
-  pins over 0.32 ns of slew at FF (worst `_12430_/B` and `_12424_/B`,
-  0.335 ns), loads of `net2513`, which one BUFx12f drives to 90 loads; the
-  last setup pass gave both gates their SLVT twins and checks hold but not
-  slew. `clocks` finds the clock pin of `u_reset.decoder_rst_n` at 139.8 ps
-  of slew at TT against 60 ps: its clock net, driven by a repeater that the
-  repairs put on the clock, also drives ten leaf buffers. Revision B's top
-  stopped in `eco/top_result_wait.tcl`, which takes the driver of
-  `read_data[1]`'s D net as the read gate, where r35's top has a placement
-  buffer; its sign-off run, spares left, revision B's flat timing and the
-  layer comparison were not made. Until these pass, the signed-off top is
-  r34's, of the RTL before commit `8b6f20d` (record r35).
-- The top's port registers lie 38.3 ps from the mean against the
-  specification's 30 ps (r34; 36.2 ps in r31 and r32, 33.3 ps in r30), and
+- Flat timing of r36 misses hold at FF by 3.8 ps (TNS -10.7 ps, func and
+  shift alike) from `u_decoder/u_lookup.head[19]` into
+  `u_distributor.bank_ent_qty[16]`, a top register whose clock, behind clock
+  gate `_14208_`, arrives 358 ps after the edge against the decoder's 275 ps.
+  The top's own run, which times the decoder by its derated views, reads
+  +3.9 ps on its worst hold; flat timing reads 7.7 ps less. The top's hold
+  passes repair to 5 ps on the views, which does not cover that. Until a
+  hold buffer on that D closes it, the flat check stays failed (record r36).
+- Revision B's top of r36 (built on the signed-off top, 33 changed nets in 3
+  rounds) had its sign-off run going when this was committed; its spares
+  left, revision B's flat timing and the layer comparison were started
+  beside it. Until they are read, revision B's signed-off top is r34's, of
+  the RTL before commit `8b6f20d`.
+- The top's port registers lie 46.6 ps from the mean against the
+  specification's 30 ps (r36; 38.3 ps in r34, 36.2 ps in r31 and r32), and
   the decoder's 49.5 ps (r35; 48.1 ps before); the sign-off bar of 53.3 ps passes at both. Each
   has its attempts in `signoff/pending`.
 - Main's build r34 has not had its release runs: they compare each run's
