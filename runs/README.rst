@@ -138,6 +138,7 @@ r36    ipe_top      sign-off run    +13.1     0         +3.9        0          0
 r36    ipe_top      revision B      n/a       n/a       n/a         n/a        0      n/a         33 nets, 3 rounds; run open
 r36    all          flat timing     +12.6     0         -3.8        n/a        n/a    n/a         FAIL: hold, decoder to top
 r36    all          own checks      n/a       n/a       n/a         n/a        n/a    n/a         layout, spares, scan pass
+r36    all          revision B      +12.6     0         -3.9        n/a        n/a    n/a         flat FAIL; layers, spares pass
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a

@@ -139,8 +139,13 @@ Revision B
 Revision B's top (``make revb-top``) took its change on r36's top: 33
 changed nets, routed in 3 rounds (15, 6 and 0 violations on changed nets).
 Its sign-off run (``--record``) started at 00:30 and had not ended when
-this record was committed; spares left, the layer comparison and revision
-B's flat timing were started beside it. A make of those checks' status
+this record was committed. Beside it, ``make spares-left`` passed (left
+after the changes: revision B's bank 957, 2.82%; the decoder 957, 2.83%;
+revision B's top 412, 2.42%), ``make compare-layers`` passed (nothing
+differs below M1; 11 layers from M1 up differ in the bank and at the top,
+none in the decoder; tables in ``runs/layers_*.rst``), and ``make
+flat-timing-revb`` failed: setup +12.6 ps at SS, hold -3.9 ps at FF (TNS
+-11.1 ps) on the same path as revision A's. A make of those checks' status
 files (``make -j3 build/status/flat-timing-revb build/status/spares-left
 build/status/compare-layers``) also started, through their order-only
 prerequisites, runs of revision B's bank and of the decoder without

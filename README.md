@@ -30,8 +30,8 @@ are estimates.
 | Target | Required | Revision A (r35, top r36) | Revision B (r35, top r36) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at every level | PASS: bank and decoder (28 checks each, r36's runs), top (29 checks, r36) | PASS: bank (29 checks, r35); decoder as A; top built (r36), its run not ended when this was committed |
-| core_clk | 937.5 MHz (1.0667 ns) at SS, hold at FF | bank +11.8 / +9.6 ps, decoder +6.6 / +9.0 ps, top +13.1 / +3.9 ps; flat (r36): setup +12.6 ps at SS, hold +27.7 ps at SS and -3.8 ps at FF (FAIL, func and shift) | bank +11.8 / +9.6 ps; top: its run not ended |
-| Metal only | no cell added, removed, resized or moved; base layers as A | n/a | bank 0, 0, 0, 0, 43 nets rerouted (goal 82); top: 33 changed nets routed in 3 rounds (r36), its frozen check not yet read |
+| core_clk | 937.5 MHz (1.0667 ns) at SS, hold at FF | bank +11.8 / +9.6 ps, decoder +6.6 / +9.0 ps, top +13.1 / +3.9 ps; flat (r36): setup +12.6 ps at SS, hold +27.7 ps at SS and -3.8 ps at FF (FAIL, func and shift) | bank +11.8 / +9.6 ps; top: its run not ended; flat (r36): hold -3.9 ps at FF (FAIL) |
+| Metal only | no cell added, removed, resized or moved; base layers as A | n/a | bank 0, 0, 0, 0, 43 nets rerouted (goal 82); top: 33 changed nets routed in 3 rounds (r36), its frozen check not yet read; layer comparison (r36): nothing differs below M1 at any level |
 | Latency, last beat to first result | at most 22 cycles | 20 cycles | 20 cycles |
 | Entry rate through the merge | at least 0.98 per cycle | 1.000 | 1.000 |
 | Result rate | at least 0.98 per cycle | 0.9996 | 0.9996 |
@@ -39,7 +39,7 @@ are estimates.
 | Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | placed, without taps and fill: bank 33,888, decoder 33,761, top 17,028 (the specification's final size gives each kind) | as A |
 | SLVT share | at most 28% of cells at each level | bank 2.4%, decoder 10.3%, top 6.6% | as A |
 | Utilization | bank 52%, decoder 54% | after placement with spares: bank 52.5%, decoder 54.6% | as A |
-| Spares | at least 2% of each level's cells, on clock and scan | bank 965 (2.85%), decoder 957 (2.83%), top 427 (2.52%); the bank's lane cluster 6.7 um from its anchors | bank: left after its change not counted (spares-left runs after revision B's top) |
+| Spares | at least 2% of each level's cells, on clock and scan | bank 965 (2.85%), decoder 957 (2.83%), top 427 (2.51%, r36); the bank's lane cluster 6.7 um from its anchors | left after the changes (r36): bank 957 (2.82%), top 412 (2.42%) |
 | Static IR drop | 1.5% per level (3% in all) | bank 0.75%, decoder 0.24%, top 1.11% | bank 0.75% |
 | Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | port registers: bank 25.0 ps, decoder 49.5 ps, top 46.6 ps (both pending, sign-off bar 53.3 ps); clock-pin slew at TT: bank 24.9, decoder 28.1, top 45.8 ps | port registers: bank 25.0 ps |
 | Outline | top 2:1, channels at most 12 um; die area at most bank 13,120, decoder 13,500, top 90,500 um2 | top 423.36 x 211.68 um (89,617 um2), channels 10.8 um; bank 136.73 x 95.04 (12,995 um2), decoder 63.94 x 208.98 (13,361 um2) | as A (frozen outline) |
@@ -138,7 +138,7 @@ the top after its change was built again with the second repeater (see
 record r34: the make's run had failed one pin's slew). Both were signed off
 with the release bars in release 1.0 (r32). The layer comparison (`make compare-layers`, tables
 in `runs/layers_*.rst`) finds no change below M1 at any level (11 layers
-from M1 up differ in the bank, 13 at the top, none in the decoder) and fails
+from M1 up differ in the bank and 11 at the top in r36, none in the decoder) and fails
 on a bank with one cell moved and one resized (`make compare-layers-bad`).
 Hand-off views of every level and revision are built by `make handoff` with
 a manifest in `runs/` (r32, release 1.0; not yet made for r34), and the integration notes are in
@@ -169,10 +169,11 @@ Open:
   passes repair to 5 ps on the views, which does not cover that. Until a
   hold buffer on that D closes it, the flat check stays failed (record r36).
 - Revision B's top of r36 (built on the signed-off top, 33 changed nets in 3
-  rounds) had its sign-off run going when this was committed; its spares
-  left, revision B's flat timing and the layer comparison were started
-  beside it. Until they are read, revision B's signed-off top is r34's, of
-  the RTL before commit `8b6f20d`.
+  rounds) had its sign-off run going when this was committed. Its spares
+  left (412, 2.42%) and the layer comparison (nothing differs below M1)
+  pass; revision B's flat timing misses hold at FF by 3.9 ps on the same
+  path as revision A's. Until its run passes, revision B's signed-off top
+  is r34's, of the RTL before commit `8b6f20d`.
 - The top's port registers lie 46.6 ps from the mean against the
   specification's 30 ps (r36; 38.3 ps in r34, 36.2 ps in r31 and r32), and
   the decoder's 49.5 ps (r35; 48.1 ps before); the sign-off bar of 53.3 ps passes at both. Each
