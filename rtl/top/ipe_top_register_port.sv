@@ -72,8 +72,11 @@ module ipe_top_register_port
   assign start = reg_state == REG_IDLE && request_in && !ack_sync;
 
   // An acknowledge that falls while the request is high was withdrawn by a core reset, and the access waits
-  // for the acknowledge of its replay. The release cycle delays the next start, so that an acknowledge which
-  // the engine raises for a replay just before it sees the request fall is seen in idle and waited out.
+  // for the acknowledge of its replay. The acknowledge rises, and read data is taken, only while reg_req is
+  // still high at the edge: a requester that had its acknowledge before the reset may drop reg_req at any
+  // time, and its request_in copy is one cycle late. The release cycle delays the next start, so that an
+  // acknowledge which the engine raises for a replay just before it sees the request fall is seen in idle and
+  // waited out.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       request_in <= 1'b0;
@@ -95,7 +98,7 @@ module ipe_top_register_port
           if (!request_in) begin
             request_cross <= 1'b0;
             reg_state <= REG_RELEASE;
-          end else if (ack_sync) begin
+          end else if (ack_sync && reg_req) begin
             acked <= 1'b1;
             reg_state <= REG_ACKED;
           end
@@ -135,7 +138,7 @@ module ipe_top_register_port
 
   // read data, qualified by the acknowledge
   always_ff @(posedge reg_clk) begin
-    if (reg_state == REG_REQUEST && request_in && ack_sync && !held_write) begin
+    if (reg_state == REG_REQUEST && request_in && reg_req && ack_sync && !held_write) begin
       reg_rdata <= read_data;
     end
   end
