@@ -472,8 +472,17 @@ cycles in the decoder and 128 in each bank, counted from the release of the
 reset inside the partition. A register access to a table that is still
 clearing waits, and STATUS.READY reads 0 until clearing ends.
 
-A register access in flight when core reset asserts is executed again once the
-reset ends. ``reg_ack`` does not rise while the core side is in reset. If
+A register access in flight when core reset asserts (one whose ``reg_req`` has
+been high at a reg_clk rising edge) is executed again once the reset ends, if
+its request is still held then. The core side takes no request while core
+reset is asserted, and takes one again at the 20th core_clk rising edge after
+``core_rst_n`` rises (the 21st if it rises within a flop's setup time of an
+edge). A request withdrawn in that time, because ``reg_req`` falls or a
+register reset asserts, can be missed, and its access is then neither
+executed again nor finished, so a write does not land. This is certain for a
+request withdrawn before ``core_rst_n`` rises, and cannot happen to one held
+for 21 core_clk cycles after the rise. ``reg_ack`` does not rise while the core
+side is in reset. If
 ``reg_ack`` had already risen and the requester still holds ``reg_req``,
 ``reg_ack`` falls at the first reg_clk rising edge after ``core_rst_n`` falls
 (the second if it falls within a flop's setup time of the first), which the
@@ -490,11 +499,14 @@ Register reset
 
 A register reset alone abandons the access in flight on the reg_clk side.
 ``reg_ack`` falls at the first reg_clk rising edge after ``reg_rst_n`` falls
-(the second if it falls within a flop's setup time of the first) and stays low through the reset. The core side finishes that access in
-full, a write included, and drops its read data, and raises no acknowledge
-for it. A request that rises after the reset is taken only once the core side
-has finished the abandoned access, so its acknowledge and read data are its
-own.
+(the second if it falls within a flop's setup time of the first) and stays
+low through the reset. The core side finishes that access in full, a write
+included, drops its read data and raises no acknowledge for it. This holds
+unless a core reset is asserted or has risen within the last 21 core_clk
+cycles, when the core side may not yet have taken the request, and the access
+can then be lost as described under Core reset. A request that rises after
+the reset is taken only once the core side has finished the abandoned access,
+so its acknowledge and read data are its own.
 
 Outcomes where requests meet
 ----------------------------
@@ -517,8 +529,13 @@ two channels with an entry in one cycle            round robin among channels
 write of STATUS bit 0 and a credit stall           bit stays set
 write of STATUS bit 1 and a set of RESULT_WAIT     bit stays set (revision B)
 TIME_HI write and the count                        the loaded value stands in the next cycle
-register access and core reset                     access executed again after the reset
-register access and register reset                 abandoned, completed silently by the core side
+register access and core reset                     access executed again after the reset; lost
+                                                   if its request is withdrawn before
+                                                   ``core_rst_n`` rises, and can be lost if in the
+                                                   21 core_clk cycles after
+register access and register reset                 abandoned, completed silently by the core side;
+                                                   can be lost during a core reset and in the 21
+                                                   core_clk cycles after it
 first access after either reset                    completes normally
 =================================================  ===============================================
 

@@ -150,8 +150,11 @@ register. Request and acknowledge each cross through a two-flop synchronizer,
 and the held buses are sampled only while the signal that qualifies them is
 high. All reg_clk flops stay in the register strip along the north edge.
 
-The crossing follows these rules, which keep it correct under any mix of the
-two resets:
+The core side takes no request during a core reset and until the 20th
+core_clk edge after its release, so an access whose request is withdrawn in
+that time can be lost (see Hurunui-IPE interface, Core reset). Apart from that
+limit, the crossing follows these rules, which keep it correct under any mix
+of the two resets:
 
 * The reg side starts an access only while its synchronized acknowledge is
   low. It loads the read data and raises ``reg_ack`` in the cycle in which its
@@ -162,12 +165,14 @@ two resets:
 * The core side starts an access only after seeing the synchronized request
   low and then high. Core reset clears its request synchronizer, so a request
   that is still high after a core reset counts as new, and the interrupted
-  access is executed again, 16 cycles after the reset at the earliest.
-* If the request falls before the core side has finished an access, the core
-  side finishes it without an acknowledge. This happens after a register
-  reset, which drops the request of the abandoned access. The access is
-  completed in full, so a write lands, and the next request is taken only
-  after the core side has seen the request low and then high.
+  access is executed again, 16 cycles after the reset at the earliest. A
+  request that has fallen by then, whatever took it down, is never seen.
+* If the request falls after the core side has taken an access but before it
+  has finished it, the core side finishes it without an acknowledge. This
+  happens after a register reset, which drops the request of the abandoned
+  access. The access is completed in full, so a write lands, and the next
+  request is taken only after the core side has seen the request low and then
+  high.
 * The core-side read-data register has no reset, so an acknowledge that
   crossed before a core reset still carries its data.
 * Every register write is idempotent, so executing one again does no harm.
@@ -190,7 +195,10 @@ RESULT_COUNT again after the reset and the requester gets 0. Each value is
 correct for the read that produced it. A register reset in the middle of a
 half-1 write to a definition is the other case. The core side still writes the
 word (waiting, if need be, for the bank to finish clearing), raises no
-acknowledge, and takes the next request only after that.
+acknowledge, and takes the next request only after that. If the register reset
+comes during a core reset or within 21 core_clk cycles after its release, the
+request can fall before the core side has taken it, and the word is not
+written.
 
 Data flow and pipelines
 -----------------------
