@@ -121,7 +121,19 @@ puts "clock repeaters $repeaters, moved $moved"
 # net that they leave alone.
 set_parasitics_model
 unset_dont_use $hold_cells
+
+# This last hold repair times the decoder's view with an early derate of 0.80
+# in place of the constraints' 0.87, which was matched on r30's paths. In r36
+# the decoder's lookup head outputs read up to 7.7 ps better on the view than
+# in flat timing (u_decoder/u_lookup.head[19] into
+# u_distributor.bank_ent_qty[16]: +3.9 ps here, -3.8 ps flat at FF), more than
+# the 5 ps margin, so flat timing missed hold. The derate is put back before
+# the closing report.
+set decoder_view [get_lib_cells */ipe_decoder]
+if {![llength $decoder_view]} { error "clock pass: no timing view of ipe_decoder" }
+set_timing_derate -early 0.80 -cell_delay $decoder_view
 repair_timing -hold -hold_margin 5 -setup_margin 2 -max_buffer_percent 1
+set_timing_derate -early 0.87 -cell_delay $decoder_view
 
 # Only new and resized cells take places: every other cell is locked.
 set locked {}
