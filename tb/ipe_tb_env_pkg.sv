@@ -52,6 +52,7 @@ package ipe_tb_env_pkg;
     realtime drop_time;
     int ack_rises;
     int hold;
+    bit fixed_hold;
 
     function new(bit is_write, logic [15:0] register_address, logic [31:0] write_data);
       write = is_write;
@@ -63,6 +64,7 @@ package ipe_tb_env_pkg;
       abandoned = 0;
       ack_rises = 0;
       hold = 0;
+      fixed_hold = 0;
     endfunction
   endclass
 
@@ -342,6 +344,7 @@ package ipe_tb_env_pkg;
     int accesses;
     int port_wait;
     int hold_left;
+    bit start_at_once;
     bit port_timing_watched;
 
     function new(virtual ipe_bench_if bus);
@@ -388,6 +391,7 @@ package ipe_tb_env_pkg;
       port_state = PORT_IDLE;
       port_wait = 0;
       hold_left = 0;
+      start_at_once = 0;
       port_timing_watched = 0;
       accesses = 0;
     endfunction
@@ -757,9 +761,15 @@ package ipe_tb_env_pkg;
     function void reg_tick();
       bit ack;
       bit ack_rise;
+      bit request_at_edge;
       ack = vif.reg_ack;
       ack_rise = ack && !last_ack;
       last_ack = ack;
+
+      // reg_req as the rising edge just passed sampled it
+      request_at_edge = vif.reg_req;
+      if (ack_rise && !request_at_edge && reg_reset_seen)
+        error("reg_ack rose at a reg_clk edge with reg_req low");
 
       if (!vif.core_rst_n)
         core_low_reg_ticks++;
@@ -780,16 +790,17 @@ package ipe_tb_env_pkg;
           port_access = null;
         end
         port_state = PORT_IDLE;
+        start_at_once = 0;
         vif.reg_req = 1'b0;
         return;
       end
       reg_low_ticks = 0;
 
       case (port_state)
+        // After an early drop with reg_ack low, the next request rises at this tick on that sample alone, and
+        // this tick's reg_ack is its first sample of the acknowledge, as a requester on reg_clk flops sees it.
         PORT_IDLE: begin
-          if (ack_rise && reg_reset_seen)
-            error("reg_ack rose with no request");
-          if (port_queue.size() > 0 && !ack) begin
+          if (port_queue.size() > 0 && (!ack || start_at_once)) begin
             port_access = port_queue.pop_front();
             port_access.started = 1;
             accesses++;
@@ -800,19 +811,15 @@ package ipe_tb_env_pkg;
             vif.reg_wdata = port_access.write ? port_access.data : 32'($urandom);
             port_state = PORT_WAIT_ACK;
             port_wait = 0;
+            if (start_at_once && ack)
+              take_ack(ack_rise);
           end
+          start_at_once = 0;
         end
         PORT_WAIT_ACK: begin
           port_wait++;
           if (ack) begin
-            port_access.read_data = vif.reg_rdata;
-            port_access.ack_cycle = cycle;
-            port_access.ack_rises++;
-            hold_left = port_access.hold;
-            if (hold_left > 0)
-              port_state = PORT_HOLD;
-            else
-              drop_request();
+            take_ack(ack_rise);
           end else if (port_wait > 4000) begin
             error($sformatf("register access to %04h not acknowledged", port_access.address));
             vif.reg_req = 1'b0;
@@ -823,9 +830,19 @@ package ipe_tb_env_pkg;
           end
         end
         // An acknowledge that falls while the request is held was withdrawn by a core reset, and the
-        // access waits for the acknowledge of its replay.
+        // access waits for the acknowledge of its replay. A fixed hold counts on regardless, since the
+        // requester already had its acknowledge, and a drop with reg_ack low ends the access there.
         PORT_HOLD: begin
-          if (!ack) begin
+          if (port_access.fixed_hold) begin
+            hold_left--;
+            if (hold_left == 0) begin
+              drop_request();
+              if (!ack) begin
+                end_access();
+                start_at_once = 1;
+              end
+            end
+          end else if (!ack) begin
             port_state = PORT_WAIT_ACK;
             port_wait = 0;
           end else begin
@@ -835,14 +852,39 @@ package ipe_tb_env_pkg;
           end
         end
         default: begin
-          if (!ack) begin
-            port_access.done = 1;
-            port_access.done_cycle = cycle;
-            port_access = null;
-            port_state = PORT_IDLE;
-          end
+          if (!ack)
+            end_access();
         end
       endcase
+    endfunction
+
+    // The first reg_clk edge that sees a request cannot answer it yet, so an acknowledge seen in the tick
+    // after the request rose, or one already high before, belongs to an earlier access.
+    function void take_ack(bit ack_rise);
+      if (port_access.ack_rises == 0 && (!ack_rise || port_wait < 2))
+        error($sformatf("%s of %04h taken with a reg_ack that rose before its request was seen",
+                        access_kind(port_access), port_access.address));
+      port_access.read_data = vif.reg_rdata;
+      port_access.ack_cycle = cycle;
+      port_access.ack_rises++;
+      hold_left = port_access.hold;
+      if (hold_left > 0)
+        port_state = PORT_HOLD;
+      else
+        drop_request();
+    endfunction
+
+    function string access_kind(RegisterAccess access);
+      if (access.write)
+        return "write";
+      return "read";
+    endfunction
+
+    function void end_access();
+      port_access.done = 1;
+      port_access.done_cycle = cycle;
+      port_access = null;
+      port_state = PORT_IDLE;
     endfunction
 
     function void drop_request();

@@ -1579,6 +1579,140 @@ package ipe_tb_tests_pkg;
           env.expect_read(address + 1, word[63:32], "abandoned HASH write, half 1");
         end
       end
+
+      env.note("CASE ack after a dropped replay: reg_req dropped on the requester's count across a core reset, the next access at once");
+      dropped_replay();
+    endtask
+
+    // A read acknowledged before a core reset, whose requester drops reg_req a fixed count of reg_clk cycles
+    // after that acknowledge. Each count from inside the reset to well past the replay's acknowledge is taken,
+    // so that some drop meets the replay's acknowledge as it crosses. The next access follows at once.
+    task dropped_replay();
+      logic [31:0] scratch;
+      logic [15:0] address;
+      logic [63:0] word;
+      int replay;
+      int bank;
+      int index;
+      int count;
+      real after;
+      real earliest;
+      real latest;
+
+      // SCRATCH
+      wait_ready();
+      scratch = $urandom;
+      env.reg_write(REG_SCRATCH, scratch);
+      replay_delay(REG_SCRATCH, replay);
+      scratch = $urandom;
+      env.reg_write(REG_SCRATCH, scratch);
+      count = 0;
+      for (int delay = 1; delay <= replay + 24; delay++)
+        for (int write_first = 0; write_first < 2; write_first++) begin
+          drop_and_follow(REG_SCRATCH, scratch, delay, write_first, scratch, after);
+          if (count == 0)
+            earliest = after;
+          latest = after;
+          count++;
+        end
+      env.note($sformatf("SCRATCH: replay acknowledged %0d cycles after the first, %0d drops from %0.1f to %0.1f ns after core_rst_n rose",
+                         replay, count, earliest, latest));
+
+      // DEFINITION, whose replay waits for the bank's clearing
+      bank = $urandom_range(0, 3);
+      index = $urandom_range(0, 127);
+      address = env.bank_address(bank, BANK_DEFINITION + index * 2);
+      wait_ready();
+      env.write_definition(bank, index, random_outright());
+      replay_delay(address, replay);
+      count = 0;
+      for (int delay = (replay > 6) ? replay - 6 : 1; delay <= replay + 6; delay++)
+        for (int write_first = 0; write_first < 2; write_first++) begin
+          do
+            word = random_outright();
+          while (word[31:0] == 0);
+          env.write_definition(bank, index, word);
+          drop_and_follow(address, word[31:0], delay, write_first, scratch, after);
+          if (count == 0)
+            earliest = after;
+          latest = after;
+          count++;
+        end
+      env.note($sformatf("DEFINITION bank %0d index %0d: replay acknowledged %0d cycles after the first, %0d drops from %0.1f to %0.1f ns after core_rst_n rose",
+                         bank, index, replay, count, earliest, latest));
+      wait_ready();
+      env.expect_read(REG_SCRATCH, scratch, "SCRATCH after the dropped replays");
+    endtask
+
+    // reg_clk cycles from the first acknowledge of a held read to that of its replay after a core reset
+    task replay_delay(logic [15:0] address, output int cycles);
+      RegisterAccess probe;
+      longint first;
+
+      probe = new(0, address, '0);
+      probe.hold = 8;
+      env.post(probe);
+      while (probe.ack_rises == 0 && !probe.done)
+        @(negedge env.vif.core_clk);
+      first = probe.ack_cycle;
+      pulse_core_reset();
+      env.finish_access(probe);
+      cycles = int'((probe.ack_cycle - first) * core_period / reg_period);
+      if (probe.abandoned || probe.ack_rises != 2 || cycles < 2)
+        env.error($sformatf("held read of %04h across a core reset: %0d acknowledges, %0d cycles apart",
+                            address, probe.ack_rises, cycles));
+    endtask
+
+    // The held read takes its data from its first acknowledge. An ID read and a SCRATCH write follow in
+    // either order, and each must run and have its own acknowledge.
+    task drop_and_follow(logic [15:0] address, logic [31:0] expected, int delay, bit write_first,
+                         inout logic [31:0] scratch, output real after);
+      RegisterAccess held;
+      RegisterAccess id_read;
+      RegisterAccess write;
+      logic [31:0] value;
+      logic [31:0] data;
+
+      value = $urandom;
+      held = new(0, address, '0);
+      held.hold = delay;
+      held.fixed_hold = 1;
+      id_read = new(0, REG_ID, '0);
+      write = new(1, REG_SCRATCH, value);
+      env.post(held);
+      if (write_first) begin
+        env.post(write);
+        env.post(id_read);
+      end else begin
+        env.post(id_read);
+        env.post(write);
+      end
+
+      while (held.ack_rises == 0 && !held.done)
+        @(negedge env.vif.core_clk);
+      pulse_core_reset();
+      env.finish_access(held);
+      env.finish_access(id_read);
+      env.finish_access(write);
+      after = held.drop_time - core_reset_time - 8 * core_period;
+
+      if (held.abandoned || held.read_data != expected)
+        env.error($sformatf("read of %04h dropped %0d cycles after its acknowledge returned %08h, expected %08h",
+                            address, delay, held.read_data, expected));
+      if (id_read.abandoned)
+        env.error($sformatf("ID read after a drop %0d cycles after the acknowledge of %04h abandoned", delay,
+                            address));
+      else if (id_read.read_data != ID_VALUE)
+        env.error($sformatf("ID read after a drop %0d cycles after the acknowledge of %04h returned %08h", delay,
+                            address, id_read.read_data));
+      if (write.abandoned)
+        env.error($sformatf("SCRATCH write after a drop %0d cycles after the acknowledge of %04h abandoned",
+                            delay, address));
+      env.reg_read(REG_SCRATCH, data);
+      if (data != value)
+        env.error($sformatf("SCRATCH write after a drop %0d cycles after the acknowledge of %04h reads %08h, wrote %08h",
+                            delay, address, data, value));
+      scratch = data;
     endtask
 
     // Half 0 has bit 0, the valid bit, clear, so the word is an invalid entry that no lookup hits.
