@@ -490,7 +490,10 @@ minimum reset always contains, and rises again when the access is
 executed again. If the requester had already dropped ``reg_req``, the access
 is complete and nothing is repeated. If ``reg_ack`` rose before the reset and
 the requester drops ``reg_req`` before ``core_rst_n`` rises, the access is not
-executed again. Read data taken with an acknowledge is always correct for its
+executed again. A requester that drops ``reg_req`` later, while ``reg_ack`` is
+low, gets no further acknowledge for that access and may raise its next
+request at once, since ``reg_ack`` rises only at an edge where ``reg_req`` is
+high. Read data taken with an acknowledge is always correct for its
 access. ``reg_ack`` and ``reg_rdata`` change only at reg_clk rising edges,
 during either reset as well.
 

@@ -158,7 +158,9 @@ of the two resets:
 
 * The reg side starts an access only while its synchronized acknowledge is
   low. It loads the read data and raises ``reg_ack`` in the cycle in which its
-  synchronized acknowledge first reads high.
+  synchronized acknowledge first reads high, if ``reg_req`` is still high at
+  that edge. A requester that had its acknowledge before a core reset may drop
+  ``reg_req`` at any time, and the replay's acknowledge then goes to no one.
 * After it drops its request, the reg side waits two cycles before it checks
   the acknowledge. An acknowledge that the core side raised just before it saw
   the request fall has then passed the synchronizer and is waited out.
