@@ -131,7 +131,7 @@ r35    ipe_top      sign-off run    +34.0     0         +7.8        0          0
 r35    ipe_top      revision B      n/a       n/a       n/a         n/a        n/a    n/a         ECO script stopped
 r35    all          flat timing     +12.6     0         +1.4        n/a        n/a    n/a         both modes, revision A
 r35    all          own checks      n/a       n/a       n/a         n/a        n/a    n/a         all pass
-r36    ipe_top      last clock pass +13.1     0         +5.1        0          0      n/a         repeater input moved up
+r36    ipe_top      clock pass      +13.1     0         +5.1        0          0      n/a         repeater input moved up
 r36    ipe_bank     sign-off run    +11.8     0         +9.6        0          0      5,039       GDS streamed again
 r36    ipe_decoder  sign-off run    +6.6      0         +9.0        0          0      4,577       GDS streamed again
 r36    ipe_top      sign-off run    +13.1     0         +3.9        0          0      2,761       signed off, new RTL
@@ -139,9 +139,16 @@ r36    ipe_top      revision B      n/a       n/a       n/a         n/a        0
 r36    all          flat timing     +12.6     0         -3.8        n/a        n/a    n/a         FAIL: hold, decoder to top
 r36    all          own checks      n/a       n/a       n/a         n/a        n/a    n/a         layout, spares, scan pass
 r36    all          revision B      +12.6     0         -3.9        n/a        n/a    n/a         flat FAIL; layers, spares pass
+r37    ipe_bank     sign-off run    +11.8     0         +9.6        0          0      5,039       same figures as r35
+r37    ipe_decoder  sign-off run    +6.6      0         +9.0        0          0      4,577       same figures as r35
+r37    ipe_bank     revision B      +11.8     0         +9.6        0          0      5,039       frozen 7/7, 43 nets
+r37    ipe_top      global route    -58.7     -124.7    +6.3        0          n/a    n/a         acknowledge fix
+r37    ipe_top      detailed route  -145.5    -592.4    -22.8       0          0      n/a         early gated capture clock
+r37    ipe_top      fix             -81.8     -163.3    +1.3        0          0      n/a         repeater on access_addr[14]
+r37    ipe_top      last hold pass  n/a       n/a       n/a         n/a        62     n/a         ECO route diverged; stopped
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a
-picture of each level's final layout (the bank's from r34, the decoder's from r35, the top's from r36) and of the bank and the top at
+picture of each level's final layout (the bank's from r34, the decoder's from r35, the top's from r36, the last finished top) and of the bank and the top at
 global route (r13, r14), drawn from each level's DEF by
 ``scripts/layout_image.py``.

@@ -12,25 +12,26 @@ four copies of the bank partition `ipe_bank`.
 
 ## Targets and results
 
-Every figure here comes from r35 and r36, with their records in
-`runs/r35_record.rst` and `runs/r36_record.rst`. r35 built every level from
-an empty build folder at commit `8d4574c` (the RTL with the register-port
-change of commit `8b6f20d`, see below); r36 made the top's stages again from
-its timing ECO on, with the fixes of commits `f46b8c4`, `feffed4` and
-`bc08f5f`, then revision B's top, each level's `signoff run` with `--record`
-(they wrote `runs/signoff.csv`; revision B's top's run had not ended when
-this was committed), flat timing and the own checks. On this RTL the bank,
-the decoder, the top and revision B's bank are signed off; flat timing
-misses hold at FF by 3.8 ps on one path from the decoder into the top, and
-revision B's top's run is open (see What is open). Sign-off figures are from `signoff
-run` on its own extraction (SS and FF with 5% OCV, 32 ps of setup and 8 ps
-of hold uncertainty). SRAM timing and power rest on typical-only views and
-are estimates.
+The figures come from r35, r36 and r37, with their records in
+`runs/r35_record.rst`, `runs/r36_record.rst` and `runs/r37_record.rst`.
+r37 built every level at commit `56c9d4a` from an empty build folder, on the
+current RTL, whose register port takes an acknowledge only while `reg_req`
+is high (commit `e13f1a0`, see below). In r37 the bank, the decoder and
+revision B's bank are signed off again with the same figures as in r35
+(their RTL did not change), but the top's layout did not finish (see Open,
+below). The last finished layout of the top is r36's, of commit `5ff4ab3`
+and the RTL of commit `8b6f20d`, before the register port's fix: that top
+was signed off, its flat timing missed hold at FF by 3.8 ps, and its
+revision B's run never ended. Its databases are not kept. So on the current
+RTL neither revision's top is laid out or signed off. Sign-off figures are
+from `signoff run` on its own extraction (SS and FF with 5% OCV, 32 ps of
+setup and 8 ps of hold uncertainty). SRAM timing and power rest on
+typical-only views and are estimates.
 
-| Target | Required | Revision A (r35, top r36) | Revision B (r35, top r36) |
+| Target | Required | Revision A (partitions r37; top r36, RTL before `e13f1a0`) | Revision B (bank r37; top not signed off since r34) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | PASS: bank and decoder (28 checks each, r36's runs), top (29 checks, r36) | PASS: bank (29 checks, r35); decoder as A; top built (r36), its run not ended when this was committed |
-| core_clk | 937.5 MHz (1.0667 ns) at SS, hold at FF | bank +11.8 / +9.6 ps, decoder +6.6 / +9.0 ps, top +13.1 / +3.9 ps; flat (r36): setup +12.6 ps at SS, hold +27.7 ps at SS and -3.8 ps at FF (FAIL, func and shift) | bank +11.8 / +9.6 ps; top: its run not ended; flat (r36): hold -3.9 ps at FF (FAIL) |
+| Sign-off | SIGNOFF PASS at every level | PASS: bank and decoder (28 checks each, r37); top: PASS in r36 (29 checks) on the RTL before `e13f1a0`, not laid out on the current RTL | PASS: bank (29 checks, r37); decoder as A; top: not signed off on the RTL of `8b6f20d` or later |
+| core_clk | 937.5 MHz (1.0667 ns) at SS, hold at FF | bank +11.8 / +9.6 ps, decoder +6.6 / +9.0 ps (r37); top (r36) +13.1 / +3.9 ps; flat (r36): setup +12.6 ps at SS, hold +27.7 ps at SS and -3.8 ps at FF (FAIL, func and shift) | bank +11.8 / +9.6 ps (r37); flat (r36): hold -3.9 ps at FF (FAIL) |
 | Metal only | no cell added, removed, resized or moved; base layers as A | n/a | bank 0, 0, 0, 0, 43 nets rerouted (goal 82); top: 33 changed nets routed in 3 rounds (r36), its frozen check not yet read; layer comparison (r36): nothing differs below M1 at any level |
 | Latency, last beat to first result | at most 22 cycles | 20 cycles | 20 cycles |
 | Entry rate through the merge | at least 0.98 per cycle | 1.000 | 1.000 |
@@ -41,11 +42,11 @@ are estimates.
 | Utilization | bank 52%, decoder 54% | after placement with spares: bank 52.5%, decoder 54.6% | as A |
 | Spares | at least 2% of each level's cells, on clock and scan | bank 965 (2.85%), decoder 957 (2.83%), top 427 (2.51%, r36); the bank's lane cluster 6.7 um from its anchors | left after the changes (r36): bank 957 (2.82%), top 412 (2.42%) |
 | Static IR drop | 1.5% per level (3% in all) | bank 0.75%, decoder 0.24%, top 1.11% | bank 0.75% |
-| Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | port registers: bank 25.0 ps, decoder 49.5 ps, top 46.6 ps (both pending, sign-off bar 53.3 ps); clock-pin slew at TT: bank 24.9, decoder 28.1, top 45.8 ps | port registers: bank 25.0 ps |
+| Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | port registers: bank 25.0 ps, decoder 49.5 ps (r35 and r37), top 46.6 ps (r36) (both misses listed in `signoff/pending`, sign-off bar 53.3 ps); clock-pin slew at TT: bank 24.9, decoder 28.1, top 45.8 ps | port registers: bank 25.0 ps |
 | Outline | top 2:1, channels at most 12 um; die area at most bank 13,120, decoder 13,500, top 90,500 um2 | top 423.36 x 211.68 um (89,617 um2), channels 10.8 um; bank 136.73 x 95.04 (12,995 um2), decoder 63.94 x 208.98 (13,361 um2) | as A (frozen outline) |
 | Mutants | 26 of 30, 14 of 20 | passes at every level (decoder 28 of 30 and 19 of 20) | bank passes |
 | Scan shift | every chain, near 1,000 flops, one clock | final netlists flushed: bank 7 chains of 969 to 975, decoder 5 of 1,042, top 3 (1,566, 93 on `reg_clk`, 1,566) | not run on revision B |
-| Reset | no control output unknown after reset | none in the four-state RTL simulation | not run on revision B's RTL |
+| Reset | no control output unknown after reset | none in the four-state RTL simulation (r37, current RTL) | not run on revision B's RTL |
 | Coverage | 90% of lines and branches | passes at every level | bank passes |
 | Macros | 40 at two lanes | 32 at one lane (7 a bank, 4 in the decoder) | as A |
 
@@ -79,12 +80,10 @@ level, scan with chains reordered by clock leaf and a buffer tree on
 the release bars), and main's build r34 (commit `fe0460c`, the RTL before
 the register-port change): both revisions built by make from an empty build
 folder, a whole sign-off run of each level made with `--record`, flat timing
-of the hierarchy and every own check passed. On the current RTL the
-bank and the decoder (r35's layouts, signed off again in r36), the top
-(r36, SIGNOFF PASS, 29 checks) and revision B's bank (r35) are signed off;
-the reset simulation (r35), layout check, spares check and scan flush (r36)
-pass; flat timing (r36) meets setup but misses hold at FF by 3.8 ps, and
-revision B's top's run had not ended when this was committed.
+of the hierarchy and every own check passed. On the current RTL the bank,
+the decoder and revision B's bank are signed off (r37), and the bench, its
+coverage and mutants and the four-state reset simulation pass (r37). The
+top of the current RTL is not laid out (see Open, below).
 
 On the RTL before commit `8b6f20d`, revision A was signed off at every level in r34: SIGNOFF PASS at the bank,
 the decoder and the top, and flat timing over every level's netlist and
@@ -126,11 +125,11 @@ a keep-out over the violation for the next rounds. The top's change takes a
 spare buffer at the source end of each new wire longer than 60 um, and cuts
 a wire longer than 120 um into equal parts, each driven by the free spare
 buffer nearest its start. On the current RTL revision B's bank is signed
-off in r35 (SIGNOFF PASS, 29 checks, 0 cells added, removed, resized or
-moved, 43 nets rerouted against the goal of 82); its top was built in r36
-(33 changed nets, routed in 3 rounds) and its sign-off run had not ended
-when this was committed. On the RTL
-before it, revision B was signed off at both changed levels in r34: the bank (SIGNOFF PASS, 29 checks, 0 cells added, removed, resized
+off in r37 (SIGNOFF PASS, 29 checks, 0 cells added, removed, resized or
+moved, 43 nets rerouted against the goal of 82); its top waits for revision
+A's top. On the RTL of commit `8b6f20d` revision B's top was built in r36
+(33 changed nets, routed in 3 rounds), and its sign-off run never ended. On
+the RTL before `8b6f20d`, revision B was signed off at both changed levels in r34: the bank (SIGNOFF PASS, 29 checks, 0 cells added, removed, resized
 or moved, 43 nets rerouted against the goal of 82) and the top (SIGNOFF
 PASS, 30 checks, setup +27.3 ps, hold +5.5 ps, 0 cells added, removed,
 resized or moved, 39 nets rerouted in 4 rounds against the goal of 64),
@@ -155,29 +154,53 @@ fell, between reg_clk edges), and the S2 case's exact half-0 read, fail on
 the RTL before it. The decoder's HASH staging register now keeps no reset,
 and `reg_ack`'s gate is the reg_clk flop `engine_settled[1]` alone, which
 either reset clears at the next reg_clk edge. r35 laid every level out
-again on it (see above); the top's sign-off run passed its bench with these
-cases (14 runs) and its gate simulations.
+again on it; the top's sign-off run passed its bench with these cases (14
+runs) and its gate simulations.
+
+Commit `e13f1a0` changes the register port again: `reg_ack` rises, and the
+reg side takes read data, only at an edge where `reg_req` is high. Before
+it, a requester that had its acknowledge before a core reset and dropped
+`reg_req` just as the replay's acknowledge crossed saw `reg_ack` rise for one
+cycle after the drop, and its next access took that acknowledge and the
+replay's read data: an ID read returned the SCRATCH value, and a write was
+acknowledged and never done. The testbench case "ack after a dropped
+replay" in the resets run sweeps the drop over every reg_clk cycle around
+the replay of a SCRATCH read and of a DEFINITION read, with an ID read and
+a SCRATCH write next in both orders, and the bench's monitor reports any
+`reg_ack` that rises while `reg_req` is low. On the RTL before `e13f1a0` the
+resets run fails with 12 errors in both revisions; on `e13f1a0` the bench
+passes in both (record r37).
+
+Register access across both resets: the core side takes no request during a
+core reset and until the 20th core_clk edge after its release, so an access
+whose request is withdrawn in that time, by `reg_req` falling or by a
+register reset, can be lost. This is a limit of the design, stated in the
+interface (Core reset, Register reset and the outcomes table), the
+specification (Register-port crossing) and the integration notes (Resets).
 
 Open:
 
-- Flat timing of r36 misses hold at FF by 3.8 ps (TNS -10.7 ps, func and
-  shift alike) from `u_decoder/u_lookup.head[19]` into
-  `u_distributor.bank_ent_qty[16]`, a top register whose clock, behind clock
-  gate `_14208_`, arrives 358 ps after the edge against the decoder's 275 ps.
-  The top's own run, which times the decoder by its derated views, reads
-  +3.9 ps on its worst hold; flat timing reads 7.7 ps less. The top's hold
-  passes repair to 5 ps on the views, which does not cover that. Until a
-  hold buffer on that D closes it, the flat check stays failed (record r36).
-- Revision B's top of r36 (built on the signed-off top, 33 changed nets in 3
-  rounds) had its sign-off run going when this was committed. Its spares
-  left (412, 2.42%) and the layer comparison (nothing differs below M1)
-  pass; revision B's flat timing misses hold at FF by 3.9 ps on the same
-  path as revision A's. Until its run passes, revision B's signed-off top
-  is r34's, of the RTL before commit `8b6f20d`.
+- The top of the current RTL is not laid out, in either revision. r37's
+  top (record r37) read -58.7 ps of setup at SS after global route and
+  -145.5 ps after detailed route, where the result merge's
+  `g_skid[0].u_skid.entry[72]`, behind clock gate `_14150_`, took its clock
+  at 375.7 ps against 461.6 ps on the estimated wires. The fix's edits took
+  it to +9.0 ps on estimated wires and its whole route to -81.8 ps, on
+  paths from `u_register_port.access_addr[14]`, whose clock the fix had put
+  behind a clock-pin repeater (616.3 ps against a mean of 467.8 ps). The last
+  hold pass's route of its changed nets then diverged (8, 15, 23, 40 and 62
+  violations on changed nets in five rounds, corner spacing on M2 to M4) and
+  was stopped. The stages from the timing ECO on must be made again.
+- Flat timing misses hold at FF on the last finished top (r36): -3.8 ps from
+  `u_decoder/u_lookup.head[19]` into `u_distributor.bank_ent_qty[16]`,
+  7.7 ps less than the top's own run read on the decoder's derated view. The
+  top's last clock pass now repairs hold with that view derated early to
+  0.80 (commit `a39d04d`); no finished layout has it yet.
 - The top's port registers lie 46.6 ps from the mean against the
   specification's 30 ps (r36; 38.3 ps in r34, 36.2 ps in r31 and r32), and
-  the decoder's 49.5 ps (r35; 48.1 ps before); the sign-off bar of 53.3 ps passes at both. Each
-  has its attempts in `signoff/pending`.
+  the decoder's 49.5 ps at SS (r35 and r37, past the 48.1 ps of r26 and
+  r27); the sign-off bar of 53.3 ps passes at both. Each is listed as a miss,
+  with its attempts, in `signoff/pending`.
 - Main's build r34 has not had its release runs: they compare each run's
   figures with `runs/signoff.csv`, which r34's runs wrote, so they come in a
   make of the commit that holds that file, and revision B's top of r34
