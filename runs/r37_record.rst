@@ -140,7 +140,16 @@ clock arrived at 616.3 ps against a mean of 467.8 ps; the data path is
 SLVT throughout, most of it a chain of wire buffers from the register strip
 at y = 201 um to the read mux at y = 127 um, with four hold buffers. The
 last clock pass, which moves such a repeater's input up its branch, comes
-after the last hold and setup passes and was not reached.
+after the last hold and setup passes and was not reached. By its estimate
+(the register's arrival less the fall in its driver's output arrival), read
+off the fix's output with the last hold pass's extraction, moving the
+repeater's input from ``wire3503``'s net (565.6 ps) to the net of
+``clkbuf_0__08012_`` (439.3 ps) puts the register at 490.0 ps, +22.2 ps from
+the mean at SS, within the pass's 25 ps target (FF was not read), and takes
+126 ps off the
+launch of both failing paths. So the move belongs before the setup that it
+decides, in the fix's edits or in a clock pass ahead of the last hold pass.
+This was read from the reports, not run.
 
 The last hold pass (``fix_last.tcl``) split two nets for slew and added two
 hold buffers (10 changed nets), and its route of the changed nets did not

@@ -190,7 +190,11 @@ Open:
   behind a clock-pin repeater (616.3 ps against a mean of 467.8 ps). The last
   hold pass's route of its changed nets then diverged (8, 15, 23, 40 and 62
   violations on changed nets in five rounds, corner spacing on M2 to M4) and
-  was stopped. The stages from the timing ECO on must be made again.
+  was stopped. The stages from the timing ECO on must be made again. The
+  last clock pass, which comes after the hold and setup passes, would by
+  its own estimate move that repeater's input to a net 126 ps earlier and
+  put the register +22.2 ps from the mean at SS; the move belongs ahead of the
+  setup that it decides (record r37, read from the reports, not run).
 - Flat timing misses hold at FF on the last finished top (r36): -3.8 ps from
   `u_decoder/u_lookup.head[19]` into `u_distributor.bank_ent_qty[16]`,
   7.7 ps less than the top's own run read on the decoder's derated view. The
