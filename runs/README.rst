@@ -146,6 +146,7 @@ r37    ipe_top      global route    -58.7     -124.7    +6.3        0          n
 r37    ipe_top      detailed route  -145.5    -592.4    -22.8       0          0      n/a         early gated capture clock
 r37    ipe_top      fix             -81.8     -163.3    +1.3        0          0      n/a         repeater on access_addr[14]
 r37    ipe_top      last hold pass  n/a       n/a       n/a         n/a        62     n/a         ECO route diverged; stopped
+r37    ipe_top      clock (trial)   -114.9    n/a       n/a         0          0      n/a         repeater inputs moved: worse
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a

@@ -147,9 +147,22 @@ repeater's input from ``wire3503``'s net (565.6 ps) to the net of
 ``clkbuf_0__08012_`` (439.3 ps) puts the register at 490.0 ps, +22.2 ps from
 the mean at SS, within the pass's 25 ps target (FF was not read), and takes
 126 ps off the
-launch of both failing paths. So the move belongs before the setup that it
-decides, in the fix's edits or in a clock pass ahead of the last hold pass.
-This was read from the reports, not run.
+launch of both failing paths. A trial then ran the last clock pass (``flow/ipe_top/clock_last.tcl``
+through ``scripts/eco_route.sh``, 4 threads) on a copy of the fix's output,
+outside the build folder. It moved the input of three repeaters, those of
+``access_addr[14]``, ``[4]`` and ``[5]``, all on ``net3497``, to
+``clknet_0__08012_`` (estimated -12.5 / -10.8 ps from the mean for
+``access_addr[14]``), and its route of the changed nets ended clean after 4
+rounds. Extracted again, the trial read -114.9 ps at SS on the same path,
+worse than before: the repeater stays where the fix put it, halfway along
+the register's clock wire, so its input now hangs on a long new wire from
+``clkbuf_0__08012_``, and it takes 206.6 ps in place of 47.2 ps. The
+pass's estimate keeps the repeater's own wire and counts no new wire to its
+input, which held for r36's chain of one-load delay buffers beside the
+repeater, but not for a tree buffer far away. The cause to mend is the
+clock wire of the register port's access registers behind clock gate
+``_14134_``: the fix hung three of them on repeaters, and no move of the
+repeater's input alone brings them back.
 
 The last hold pass (``fix_last.tcl``) split two nets for slew and added two
 hold buffers (10 changed nets), and its route of the changed nets did not

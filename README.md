@@ -190,11 +190,12 @@ Open:
   behind a clock-pin repeater (616.3 ps against a mean of 467.8 ps). The last
   hold pass's route of its changed nets then diverged (8, 15, 23, 40 and 62
   violations on changed nets in five rounds, corner spacing on M2 to M4) and
-  was stopped. The stages from the timing ECO on must be made again. The
-  last clock pass, which comes after the hold and setup passes, would by
-  its own estimate move that repeater's input to a net 126 ps earlier and
-  put the register +22.2 ps from the mean at SS; the move belongs ahead of the
-  setup that it decides (record r37, read from the reports, not run).
+  was stopped. The stages from the timing ECO on must be made again. A
+  trial of the last clock pass on the fix's output moved that repeater's
+  input up its branch and read -114.9 ps after its route, since the
+  repeater then hangs on a long new wire (record r37), so the clock wire of
+  the register port's access registers behind clock gate `_14134_` is what
+  must be mended.
 - Flat timing misses hold at FF on the last finished top (r36): -3.8 ps from
   `u_decoder/u_lookup.head[19]` into `u_distributor.bank_ent_qty[16]`,
   7.7 ps less than the top's own run read on the decoder's derated view. The
