@@ -162,7 +162,11 @@ input, which held for r36's chain of one-load delay buffers beside the
 repeater, but not for a tree buffer far away. The cause to mend is the
 clock wire of the register port's access registers behind clock gate
 ``_14134_``: the fix hung three of them on repeaters, and no move of the
-repeater's input alone brings them back.
+repeater's input alone brings them back. The gate and its root buffer
+stand mid-die at (176.4, 103.7) um, and the access registers along the
+north edge at y = 176 to 206 um. ``wire3503`` at (230.3, 176.3) um drives 15
+of them on ``net3497``, and the three repeaters stand together at
+(230.3, 190) um, each about 16 um from its register.
 
 The last hold pass (``fix_last.tcl``) split two nets for slew and added two
 hold buffers (10 changed nets), and its route of the changed nets did not
