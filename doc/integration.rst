@@ -212,7 +212,7 @@ The two resets may be released in any order and may overlap in any way. No
 order is needed, because the register-port crossing keeps each access correct
 under any mix of the two (see Hurunui-IPE specification, Resets), except that
 an access whose request is withdrawn during a core reset or in the 21
-core_clk cycles after it is lost (see Hurunui-IPE interface, Core reset). The
+core_clk cycles after it can be lost (see Hurunui-IPE interface, Core reset). The
 constraints bound only the path inside the engine from each reset pin to its
 synchronizers (last column), and the chip can drive the resets without any
 timing relation to the clocks. In r27 the recovery check at the core
