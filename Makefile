@@ -128,6 +128,11 @@ FIX_ROUTE_ALL_ipe_top := 1
 # routes again the nets of the violations that its detailed route left, and
 # runs only when the route's report lists any.
 FIX_LAST_ON_VIOLATIONS_ipe_bank := 1
+# The top's last hold pass routed its 10 changed nets in r37 with 8, 15, 23,
+# 40 and 62 violations in rounds 1 to 5, corner spacing on M2 to M4 between
+# changed and held nets, as revision B's top did before its route took
+# keep-outs (eco/revb.mk). It routes with the same keep-outs and rounds.
+FIX_LAST_ROUTE_ENV_ipe_top := ECO_ROUNDS=24 ECO_KEEPOUT_ROUNDS=10
 FIX_IN = $(if $(wildcard flow/$(1)/hooks/fix_*.tcl),$(wildcard flow/$(1)/hooks/fix_*.tcl) $(ECO_ROUTE))
 
 build/%/eco.sum: FORCE build/%/5_route.odb
@@ -140,7 +145,7 @@ build/%/5_2_eco.odb: build/%/eco.sum
 	$(if $(wildcard flow/$*/hooks/fix_edits.tcl),BLOCK=$* ECO_ROUTE_ALL=$(FIX_ROUTE_ALL_$*) ECO_FROM=build/$*/5_2_eco.odb ECO_SCRIPT=flow/$*/hooks/fix_edits.tcl ECO_DIR=build/$*/fix \
 	  ECO_OUT=build/$*/5_2_eco.odb scripts/eco_route.sh > build/$*/fix.log 2>&1 || (tail -20 build/$*/fix.log; exit 1))
 	$(if $(wildcard flow/$*/hooks/fix_last.tcl),$(if $(FIX_LAST_ON_VIOLATIONS_$*),test ! -s build/$*/reports/5_route.drc.rpt || )BLOCK=$* \
-	  ECO_FROM=build/$*/5_2_eco.odb ECO_SCRIPT=flow/$*/hooks/fix_last.tcl \
+	  $(FIX_LAST_ROUTE_ENV_$*) ECO_FROM=build/$*/5_2_eco.odb ECO_SCRIPT=flow/$*/hooks/fix_last.tcl \
 	  ECO_DIR=build/$*/fix_last ECO_OUT=build/$*/5_2_eco.odb scripts/eco_route.sh > build/$*/fix_last.log 2>&1 \
 	  || (tail -20 build/$*/fix_last.log; exit 1))
 

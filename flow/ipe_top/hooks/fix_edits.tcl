@@ -173,6 +173,7 @@ puts "port registers moved $moved"
 set clock_pin_slew_limit 45.0
 set repeated 0
 set rehung 0
+set upsized {}
 foreach name [lsort [dict keys $arrival]] {
   set inst [$block findInst $name]
   set clock_pin [$inst findITerm CLK]
@@ -215,6 +216,34 @@ foreach name [lsort [dict keys $arrival]] {
   set driver [$old_net getFirstOutput]
   if {$driver eq "NULL"} { error "fix: clock net [$old_net getName] of $name has no driver" }
   lassign [inst_centre [$driver getInst]] dx dy
+  # A register within port_clock_reach of its net's driver has no long wire:
+  # its slew is the driver's, which drives the whole net. A repeater there
+  # only adds its own delay. In r37 the fix hung three access registers of
+  # the register port, 30 um from wire3503 (which drove 15 registers), on
+  # repeaters, and their clock arrived 148 ps after the mean at SS, 50 ps
+  # later than the net's other registers; the launches from them missed
+  # setup by 81.8 ps after the whole route. Such a net's buffer takes the
+  # next size of the tree's buffers instead, until the pin's slew is within
+  # the limit, and every register of the net arrives earlier.
+  set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($unit)}]
+  set driver_inst [$driver getInst]
+  set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  if {$distance <= $port_clock_reach && [lsearch -exact $sizes [[$driver_inst getMaster] getName]] >= 0} {
+    set from [[$driver_inst getMaster] getName]
+    while {$slew > $clock_pin_slew_limit} {
+      set size [lsearch -exact $sizes [[$driver_inst getMaster] getName]]
+      if {$size < 0 || $size == [llength $sizes] - 1} break
+      $driver_inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} { error "fix: no slew at $name/CLK" }
+    }
+    if {[[$driver_inst getMaster] getName] ne $from} {
+      dict set upsized [$driver_inst getName] 1
+      puts [format "register %s, %.1f um from its net's driver %s: driver %s to %s, clock-pin slew now %.1f ps" \
+        $name $distance [$driver_inst getName] $from [[$driver_inst getMaster] getName] $slew]
+    }
+    if {$slew <= $clock_pin_slew_limit} continue
+  }
   set repeater_name clock_pin_repeater_$repeated
   if {[$block findInst $repeater_name] ne "NULL" || [$block findNet $repeater_name] ne "NULL"} {
     error "fix: $repeater_name exists already"
@@ -236,7 +265,7 @@ foreach name [lsort [dict keys $arrival]] {
     [expr {$mx / double($unit)}] [expr {$my / double($unit)}] \
     [expr {(abs($dx - $x) + abs($dy - $y)) / double($unit)}] [[$driver getInst] getName]]
 }
-puts "registers moved for clock-pin slew $rehung, repeated $repeated"
+puts "registers moved for clock-pin slew $rehung, clock drivers upsized [dict size $upsized], repeated $repeated"
 
 # Buffers of the tree left with no load, a leaf's delay buffers too
 set removed 0
