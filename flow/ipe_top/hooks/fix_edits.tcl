@@ -173,7 +173,8 @@ puts "port registers moved $moved"
 set clock_pin_slew_limit 45.0
 set repeated 0
 set rehung 0
-set upsized {}
+set centred {}
+set clock_leaf_reach 30.0
 foreach name [lsort [dict keys $arrival]] {
   set inst [$block findInst $name]
   set clock_pin [$inst findITerm CLK]
@@ -182,6 +183,7 @@ foreach name [lsort [dict keys $arrival]] {
   set slew [get_property $pin slew_max]
   if {![string is double -strict $slew]} { error "fix: no slew at $name/CLK" }
   if {$slew <= $clock_pin_slew_limit} continue
+  if {[dict exists $centred [[$clock_pin getNet] getName]]} continue
   lassign [dict get $arrival $name] slow fast
   set old_net [$clock_pin getNet]
   set source [gating_source $old_net]
@@ -216,33 +218,45 @@ foreach name [lsort [dict keys $arrival]] {
   set driver [$old_net getFirstOutput]
   if {$driver eq "NULL"} { error "fix: clock net [$old_net getName] of $name has no driver" }
   lassign [inst_centre [$driver getInst]] dx dy
-  # A register within port_clock_reach of its net's driver has no long wire:
-  # its slew is the driver's, which drives the whole net. A repeater there
-  # only adds its own delay. In r37 the fix hung three access registers of
-  # the register port, 30 um from wire3503 (which drove 15 registers), on
-  # repeaters, and their clock arrived 148 ps after the mean at SS, 50 ps
-  # later than the net's other registers; the launches from them missed
-  # setup by 81.8 ps after the whole route. Such a net's buffer takes the
-  # next size of the tree's buffers instead, until the pin's slew is within
-  # the limit, and every register of the net arrives earlier.
-  set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($unit)}]
+  # A net whose buffer stands at one end of its loads: its slew is the
+  # wire's. In r37 wire3503, a BUFx16f at the south corner of its 15 access
+  # registers of the register port (16 ps of slew at its output), gave 45
+  # to 51 ps at the registers 35 to 51 um away; the fix hung three of them
+  # on repeaters, their clock arrived 50 ps later than the net's other
+  # registers, and their launches missed setup by 81.8 ps after the whole
+  # route. Where the box of the net's loads reaches no farther than
+  # clock_leaf_reach um from its centre, the buffer moves to that centre:
+  # no stage is added, the long wire becomes its input's, and the leaf's
+  # wires are at most that long. The net's other registers then stay as
+  # they are, since the extracted wires that time them are the old ones.
   set driver_inst [$driver getInst]
-  set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-  if {$distance <= $port_clock_reach && [lsearch -exact $sizes [[$driver_inst getMaster] getName]] >= 0} {
-    set from [[$driver_inst getMaster] getName]
-    while {$slew > $clock_pin_slew_limit} {
-      set size [lsearch -exact $sizes [[$driver_inst getMaster] getName]]
-      if {$size < 0 || $size == [llength $sizes] - 1} break
-      $driver_inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
-      set slew [get_property $pin slew_max]
-      if {![string is double -strict $slew]} { error "fix: no slew at $name/CLK" }
+  if {[regexp {^(BUF|HB)} [[$driver_inst getMaster] getName]]} {
+    set xs {}
+    set ys {}
+    foreach load [$old_net getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [inst_centre [$load getInst]] lx ly
+      lappend xs $lx
+      lappend ys $ly
     }
-    if {[[$driver_inst getMaster] getName] ne $from} {
-      dict set upsized [$driver_inst getName] 1
-      puts [format "register %s, %.1f um from its net's driver %s: driver %s to %s, clock-pin slew now %.1f ps" \
-        $name $distance [$driver_inst getName] $from [[$driver_inst getMaster] getName] $slew]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set reach [expr {(($x1 - $x0) + ($y1 - $y0)) / 2.0 / $unit}]
+    if {$reach <= $clock_leaf_reach} {
+      set box [$driver_inst getBBox]
+      set cx [expr {round(($x0 + $x1) / 2.0 - [$box getDX] / 2.0)}]
+      set cy [expr {round(($y0 + $y1) / 2.0 - [$box getDY] / 2.0)}]
+      $driver_inst setLocation $cx $cy
+      $driver_inst setPlacementStatus PLACED
+      dict set centred [$old_net getName] 1
+      puts [format "register %s at %.1f ps of clock-pin slew, %+.1f / %+.1f ps from the mean: %s of %s moves from %.1f %.1f um to the centre of its %d loads, %.1f %.1f um, %.1f um from each corner of their box" \
+        $name $slew [expr {$slow - $mean_slow}] [expr {$fast - $mean_fast}] [$driver_inst getName] [$old_net getName] \
+        [expr {$dx / double($unit)}] [expr {$dy / double($unit)}] [llength $xs] \
+        [expr {($x0 + $x1) / 2.0 / $unit}] [expr {($y0 + $y1) / 2.0 / $unit}] $reach]
+      continue
     }
-    if {$slew <= $clock_pin_slew_limit} continue
   }
   set repeater_name clock_pin_repeater_$repeated
   if {[$block findInst $repeater_name] ne "NULL" || [$block findNet $repeater_name] ne "NULL"} {
@@ -265,7 +279,7 @@ foreach name [lsort [dict keys $arrival]] {
     [expr {$mx / double($unit)}] [expr {$my / double($unit)}] \
     [expr {(abs($dx - $x) + abs($dy - $y)) / double($unit)}] [[$driver getInst] getName]]
 }
-puts "registers moved for clock-pin slew $rehung, clock drivers upsized [dict size $upsized], repeated $repeated"
+puts "registers moved for clock-pin slew $rehung, clock nets' buffers centred [dict size $centred], repeated $repeated"
 
 # Buffers of the tree left with no load, a leaf's delay buffers too
 set removed 0
@@ -299,12 +313,12 @@ repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -setup_margin 2 -max_buffer_percent 2
 
-# Only new and resized cells take places: every other cell is locked.
+# Only new, moved and resized cells take places: every other cell is locked.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $places $name]} continue
-  if {[lindex [dict get $places $name] 1] ne [[$inst getMaster] getName]} continue
+  if {[lrange [dict get $places $name] 0 1] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst

@@ -96,10 +96,9 @@ agree path by path. The top's last repairs run on its routed database
 (`flow/ipe_top/hooks/fix_edits.tcl`): port registers move onto nets of their
 own clock gate's tree nearer the mean, at most 16 loads a net, a register
 whose clock pin reads over 45 ps of slew moves to a net of its own clock
-within 40 um; with none there, a register within 40 um of its net's driver
-has that buffer take the next sizes of the tree's buffers until the slew is
-within 45 ps, and a farther one gets a repeater halfway along its clock
-wire; slew and
+within 40 um; with none there, a net whose loads' box reaches no farther
+than 30 um from its centre has its buffer moved to that centre, and a
+register on a longer wire gets a repeater halfway along it; slew and
 capacitance are repaired with 25% margins, cells are sized for setup and
 hold buffers added, and the whole top is routed again. A last hold pass
 (`fix_last.tcl`) then repairs what that route left with a route of its
