@@ -131,7 +131,8 @@ FIX_LAST_ON_VIOLATIONS_ipe_bank := 1
 # The top's last hold pass routed its 10 changed nets in r37 with 8, 15, 23,
 # 40 and 62 violations in rounds 1 to 5, corner spacing on M2 to M4 between
 # changed and held nets, as revision B's top did before its route took
-# keep-outs (eco/revb.mk). It routes with the same keep-outs and rounds.
+# keep-outs (eco/revb.mk). It and the last clock pass route with the same
+# keep-outs and rounds.
 FIX_LAST_ROUTE_ENV_ipe_top := ECO_ROUNDS=24 ECO_KEEPOUT_ROUNDS=10
 FIX_IN = $(if $(wildcard flow/$(1)/hooks/fix_*.tcl),$(wildcard flow/$(1)/hooks/fix_*.tcl) $(ECO_ROUTE))
 
@@ -178,7 +179,7 @@ build/ipe_top/clock.sum: FORCE build/ipe_top/5_3_setup.odb
 	  flow/ipe_top/clock.tcl constraints/ipe_top.func.sdc $(COMMON_PNR) $(ECO_ROUTE))
 
 build/ipe_top/5_4_clock.odb: build/ipe_top/clock.sum
-	BLOCK=ipe_top ECO_FROM=build/ipe_top/5_3_setup.odb ECO_SCRIPT=flow/ipe_top/clock_last.tcl ECO_DIR=build/ipe_top/clock_last \
+	BLOCK=ipe_top $(FIX_LAST_ROUTE_ENV_ipe_top) ECO_FROM=build/ipe_top/5_3_setup.odb ECO_SCRIPT=flow/ipe_top/clock_last.tcl ECO_DIR=build/ipe_top/clock_last \
 	  ECO_OUT=build/ipe_top/5_4_clock.odb scripts/eco_route.sh > build/ipe_top/clock_last.log 2>&1 \
 	  || (tail -20 build/ipe_top/clock_last.log; exit 1)
 

@@ -120,6 +120,86 @@ puts "clock repeaters $repeaters, moved $moved"
 # Without estimate_parasitics the repairs keep the extracted wires of every
 # net that they leave alone.
 set_parasitics_model
+
+# A clock gate whose enable misses setup at SS takes buffers ahead of its
+# clock pin, one at a time, until the enable has gate_setup_guard ps (10 ps,
+# against the few ps by which the route moves the estimate), as long
+# as the setup paths from the gate's own registers keep that guard too. A
+# gate's clock pin stands at the top of its tree, so it takes its clock about
+# a tree's depth before the registers that launch its enable. In r38 clock
+# gate _14151_ took its clock at 345.7 ps at SS and its enable came from
+# u_register_port.access_addr[11], clocked at 601.1 ps, and missed setup by
+# 29.3 ps after the fix's route; the read-data registers behind the gate
+# took their clock at 590.5 ps and the paths into them had 9.7 ps.
+# Delaying the gate delays its registers as much: setup into them gains,
+# hold into them loses, and the hold repair below makes that up.
+set gate_setup_guard 10.0
+set gate_delay_limit 4
+set gate_delay_cell BUFx2_ASAP7_75t_L
+proc worst_setup {pins} {
+  set worst 1e9
+  foreach path [find_timing_paths {*}$pins -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+proc gated_clock_pins {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+set gates {}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+  if {$iterm eq "" || $iterm eq "NULL"} continue
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "ENA"} {
+    dict set gates [[$iterm getInst] getName] 1
+  }
+}
+set gate_buffers 0
+foreach name [dict keys $gates] {
+  set gate [$block findInst $name]
+  set enable [get_pins $name/ENA]
+  set launches [gated_clock_pins $gate]
+  if {![llength $launches]} { error "clock pass: clock gate $name drives no register" }
+  lassign [$gate getLocation] gx gy
+  set unit [$block getDbUnitsPerMicron]
+  set before [worst_setup [list -to $enable]]
+  set from_before [worst_setup [list -from $launches]]
+  for {set index 1} {$index <= $gate_delay_limit} {incr index} {
+    set slack [worst_setup [list -to $enable]]
+    if {$slack >= $gate_setup_guard} break
+    set buffer_name ${name}_clock_delay_$index
+    insert_buffer -buffer_cell $gate_delay_cell -load_pins [get_pins $name/CLK] \
+      -location [list [expr {$gx / double($unit)}] [expr {$gy / double($unit)}]] \
+      -buffer_name $buffer_name -net_name $buffer_name
+    set from_now [worst_setup [list -from $launches]]
+    if {$from_now < $gate_setup_guard && $from_now < $from_before} {
+      remove_buffers $buffer_name
+      puts [format "clock gate %s: a buffer more leaves %.1f ps from its registers, undone" $name $from_now]
+      break
+    }
+    incr gate_buffers
+  }
+  puts [format "clock gate %s: enable %.1f ps, now %.1f ps at SS; paths from its %d registers %.1f ps, now %.1f ps" \
+    $name $before [worst_setup [list -to $enable]] [llength $launches] $from_before [worst_setup [list -from $launches]]]
+}
+puts "clock gates delayed [dict size $gates], buffers $gate_buffers"
+
 unset_dont_use $hold_cells
 
 # This last hold repair times the decoder's view with an early derate of 0.80
