@@ -178,8 +178,8 @@ foreach name [dict keys $gates] {
   if {![llength $launches]} { error "clock pass: clock gate $name drives no register" }
   lassign [$gate getLocation] gx gy
   set unit [$block getDbUnitsPerMicron]
-  set before [worst_setup [list -to $enable]]
-  set from_before [worst_setup [list -from $launches]]
+  set enable_slack [worst_setup [list -to $enable]]
+  set launch_slack [worst_setup [list -from $launches]]
   for {set index 1} {$index <= $gate_delay_limit} {incr index} {
     set slack [worst_setup [list -to $enable]]
     if {$slack >= $gate_setup_guard} break
@@ -188,7 +188,7 @@ foreach name [dict keys $gates] {
       -location [list [expr {$gx / double($unit)}] [expr {$gy / double($unit)}]] \
       -buffer_name $buffer_name -net_name $buffer_name
     set from_now [worst_setup [list -from $launches]]
-    if {$from_now < $gate_setup_guard && $from_now < $from_before} {
+    if {$from_now < $gate_setup_guard && $from_now < $launch_slack} {
       remove_buffers $buffer_name
       puts [format "clock gate %s: a buffer more leaves %.1f ps from its registers, undone" $name $from_now]
       break
@@ -196,7 +196,7 @@ foreach name [dict keys $gates] {
     incr gate_buffers
   }
   puts [format "clock gate %s: enable %.1f ps, now %.1f ps at SS; paths from its %d registers %.1f ps, now %.1f ps" \
-    $name $before [worst_setup [list -to $enable]] [llength $launches] $from_before [worst_setup [list -from $launches]]]
+    $name $enable_slack [worst_setup [list -to $enable]] [llength $launches] $launch_slack [worst_setup [list -from $launches]]]
 }
 puts "clock gates delayed [dict size $gates], buffers $gate_buffers"
 

@@ -111,8 +111,13 @@ registers, which flat timing missed by 6.2 ps before it; 9 in r34, which
 took the top from -1.6 to +27.7 ps; 40 in r35, from -20.7 to +36.5 ps by
 the flow's figures; 34 in r36, from -39.0 to +13.1 ps); a swap after which a pin of a net into the cell reads
 within 20 ps of the slew limit is undone, as one that leaves under 5 ps of
-hold is. A hold or setup pass that changes no net leaves the
-database as it is.
+hold is. A last clock pass (`flow/ipe_top/clock_last.tcl`) moves the
+input of each repeater that the fix gave a register up its branch toward
+the mean, puts buffers ahead of the clock pin of a clock gate whose enable
+misses setup at SS until the enable has 10 ps (at most four, and only while
+the paths from the gate's own registers keep 10 ps), and repairs hold with
+the decoder's view derated early to 0.80. A hold or setup pass that
+changes no net leaves the database as it is.
 
 Revision B is built in spare cells and metal only. Each change is a script
 on revision A's final database (`eco/bank_zero_quantity.tcl`,
