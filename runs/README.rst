@@ -147,6 +147,12 @@ r37    ipe_top      detailed route  -145.5    -592.4    -22.8       0          0
 r37    ipe_top      fix             -81.8     -163.3    +1.3        0          0      n/a         repeater on access_addr[14]
 r37    ipe_top      last hold pass  n/a       n/a       n/a         n/a        62     n/a         ECO route diverged; stopped
 r37    ipe_top      clock (trial)   -114.9    n/a       n/a         0          0      n/a         repeater inputs moved: worse
+r38    ipe_bank     sign-off run    +11.8     0         +9.6        0          0      5,039       same figures as r35
+r38    ipe_decoder  sign-off run    +6.6      0         +9.0        0          0      4,577       same figures as r35
+r38    ipe_bank     revision B      +11.8     0         +9.6        0          0      5,039       frozen 7/7, 43 nets
+r38    ipe_top      global (trial)  -72.2     -261.7    +4.0        0          n/a    n/a         clock-gate twins: worse
+r38    ipe_top      fix             -29.3     -29.3     -1.4        0          0      n/a         wire3503 centred
+r38    ipe_top      last hold pass  -29.3     -29.3     +5.5        0          0      n/a         3 rounds with keep-outs
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a
