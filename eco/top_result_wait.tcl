@@ -294,7 +294,8 @@ dict for {name flops} $registers {
 # have no slack, so the term taps the result register's load enable,
 # ~result_valid | res_ready, whose OR drives harder than the port's hold
 # buffers. Case analysis of result_valid and res_ready finds it among the
-# gates that res_ready feeds.
+# gates that res_ready feeds and the inverters that they feed: r38's
+# netlist forms it as the inverse of a NOR of the two.
 set ready_port [$block findBTerm res_ready]
 if {$ready_port eq "NULL" || [$ready_port getNet] eq "NULL"} { error "eco: no port res_ready" }
 set candidates {}
@@ -305,6 +306,14 @@ foreach copy [eco_copies [$ready_port getNet]] {
     foreach pin [[$iterm getInst] getITerms] {
       if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend candidates [$pin getNet] }
     }
+  }
+}
+foreach net $candidates {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} continue
+    set inverted [[$inst findITerm Y] getNet]
+    if {$inverted ne "NULL" && $inverted ni $candidates} { lappend candidates $inverted }
   }
 }
 set valid_pin [eco_timing_pin [$result_valid findITerm QN]]

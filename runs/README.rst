@@ -153,9 +153,13 @@ r38    ipe_bank     revision B      +11.8     0         +9.6        0          0
 r38    ipe_top      global (trial)  -72.2     -261.7    +4.0        0          n/a    n/a         clock-gate twins: worse
 r38    ipe_top      fix             -29.3     -29.3     -1.4        0          0      n/a         wire3503 centred
 r38    ipe_top      last hold pass  -29.3     -29.3     +5.5        0          0      n/a         3 rounds with keep-outs
+r38    ipe_top      clock pass      +23.1     0         +3.1        0          0      n/a         gate _14151_ delayed
+r38    ipe_top      sign-off run    +23.1     0         +3.1        0          0      n/a         FAIL: slew, port skew
+r38    all          flat timing     -7.9      -7.9      +2.4        n/a        n/a    n/a         FAIL: setup into bank 2
+r38    ipe_top      revision B      n/a       n/a       n/a         n/a        n/a    n/a         ECO script stopped
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a
-picture of each level's final layout (the bank's from r34, the decoder's from r35, the top's from r36, the last finished top) and of the bank and the top at
+picture of each level's final layout (the bank's from r34, the decoder's from r35, the top's from r38, laid out on the current RTL and not signed off) and of the bank and the top at
 global route (r13, r14), drawn from each level's DEF by
 ``scripts/layout_image.py``.

@@ -27,6 +27,12 @@ Start  Command                                                                 W
 01:24  ``.ci/run`` in a fresh clone of ``8475aeb``, empty HOME                 The landing checks
 02:18  ``make build/ipe_top/6_final.gds`` (commit ``d550f5a``)                 The last clock pass; stopped (see below)
 02:27  ``make build/ipe_top/6_final.gds`` (commit ``7108b57``)                 The last clock pass and finishing
+02:51  ``make signoff-ipe_top SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8``          The top's run
+02:51  ``make flat-timing``                                                    Flat timing, both modes
+02:51  ``make revb-top``                                                       Revision B's top; stopped in its change
+                                                                               script (see below)
+02:51  ``make build/ipe_top/6_final.png``                                      The top's picture
+02:58  ``make revb-top`` (the change script's wider search)                    Stopped again in the change script
 =====  ======================================================================  ============================================
 
 The partitions
@@ -118,3 +124,73 @@ Its first make counted all 18,432 nets of the top as changed, because the
 step's slack variable bore the name of the ECO edit's list of every net's
 pins and overwrote it; that route was stopped and commit ``7108b57`` renames
 the variables, after which the pass changed 155 nets.
+
+The last clock pass's route of its 155 changed nets, with keep-outs, ended
+clean after 8 rounds (25, 10, 8, 6, 3, 9, 3 and 0 violations on changed
+nets). Finishing read, on its own extraction, +23.1 ps of setup at SS and
++3.1 ps of hold at FF, the port registers within 96.4 ps of the mean at SS
+and 52.0 ps of clock-pin slew at the worst corner.
+
+The top's sign-off run
+----------------------
+
+The top's run (``--record``, 8 jobs) read setup +23.1 ps at SS and hold
++3.1 ps at FF in both modes (``slack``: 36 of 36 items), and passed the
+function groups, the equivalence check, placement, grid, routing, IR drop
+and power. Two groups failed::
+
+  FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 12 pins over; worst u_result_merge.g_skid[0].u_skid.entry[0]$_DFFE_PP_/D 0.4304 ns (at most 0.32), clkbuf_2_3_0__08029_/A 0.3796 ns (at most 0.32)
+  FAIL  clocks       13 of 16 items passed
+        fail port_skew/func/SS/core_clk: 0.096375 ns (at most 0.053335), u_register_port.access_wdata[18]$_DFFE_PP_/CLK at 0.565, mean 0.4686; 1 of 215 port registers over
+
+The two worst data pins are single-load nets of about 85 um from wire
+buffers (``net6116`` from ``wire6122`` at (282.4, 104.5) um to
+``g_skid[0].u_skid.entry[0]`` at (367.8, 98.8) um, and ``net6121``), which
+the last hold pass listed at its slew guard and left, since a net of one
+load has no farther half to split. The other ten are clock nets of the
+trees of clock gates ``_08029_`` and ``_08012_``: ``clkbuf_0__08029_`` at
+(174.3, 104.0) um drives 12 buffers, one of them at (199.8, 206.0) um on
+the north edge, the same split between mid-die and north-edge registers as
+``_14134_``'s. The port register over the bar, ``access_wdata[18]``, is the
+last flop of scan chain 0 (it drives ``scan_out[0]``) and one of
+``_14134_``'s north group; the fix found no net of its gate within 40 um
+nearer the mean. Every other port register lies within 42.8 ps.
+
+Flat timing
+-----------
+
+From ``build/flat/summary.txt``::
+
+  mode   corner     setup WNS     setup TNS      hold WNS      hold TNS  untimed
+  func   slow            -7.9          -7.9           8.7           0.0        0
+  func   fast           215.7           0.0           2.4           0.0        0
+  shift  slow          3924.2           0.0           8.7           0.0        0
+  shift  fast          4768.5           0.0           3.1           0.0        0
+
+Hold at FF now passes in both modes, where r36 missed it by 3.8 ps. Setup
+misses by 7.9 ps on one path, from ``u_distributor.bank_ent_index[6]``
+(clocked at 519.2 ps, behind clock gate ``_14152_``) through 11 wire
+buffers across the top and three of the bank's input hold buffers into
+``u_bank2/u_input_fifo.input_entry[137]``. The probe on the fix's output
+(top timing on the partitions' views) read that launch into the bank's pin
+``u_bank2/ent_index[6]`` with 35.4 ps to spare; the final database's own
+figure for it was not read.
+
+Revision B's top
+----------------
+
+Revision B's change script (``eco/top_result_wait.tcl``) stopped on r38's
+top with "no load enable of the result register among the gates on
+res_ready": a probe of its search found two gates on ``res_ready``, an
+inverter and a NOR of the two terms (``_12152_``), whose inverse
+(``_13896_``) is the load enable. With the search widened to the inverters
+behind those gates, it stopped next on "3 register-hit terms in
+read_data[1]'s D cone", where it expects one. Revision B's top was not
+built, so its run, its flat timing, the spares left and the layer
+comparison were not made.
+
+Not run in r38: revision B's top and everything on it, the own checks on
+the final databases (spares, scan flush, layout), the layer comparison, the
+release runs and the hand-off views.
+

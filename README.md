@@ -12,26 +12,27 @@ four copies of the bank partition `ipe_bank`.
 
 ## Targets and results
 
-The figures come from r35, r36 and r37, with their records in
-`runs/r35_record.rst`, `runs/r36_record.rst` and `runs/r37_record.rst`.
-r37 built every level at commit `56c9d4a` from an empty build folder, on the
-current RTL, whose register port takes an acknowledge only while `reg_req`
-is high (commit `e13f1a0`, see below). In r37 the bank, the decoder and
-revision B's bank are signed off again with the same figures as in r35
-(their RTL did not change), but the top's layout did not finish (see Open,
-below). The last finished layout of the top is r36's, of commit `5ff4ab3`
-and the RTL of commit `8b6f20d`, before the register port's fix: that top
-was signed off, its flat timing missed hold at FF by 3.8 ps, and its
-revision B's run never ended. Its databases are not kept. So on the current
-RTL neither revision's top is laid out or signed off. Sign-off figures are
+The figures come from r35 to r38, with their records in
+`runs/r35_record.rst` to `runs/r38_record.rst`. r38 built every level from
+an empty build folder on the current RTL, whose register port takes an
+acknowledge only while `reg_req` is high (commit `e13f1a0`, see below), and
+laid out the top on it with the flow of commit `7108b57`. The bank, the
+decoder and revision B's bank are signed off on the current RTL (r37 and
+r38, the same figures as r35: their RTL did not change). The top of the
+current RTL is laid out (r38) but not signed off: its sign-off run fails on
+the slew of 12 pins and on the clock skew of one port register (see Open,
+below), and flat timing misses setup by 7.9 ps. Revision B's top is not
+built on it: its change script stops on the new netlist. The last signed-off
+top is r36's, of commit `5ff4ab3` and the RTL of commit `8b6f20d`, before
+the register port's fix; its databases are not kept. Sign-off figures are
 from `signoff run` on its own extraction (SS and FF with 5% OCV, 32 ps of
 setup and 8 ps of hold uncertainty). SRAM timing and power rest on
 typical-only views and are estimates.
 
-| Target | Required | Revision A (partitions r37; top r36, RTL before `e13f1a0`) | Revision B (bank r37; top not signed off since r34) |
+| Target | Required | Revision A (partitions r37 and r38; top r38, not signed off) | Revision B (bank r37 and r38; top not signed off since r34) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | PASS: bank and decoder (28 checks each, r37); top: PASS in r36 (29 checks) on the RTL before `e13f1a0`, not laid out on the current RTL | PASS: bank (29 checks, r37); decoder as A; top: not signed off on the RTL of `8b6f20d` or later |
-| core_clk | 937.5 MHz (1.0667 ns) at SS, hold at FF | bank +11.8 / +9.6 ps, decoder +6.6 / +9.0 ps (r37); top (r36) +13.1 / +3.9 ps; flat (r36): setup +12.6 ps at SS, hold +27.7 ps at SS and -3.8 ps at FF (FAIL, func and shift) | bank +11.8 / +9.6 ps (r37); flat (r36): hold -3.9 ps at FF (FAIL) |
+| Sign-off | SIGNOFF PASS at every level | PASS: bank and decoder (28 checks each, r37 and r38); top (r38): electrical and clocks fail (see Open); last PASS r36 (29 checks) on the RTL before `e13f1a0` | PASS: bank (29 checks, r37 and r38); decoder as A; top: not built on the current RTL, not signed off on the RTL of `8b6f20d` or later |
+| core_clk | 937.5 MHz (1.0667 ns) at SS, hold at FF | bank +11.8 / +9.6 ps, decoder +6.6 / +9.0 ps (r37, r38); top (r38) +23.1 / +3.1 ps; flat (r38): setup -7.9 ps at SS (FAIL, func), hold +8.7 ps at SS and +2.4 ps at FF (func), +3.1 ps (shift) | bank +11.8 / +9.6 ps (r38); flat not run on the current RTL (r36: hold -3.9 ps at FF, FAIL) |
 | Metal only | no cell added, removed, resized or moved; base layers as A | n/a | bank 0, 0, 0, 0, 43 nets rerouted (goal 82); top: 33 changed nets routed in 3 rounds (r36), its frozen check not yet read; layer comparison (r36): nothing differs below M1 at any level |
 | Latency, last beat to first result | at most 22 cycles | 20 cycles | 20 cycles |
 | Entry rate through the merge | at least 0.98 per cycle | 1.000 | 1.000 |
@@ -42,7 +43,7 @@ typical-only views and are estimates.
 | Utilization | bank 52%, decoder 54% | after placement with spares: bank 52.5%, decoder 54.6% | as A |
 | Spares | at least 2% of each level's cells, on clock and scan | bank 965 (2.85%), decoder 957 (2.83%), top 427 (2.51%, r36); the bank's lane cluster 6.7 um from its anchors | left after the changes (r36): bank 957 (2.82%), top 412 (2.42%) |
 | Static IR drop | 1.5% per level (3% in all) | bank 0.75%, decoder 0.24%, top 1.11% | bank 0.75% |
-| Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | port registers: bank 25.0 ps, decoder 49.5 ps (r35 and r37), top 46.6 ps (r36) (both misses listed in `signoff/pending`, sign-off bar 53.3 ps); clock-pin slew at TT: bank 24.9, decoder 28.1, top 45.8 ps | port registers: bank 25.0 ps |
+| Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | port registers: bank 25.0 ps, decoder 49.5 ps (r35 and r37), top 96.4 ps (r38, FAIL at the sign-off bar of 53.3 ps; one register, the last of scan chain 0) (both misses listed in `signoff/pending`); clock-pin slew at TT: bank 24.9, decoder 28.1 ps; top at SS 52.0 ps by the flow (r38) | port registers: bank 25.0 ps |
 | Outline | top 2:1, channels at most 12 um; die area at most bank 13,120, decoder 13,500, top 90,500 um2 | top 423.36 x 211.68 um (89,617 um2), channels 10.8 um; bank 136.73 x 95.04 (12,995 um2), decoder 63.94 x 208.98 (13,361 um2) | as A (frozen outline) |
 | Mutants | 26 of 30, 14 of 20 | passes at every level (decoder 28 of 30 and 19 of 20) | bank passes |
 | Scan shift | every chain, near 1,000 flops, one clock | final netlists flushed: bank 7 chains of 969 to 975, decoder 5 of 1,042, top 3 (1,566, 93 on `reg_clk`, 1,566) | not run on revision B |
@@ -81,9 +82,10 @@ the release bars), and main's build r34 (commit `fe0460c`, the RTL before
 the register-port change): both revisions built by make from an empty build
 folder, a whole sign-off run of each level made with `--record`, flat timing
 of the hierarchy and every own check passed. On the current RTL the bank,
-the decoder and revision B's bank are signed off (r37), and the bench, its
-coverage and mutants and the four-state reset simulation pass (r37). The
-top of the current RTL is not laid out (see Open, below).
+the decoder and revision B's bank are signed off (r37, r38), and the bench,
+its coverage and mutants and the four-state reset simulation pass (r37,
+r38). The top of the current RTL is laid out but not signed off (r38, see
+Open, below).
 
 On the RTL before commit `8b6f20d`, revision A was signed off at every level in r34: SIGNOFF PASS at the bank,
 the decoder and the top, and flat timing over every level's netlist and
@@ -186,32 +188,35 @@ specification (Register-port crossing) and the integration notes (Resets).
 
 Open:
 
-- The top of the current RTL is not laid out, in either revision. r37's
-  top (record r37) read -58.7 ps of setup at SS after global route and
-  -145.5 ps after detailed route, where the result merge's
-  `g_skid[0].u_skid.entry[72]`, behind clock gate `_14150_`, took its clock
-  at 375.7 ps against 461.6 ps on the estimated wires. The fix's edits took
-  it to +9.0 ps on estimated wires and its whole route to -81.8 ps, on
-  paths from `u_register_port.access_addr[14]`, whose clock the fix had put
-  behind a clock-pin repeater (616.3 ps against a mean of 467.8 ps). The last
-  hold pass's route of its changed nets then diverged (8, 15, 23, 40 and 62
-  violations on changed nets in five rounds, corner spacing on M2 to M4) and
-  was stopped. The stages from the timing ECO on must be made again. A
-  trial of the last clock pass on the fix's output moved that repeater's
-  input up its branch and read -114.9 ps after its route, since the
-  repeater then hangs on a long new wire (record r37), so the clock wire of
-  the register port's access registers behind clock gate `_14134_` is what
-  must be mended.
-- Flat timing misses hold at FF on the last finished top (r36): -3.8 ps from
-  `u_decoder/u_lookup.head[19]` into `u_distributor.bank_ent_qty[16]`,
-  7.7 ps less than the top's own run read on the decoder's derated view. The
-  top's last clock pass now repairs hold with that view derated early to
-  0.80 (commit `a39d04d`); no finished layout has it yet.
-- The top's port registers lie 46.6 ps from the mean against the
-  specification's 30 ps (r36; 38.3 ps in r34, 36.2 ps in r31 and r32), and
-  the decoder's 49.5 ps at SS (r35 and r37, past the 48.1 ps of r26 and
-  r27); the sign-off bar of 53.3 ps passes at both. Each is listed as a miss,
-  with its attempts, in `signoff/pending`.
+- The top of the current RTL is laid out (r38) but not signed off. Its
+  sign-off run (r38) fails two checks. Electrical: 12 pins over the
+  Liberty's 320 ps of slew at SS, the worst two single-load data nets of
+  85 um from wire buffers into the result merge's skid
+  (`g_skid[0].u_skid.entry[0]`, 430.4 ps, and `entry[128]`, 368.9 ps),
+  which the last hold pass leaves since a net of one load has no farther
+  half to split, and ten clock nets of the trees of clock gates `_08029_`
+  and `_08012_` (`clkbuf_0__08029_` drives 127 um from mid-die to the
+  north edge; up to 379.6 ps). Clocks: the port-skew bar (see the next
+  item). Setup, hold, routing, IR and the function groups pass. Flat timing
+  (r38) meets hold at FF in both modes (+2.4 ps func, +3.1 ps shift, with
+  the last clock pass's hold repair on the decoder's view derated to 0.80)
+  but misses setup at SS by 7.9 ps (one endpoint, func) from
+  `u_distributor.bank_ent_index[6]` into
+  `u_bank2/u_input_fifo.input_entry[137]`; on the fix's output the top's
+  timing on the bank's view read that input with 35.4 ps to spare.
+- Revision B's top is not built on the current RTL: its change script
+  (`eco/top_result_wait.tcl`) stops on r38's netlist, first because the
+  result register's load enable is formed there as the inverse of a NOR
+  (the script now also searches the inverters behind the gates on
+  `res_ready`), then on three register-hit terms in `read_data[1]`'s D cone
+  where it expects one. Its last signed-off top is r34's.
+- The top's port registers lie up to 96.4 ps from the mean at SS (r38),
+  against the specification's 30 ps and the sign-off bar of 53.3 ps, which
+  fails: one register is over the bar, `u_register_port.access_wdata[18]`,
+  the last flop of scan chain 0, behind clock gate `_14134_` whose north
+  group of registers arrives late; every other port register lies within
+  42.8 ps. The decoder's lie 49.5 ps at SS (r35, r37, r38), within the
+  bar. Each is listed as a miss, with its attempts, in `signoff/pending`.
 - Main's build r34 has not had its release runs: they compare each run's
   figures with `runs/signoff.csv`, which r34's runs wrote, so they come in a
   make of the commit that holds that file, and revision B's top of r34
