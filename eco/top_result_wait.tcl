@@ -402,6 +402,23 @@ foreach net [array names eco_start_memo] {
   }
   if {$low} { lappend hits $net }
 }
+# Buffered copies of one term read the same: in r38's top the term
+# (_04899_) and two buffers' copies of it (net2616, net6356) all did. The
+# term is the one copy that a logic gate drives.
+if {[llength $hits] > 1} {
+  set roots {}
+  foreach net $hits {
+    if {![regexp {^(BUF|HB)} [[[[eco_driver $net] getInst] getMaster] getName]]} { lappend roots $net }
+  }
+  if {[llength $roots] == 1} {
+    set copies [eco_copies [lindex $roots 0]]
+    set same 1
+    foreach net $hits {
+      if {$net ni $copies} { set same 0 }
+    }
+    if {$same} { set hits $roots }
+  }
+}
 if {[llength $hits] != 1} {
   error "eco: [llength $hits] register-hit terms in read_data\[1\]'s D cone: [lmap net $hits {$net getName}]"
 }

@@ -186,8 +186,11 @@ res_ready": a probe of its search found two gates on ``res_ready``, an
 inverter and a NOR of the two terms (``_12152_``), whose inverse
 (``_13896_``) is the load enable. With the search widened to the inverters
 behind those gates, it stopped next on "3 register-hit terms in
-read_data[1]'s D cone", where it expects one. Revision B's top was not
-built, so its run, its flat timing, the spares left and the layer
+read_data[1]'s D cone", where it expects one: the term ``_04899_`` and two
+buffered copies of it (``net2616``, ``net6356``). With the copies taken as
+one term, the script's edit step (run alone, ``flow/eco_edit.tcl``) stopped
+on "0 read mux inputs on _08547_ that a STATUS read passes to D". Revision
+B's top was not built, so its run, its flat timing, the spares left and the layer
 comparison were not made.
 
 Not run in r38: revision B's top and everything on it, the own checks on

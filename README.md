@@ -209,7 +209,10 @@ Open:
   result register's load enable is formed there as the inverse of a NOR
   (the script now also searches the inverters behind the gates on
   `res_ready`), then on three register-hit terms in `read_data[1]`'s D cone
-  where it expects one. Its last signed-off top is r34's.
+  where it expects one (a term and two buffered copies of it; the script
+  now takes the copy that a logic gate drives), and then on finding no
+  input of the read gate before `read_data[1]` that a STATUS read passes
+  to D. Its last signed-off top is r34's.
 - The top's port registers lie up to 96.4 ps from the mean at SS (r38),
   against the specification's 30 ps and the sign-off bar of 53.3 ps, which
   fails: one register is over the bar, `u_register_port.access_wdata[18]`,
