@@ -134,10 +134,15 @@ and 52.0 ps of clock-pin slew at the worst corner.
 The top's sign-off run
 ----------------------
 
-The top's run (``--record``, 8 jobs) read setup +23.1 ps at SS and hold
-+3.1 ps at FF in both modes (``slack``: 36 of 36 items), and passed the
-function groups, the equivalence check, placement, grid, routing, IR drop
-and power. Two groups failed::
+The top's run (``--record``, 8 jobs, 42 minutes) ended with
+``SIGNOFF FAIL ipe_top (not signed off): 27 passed; failed: clocks,
+electrical``. It read setup +23.1 ps at SS and hold +3.1 ps at FF in both
+modes (``slack``: 36 of 36 items), and passed the function groups, the
+equivalence check, placement, grid, routing, IR drop, power, LVS, DRC and
+the levels check. ``--record`` wrote the run's figures for the top into
+``runs/signoff.csv`` (setup 0.023054 ns, hold 0.003055 ns, 2,860.8 um2 of
+cells, 318,817 um of wire), the figures of a failing run. Two groups
+failed::
 
   FAIL  electrical   7 of 13 items passed
         fail slew/func/SS: 12 pins over; worst u_result_merge.g_skid[0].u_skid.entry[0]$_DFFE_PP_/D 0.4304 ns (at most 0.32), clkbuf_2_3_0__08029_/A 0.3796 ns (at most 0.32)

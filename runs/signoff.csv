@@ -63,19 +63,19 @@ ipe_top,bench_latency_cycles,20
 ipe_top,bench_result_rate,0.9996
 ipe_top,bench_window_end_ns,16733
 ipe_top,bench_window_start_ns,14174.6
-ipe_top,cell_area_um2,2760.72
+ipe_top,cell_area_um2,2860.8
 ipe_top,core_area_um2,88249.8
 ipe_top,die_area_um2,89616.8
 ipe_top,excepted_endpoints,356
 ipe_top,exceptions,18
-ipe_top,hold_slack_ns,0.003945
+ipe_top,hold_slack_ns,0.003055
 ipe_top,max_delays_ns,17.4667
 ipe_top,period_ns,1.0667
-ipe_top,power_mw,261.779
-ipe_top,setup_slack_ns,0.013096
-ipe_top,synth_cells,9378
+ipe_top,power_mw,261.933
+ipe_top,setup_slack_ns,0.023054
+ipe_top,synth_cells,9350
 ipe_top,timed_endpoints,15692
-ipe_top,wire_length_um,291860
+ipe_top,wire_length_um,318817
 ipe_top_revb,bench_cycles,17888
 ipe_top_revb,bench_entry_rate,1
 ipe_top_revb,bench_lane_rate,1

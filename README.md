@@ -197,7 +197,9 @@ Open:
   half to split, and ten clock nets of the trees of clock gates `_08029_`
   and `_08012_` (`clkbuf_0__08029_` drives 127 um from mid-die to the
   north edge; up to 379.6 ps). Clocks: the port-skew bar (see the next
-  item). Setup, hold, routing, IR and the function groups pass. Flat timing
+  item). Setup, hold, routing, IR, LVS, DRC and the function groups pass
+  (27 checks), and `runs/signoff.csv` holds that failing run's figures for
+  the top. Flat timing
   (r38) meets hold at FF in both modes (+2.4 ps func, +3.1 ps shift, with
   the last clock pass's hold repair on the decoder's view derated to 0.80)
   but misses setup at SS by 7.9 ps (one endpoint, func) from
