@@ -198,7 +198,13 @@ on "0 read mux inputs on _08547_ that a STATUS read passes to D". Revision
 B's top was not built, so its run, its flat timing, the spares left and the layer
 comparison were not made.
 
-Not run in r38: revision B's top and everything on it, the own checks on
-the final databases (spares, scan flush, layout), the layer comparison, the
-release runs and the hand-off views.
+The own checks on the final databases passed (``make -j3
+build/status/check-layout build/status/check-spares
+build/status/check-scan-final`` at 03:37): spares at the top 421 (2.37% of
+17,788 cells), the bank 965 and the decoder 957; the top's SLVT share
+12.8%; channels 10.80 um; every scan chain of the three levels flushed
+(the top's 3 chains, 7,894 shifts at 10 ns).
+
+Not run in r38: revision B's top and everything on it, the layer
+comparison, the release runs and the hand-off views.
 

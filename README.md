@@ -41,12 +41,12 @@ typical-only views and are estimates.
 | Cells (planned 122,000) | bank 23,000, decoder 19,000, top 11,000 | placed, without taps and fill: bank 33,888, decoder 33,761, top 17,028 (the specification's final size gives each kind) | as A |
 | SLVT share | at most 28% of cells at each level | bank 2.4%, decoder 10.3%, top 6.6% | as A |
 | Utilization | bank 52%, decoder 54% | after placement with spares: bank 52.5%, decoder 54.6% | as A |
-| Spares | at least 2% of each level's cells, on clock and scan | bank 965 (2.85%), decoder 957 (2.83%), top 427 (2.51%, r36); the bank's lane cluster 6.7 um from its anchors | left after the changes (r36): bank 957 (2.82%), top 412 (2.42%) |
+| Spares | at least 2% of each level's cells, on clock and scan | bank 965 (2.85%), decoder 957 (2.83%), top 421 (2.37%, r38); the bank's lane cluster 6.7 um from its anchors | left after the changes (r36): bank 957 (2.82%), top 412 (2.42%) |
 | Static IR drop | 1.5% per level (3% in all) | bank 0.75%, decoder 0.24%, top 1.11% | bank 0.75% |
 | Clock tree | port registers within 30 ps of the mean, clock-pin slew at most 60 ps | port registers: bank 25.0 ps, decoder 49.5 ps (r35 and r37), top 96.4 ps (r38, FAIL at the sign-off bar of 53.3 ps; one register, the last of scan chain 0) (both misses listed in `signoff/pending`); clock-pin slew at TT: bank 24.9, decoder 28.1 ps; top at SS 52.0 ps by the flow (r38) | port registers: bank 25.0 ps |
 | Outline | top 2:1, channels at most 12 um; die area at most bank 13,120, decoder 13,500, top 90,500 um2 | top 423.36 x 211.68 um (89,617 um2), channels 10.8 um; bank 136.73 x 95.04 (12,995 um2), decoder 63.94 x 208.98 (13,361 um2) | as A (frozen outline) |
 | Mutants | 26 of 30, 14 of 20 | passes at every level (decoder 28 of 30 and 19 of 20) | bank passes |
-| Scan shift | every chain, near 1,000 flops, one clock | final netlists flushed: bank 7 chains of 969 to 975, decoder 5 of 1,042, top 3 (1,566, 93 on `reg_clk`, 1,566) | not run on revision B |
+| Scan shift | every chain, near 1,000 flops, one clock | final netlists flushed (r38): bank 7 chains of 969 to 975, decoder 5 of 1,042, top 3 (1,566, 93 on `reg_clk`, 1,566) | not run on revision B |
 | Reset | no control output unknown after reset | none in the four-state RTL simulation (r37, current RTL) | not run on revision B's RTL |
 | Coverage | 90% of lines and branches | passes at every level | bank passes |
 | Macros | 40 at two lanes | 32 at one lane (7 a bank, 4 in the decoder) | as A |
