@@ -157,6 +157,10 @@ r38    ipe_top      clock pass      +23.1     0         +3.1        0          0
 r38    ipe_top      sign-off run    +23.1     0         +3.1        0          0      n/a         FAIL: slew, port skew
 r38    all          flat timing     -7.9      -7.9      +2.4        n/a        n/a    n/a         FAIL: setup into bank 2
 r38    ipe_top      revision B      n/a       n/a       n/a         n/a        n/a    n/a         ECO script stopped
+r39    ipe_bank     final database  +11.8     0         +9.6        0          0      n/a         clean build, as r38
+r39    ipe_decoder  final database  +6.6      0         +9.0        0          0      n/a         clean build, as r38
+r39    ipe_top      global route    -58.7     -124.7    +6.3        0          n/a    n/a         clean build, as r38
+r39    ipe_top      global (trial)  -1447.3   n/a       -315.3      n/a        n/a    n/a         tree repeaters: first round
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a

@@ -12,11 +12,15 @@ four copies of the bank partition `ipe_bank`.
 
 ## Targets and results
 
-The figures come from r35 to r38, with their records in
-`runs/r35_record.rst` to `runs/r38_record.rst`. r38 built every level from
+The figures come from r35 to r39, with their records in
+`runs/r35_record.rst` to `runs/r39_record.rst`. r38 built every level from
 an empty build folder on the current RTL, whose register port takes an
 acknowledge only while `reg_req` is high (commit `e13f1a0`, see below), and
-laid out the top on it with the flow of commit `7108b57`. The bank, the
+laid out the top on it with the flow of commit `7108b57`; r39 built the
+same flow again from an empty folder and repeated r38's figures as far as
+it went (the partitions' final databases and the top's global route). A
+build of that flow reported from two other machines gave a top with worse
+figures (see Open, below). The bank, the
 decoder and revision B's bank are signed off on the current RTL (r37 and
 r38, the same figures as r35: their RTL did not change). The top of the
 current RTL is laid out (r38) but not signed off: its sign-off run fails on
@@ -188,6 +192,29 @@ specification (Register-port crossing) and the integration notes (Resets).
 
 Open:
 
+- A build of commit `a28f01a` from a clean checkout, reported for two
+  machines other than the project's build machine, gave a top that fails
+  its sign-off run on more than r38's items: setup -65.2 ps at SS (worst
+  `u_result_merge.g_skid[1].u_skid.stage_valid` into
+  `g_skid[1].u_skid.entry[51]`), 11 pins over the 320 ps slew limit at SS
+  (worst `clkbuf_2_0_0__08012_/A`, 628.5 ps), port skew 197.4 ps at SS
+  (`u_register_port.access_write`), 124.4 ps of clock-pin slew at TT
+  (`u_register_port.read_data[0]`) and the record (setup and wire length
+  outside 2% of r38's figures). r39 (record `runs/r39_record.rst`) built
+  the same commit again from an empty folder on the project's build
+  machine: the partitions and the top up to its global route repeat r38
+  figure for figure (-58.7 ps of setup after the global route's rounds),
+  so where the two builds part is not yet found; r39 did not reach the
+  top's detailed route's end. Each failing item of the top is listed, with
+  r38's figure and the reported one, in `signoff/pending`, so the top's
+  verdict on such a build is SIGNOFF OPEN, not PASS. The long wires of the
+  clock gates' trees are already in the tree stage (`clknet_0__08029_`
+  reaches 150.2 um and reads 283.0 ps of slew at SS by the stage's
+  estimate); a trial that put repeaters on them (r39) took that slew away
+  but left the access registers later still (port registers within
+  103.8 ps of the mean before the global route's repair, against 61.6 ps)
+  and read -1,447.3 ps of setup after the global route's first repair
+  round, against the flow's -443.9 ps; it is not in the flow.
 - The top of the current RTL is laid out (r38) but not signed off. Its
   sign-off run (r38) fails two checks. Electrical: 12 pins over the
   Liberty's 320 ps of slew at SS, the worst two single-load data nets of
