@@ -160,6 +160,7 @@ r38    ipe_top      revision B      n/a       n/a       n/a         n/a        n
 r39    ipe_bank     final database  +11.8     0         +9.6        0          0      n/a         clean build, as r38
 r39    ipe_decoder  final database  +6.6      0         +9.0        0          0      n/a         clean build, as r38
 r39    ipe_top      global route    -58.7     -124.7    +6.3        0          n/a    n/a         clean build, as r38
+r39    ipe_top      fix (edits)     +9.0      0         +10.1       n/a        n/a    n/a         clean build, as r38
 r39    ipe_top      global (trial)  -1447.3   n/a       -315.3      n/a        n/a    n/a         tree repeaters: first round
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 

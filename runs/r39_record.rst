@@ -40,19 +40,27 @@ by the flow's own report (``build/LEVEL/reports/6_final.summary``): the
 bank +11.8 ps of setup at SS and +9.6 ps of hold at FF, the decoder +6.6 and
 +9.0 ps. Their sign-off runs were not made in r39.
 
-The top repeated r38 at each stage that r39 reached: after the tree stage
+The top repeated r38 at each stage that r39 reached, up to the fix's edits: after the tree stage
 +23.6 ps of setup at SS and +13.1 ps of hold at FF, port registers within
 49.9 ps of the mean at SS; before the global route's repair -49.2 ps (TNS
 -436.5 ps); after the first repair round -443.9 ps, the second -101.9 ps,
 and after the rounds -58.7 ps of setup and +6.3 ps of hold, 12 slew or
-capacitance violations, as r37 and r38. So on this kind of machine the
-flow gives the same top from the same commit, and the build reported from
+capacitance violations, as r37 and r38. The detailed route read -145.5 ps
+of setup at SS and -22.8 ps of hold at FF (0 violations), the timing ECO
+applied 233 swaps, and the fix's edits (``build/ipe_top/fix/edit.log``)
+moved 36 port registers, centred ``wire3503`` at (219.8, 191.0) um and
+changed 173 nets, reading +9.0 ps of setup and +10.1 ps of hold on
+estimated wires: each as r38. The fix's whole route was running when this
+record was written. So on this kind of machine the
+flow gives the same top from the same commit as far as r39 went, and the build reported from
 the other two machines parts from it at a stage that r39 has not reached, or
 for a cause outside the flow's files; which of the two is not yet found.
 The top's database is already known not to repeat exactly in every build:
 from the same placed tree, r34's detailed placement mirrored 4,736 cells
 and r33's 4,735 (record r34). The tree stage already holds the long clock
-wires of the report: with the placement estimate (the clock's wire on M5),
+wires of the report: a probe of the tree stage's database
+(``build/ipe_top/4_1_tree.odb``, the placement estimate with the clock's
+wire on M5) found that
 ``clknet_0__08029_`` (``clkbuf_0__08029_``, a BUFx12f at (174.2, 104.2) um)
 reaches 150.2 um to its farthest load and reads 283.0 ps of slew at SS at
 ``clkbuf_2_3_0__08029_/A``; ``clknet_0__08012_`` reaches 153.9 um, 177.3 ps;
@@ -103,10 +111,10 @@ figures after the rounds were not read. The rule is not in the flow.
 Not run in r39
 --------------
 
-The top's detailed route and every stage after it, its sign-off run, flat
+The fix's whole route and every stage of the top after it, its sign-off run, flat
 timing, the own checks on final databases, revision B's top, the
 partitions' sign-off runs, the layer comparison and the release runs: the
-top's detailed route was still running when this record was written. A rule for the last hold
+fix's whole route was still running when this record was written. A rule for the last hold
 pass that puts a repeater halfway along a single-load net near the slew
 limit (the two 85 um nets of r38) was written in the trial's checkout and
 not run.

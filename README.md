@@ -18,7 +18,8 @@ an empty build folder on the current RTL, whose register port takes an
 acknowledge only while `reg_req` is high (commit `e13f1a0`, see below), and
 laid out the top on it with the flow of commit `7108b57`; r39 built the
 same flow again from an empty folder and repeated r38's figures as far as
-it went (the partitions' final databases and the top's global route). A
+it went (the partitions' final databases and the top up to its fix's
+edits). A
 build of that flow reported from two other machines gave a top with worse
 figures (see Open, below). The bank, the
 decoder and revision B's bank are signed off on the current RTL (r37 and
@@ -202,10 +203,11 @@ Open:
   (`u_register_port.read_data[0]`) and the record (setup and wire length
   outside 2% of r38's figures). r39 (record `runs/r39_record.rst`) built
   the same commit again from an empty folder on the project's build
-  machine: the partitions and the top up to its global route repeat r38
-  figure for figure (-58.7 ps of setup after the global route's rounds),
-  so where the two builds part is not yet found; r39 did not reach the
-  top's detailed route's end. Each failing item of the top is listed, with
+  machine: the partitions and the top up to its fix's edits repeat r38
+  figure for figure (-58.7 ps of setup after the global route's rounds,
+  -145.5 ps after the detailed route, 233 swaps, 173 changed nets in the
+  fix), so where the two builds part is not yet found; r39 did not reach
+  the end of the fix's whole route. Each failing item of the top is listed, with
   r38's figure and the reported one, in `signoff/pending`, so the top's
   verdict on such a build is SIGNOFF OPEN, not PASS. The long wires of the
   clock gates' trees are already in the tree stage (`clknet_0__08029_`
