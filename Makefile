@@ -140,15 +140,22 @@ build/%/eco.sum: FORCE build/%/5_route.odb
 	$(call content_hash,build/$*/5_route.odb flow/eco.tcl flow/$*/setup.tcl flow/$*/clock.tcl \
 	  constraints/$*.func.sdc $(COMMON_PNR) $(call FIX_IN,$*))
 
+# The stage's steps write build/LEVEL/5_2_eco.part.odb, which becomes the
+# stage's database only when the last step has ended, so that a build stopped
+# between two steps leaves no database that looks finished. The ECO route
+# writes its output after each round, so the last clock pass does the same.
 build/%/5_2_eco.odb: build/%/eco.sum
+	rm -f build/$*/5_2_eco.part.odb
 	BLOCK=$* $(OPENROAD) flow/eco.tcl > build/$*/eco.log 2>&1 || (tail -20 build/$*/eco.log; exit 1)
 	BLOCK=$* ECO_APPLY=1 $(OPENROAD) flow/eco.tcl > build/$*/eco_apply.log 2>&1 || (tail -20 build/$*/eco_apply.log; exit 1)
-	$(if $(wildcard flow/$*/hooks/fix_edits.tcl),BLOCK=$* ECO_ROUTE_ALL=$(FIX_ROUTE_ALL_$*) ECO_FROM=build/$*/5_2_eco.odb ECO_SCRIPT=flow/$*/hooks/fix_edits.tcl ECO_DIR=build/$*/fix \
-	  ECO_OUT=build/$*/5_2_eco.odb scripts/eco_route.sh > build/$*/fix.log 2>&1 || (tail -20 build/$*/fix.log; exit 1))
+	mv -f $@ build/$*/5_2_eco.part.odb
+	$(if $(wildcard flow/$*/hooks/fix_edits.tcl),BLOCK=$* ECO_ROUTE_ALL=$(FIX_ROUTE_ALL_$*) ECO_FROM=build/$*/5_2_eco.part.odb ECO_SCRIPT=flow/$*/hooks/fix_edits.tcl ECO_DIR=build/$*/fix \
+	  ECO_OUT=build/$*/5_2_eco.part.odb scripts/eco_route.sh > build/$*/fix.log 2>&1 || (tail -20 build/$*/fix.log; exit 1))
 	$(if $(wildcard flow/$*/hooks/fix_last.tcl),$(if $(FIX_LAST_ON_VIOLATIONS_$*),test ! -s build/$*/reports/5_route.drc.rpt || )BLOCK=$* \
-	  $(FIX_LAST_ROUTE_ENV_$*) ECO_FROM=build/$*/5_2_eco.odb ECO_SCRIPT=flow/$*/hooks/fix_last.tcl \
-	  ECO_DIR=build/$*/fix_last ECO_OUT=build/$*/5_2_eco.odb scripts/eco_route.sh > build/$*/fix_last.log 2>&1 \
+	  $(FIX_LAST_ROUTE_ENV_$*) ECO_FROM=build/$*/5_2_eco.part.odb ECO_SCRIPT=flow/$*/hooks/fix_last.tcl \
+	  ECO_DIR=build/$*/fix_last ECO_OUT=build/$*/5_2_eco.part.odb scripts/eco_route.sh > build/$*/fix_last.log 2>&1 \
 	  || (tail -20 build/$*/fix_last.log; exit 1))
+	mv -f build/$*/5_2_eco.part.odb $@
 
 # The top's last pass on its routed database, a stage of its own so that the
 # stages before it keep their hashes: SLVT twins on the paths within 12 ps of
@@ -179,9 +186,11 @@ build/ipe_top/clock.sum: FORCE build/ipe_top/5_3_setup.odb
 	  flow/ipe_top/clock.tcl constraints/ipe_top.func.sdc $(COMMON_PNR) $(ECO_ROUTE))
 
 build/ipe_top/5_4_clock.odb: build/ipe_top/clock.sum
+	rm -f build/ipe_top/5_4_clock.part.odb
 	BLOCK=ipe_top $(FIX_LAST_ROUTE_ENV_ipe_top) ECO_FROM=build/ipe_top/5_3_setup.odb ECO_SCRIPT=flow/ipe_top/clock_last.tcl ECO_DIR=build/ipe_top/clock_last \
-	  ECO_OUT=build/ipe_top/5_4_clock.odb scripts/eco_route.sh > build/ipe_top/clock_last.log 2>&1 \
+	  ECO_OUT=build/ipe_top/5_4_clock.part.odb scripts/eco_route.sh > build/ipe_top/clock_last.log 2>&1 \
 	  || (tail -20 build/ipe_top/clock_last.log; exit 1)
+	mv -f build/ipe_top/5_4_clock.part.odb $@
 
 # fill, final database, DEF and GDS
 build/%/finish.sum: FORCE $$(call finish_from,$$*)
