@@ -427,9 +427,11 @@ set hit [lindex $hits 0]
 # The partitions' read data reaches read_data[1]'s D gate late, so the flag
 # joins the gate's input from the top registers' read mux instead. Case
 # analysis finds that input: with address 1 and the hit term high, D must
-# follow it, and its cone must hold no partition or port. The read gate is
-# the first cell back from D that is not a buffer: r35's placement put a
-# buffer (place2366) between the gate and D.
+# follow it, directly or inverted, and its cone must hold no partition or
+# port. An inverting read gate, such as r38's OAI21, takes the top
+# registers' bit 1 active low. The read gate is the first cell back from D
+# that is not a buffer: r35's placement put a buffer (place2366) between the
+# gate and D.
 set read_driver [eco_driver $read_d]
 for {set depth 0} {$read_driver ne "" && $depth < 8} {incr depth} {
   if {![regexp {^(BUF|HB)} [[[$read_driver getInst] getMaster] getName]]} break
@@ -456,17 +458,19 @@ foreach iterm [$read_gate getITerms] {
   if {![$iterm isInputSignal] || $net eq "NULL" || [eco_driver $net] eq ""} continue
   set source [eco_timing_pin [eco_driver $net]]
   if {$source in $cases} continue
-  set follows 1
+  set readings {}
   foreach value {0 1} {
     set_case_analysis $value $source
-    if {[sta::pin_sim_logic_value $read_pin] ne $value} { set follows 0 }
+    lappend readings [sta::pin_sim_logic_value $read_pin]
     unset_case_analysis $source
   }
   set top 1
   foreach origin [eco_starts $net] {
     if {$origin eq "port" || [[$origin getMaster] isBlock]} { set top 0 }
   }
-  if {$follows && $top} { lappend muxes $iterm }
+  if {$readings in {{0 1} {1 0}} && $top} {
+    lappend muxes [list $iterm [expr {$readings eq {1 0}}] [sta::pin_sim_logic_value $source]]
+  }
 }
 foreach {pin value} $cases {
   unset_case_analysis $pin
@@ -475,8 +479,14 @@ unsuppress_message STA 1521
 if {[llength $muxes] != 1} {
   error "eco: [llength $muxes] read mux inputs on [$read_gate getName] that a STATUS read passes to D"
 }
-set mux_pin [lindex $muxes 0]
+lassign [lindex $muxes 0] mux_pin mux_inverted mux_status
 set mux [$mux_pin getNet]
+
+# The merge below needs the mux input idle on a STATUS read, where revision
+# A reads bit 1 as 0.
+if {$mux_status ne $mux_inverted} {
+  error "eco: read mux input [$read_gate getName]/[[$mux_pin getMTerm] getName] reads $mux_status on a STATUS read"
+}
 
 # STATUS bit 1 read
 set gate [eco_take status NOR2x* [list $stall_seen] "read a0 and flag NOR"]
@@ -494,18 +504,25 @@ set hit_wait_n [eco_net eco_status_read_hit_wait_n]
 eco_connect_far $gate A [eco_nearest [eco_copies $hit] [list $gate]] "read hit A"
 eco_connect $gate B $low_wait
 eco_connect $gate Y $hit_wait_n
-set gate [eco_take status INVx* [list $stall_seen] "read mux bit 1 INV"]
-set mux_n [eco_net eco_status_read_mux1_n]
-eco_connect_far $gate A $mux "read mux bit 1 INV A"
-eco_connect $gate Y $mux_n
 
-# Both products share the inverted mux input, which turns the AOI22 into an
-# OR of that input and the read of the flag.
-set gate [eco_take status AOI22x* [list $stall_seen] "read mux bit 1 AOI22"]
+# Both products share the mux input. Active high, the AOI22 on the inverted
+# input is an OR of the mux and the read of the flag; active low, the AO22
+# is an AND of the mux and that read's inverse.
 set mux_new [eco_net eco_status_read_mux1]
-eco_connect $gate A1 $mux_n
+if {$mux_inverted} {
+  set gate [eco_take status AO22x* [list $stall_seen] "read mux bit 1 AO22"]
+  eco_connect_far $gate A1 $mux "read mux bit 1 AO22 A1"
+  eco_connect $gate B1 [[$gate findITerm A1] getNet]
+} else {
+  set inverter [eco_take status INVx* [list $stall_seen] "read mux bit 1 INV"]
+  set mux_n [eco_net eco_status_read_mux1_n]
+  eco_connect_far $inverter A $mux "read mux bit 1 INV A"
+  eco_connect $inverter Y $mux_n
+  set gate [eco_take status AOI22x* [list $stall_seen] "read mux bit 1 AOI22"]
+  eco_connect $gate A1 $mux_n
+  eco_connect $gate B1 $mux_n
+}
 eco_connect $gate A2 $other_address
-eco_connect $gate B1 $mux_n
 eco_connect $gate B2 $hit_wait_n
 eco_connect $gate Y $mux_new
 eco_connect_far $read_gate [[$mux_pin getMTerm] getName] $mux_new "read mux bit 1"
