@@ -162,6 +162,11 @@ r39    ipe_decoder  final database  +6.6      0         +9.0        0          0
 r39    ipe_top      global route    -58.7     -124.7    +6.3        0          n/a    n/a         clean build, as r38
 r39    ipe_top      fix (edits)     +9.0      0         +10.1       n/a        n/a    n/a         clean build, as r38
 r39    ipe_top      global (trial)  -1447.3   n/a       -315.3      n/a        n/a    n/a         tree repeaters: first round
+r40    ipe_top      fix             -29.3     -29.3     -1.4        0          0      n/a         r39 finished, as r38
+r40    ipe_top      final database  +23.1     0         +3.1        0          0      n/a         r39 finished, as r38
+r40    ipe_top      last setup      -27.7     -30.4     +5.4        0          0      n/a         trial A: clock repeaters
+r40    ipe_top      fix, trial B    -24.4     -27.9     -31.0       0          0      n/a         repeaters at both ends
+r40    ipe_top      final, trial C  -9.2      -9.2      -7.7        0          0      n/a         SLVT clock buffers: worse
 =====  ===========  ==============  ========  ========  ==========  =========  =====  ==========  ==========================
 
 Each run has a record in this folder under its number. ``images`` holds a

@@ -12,22 +12,22 @@ four copies of the bank partition `ipe_bank`.
 
 ## Targets and results
 
-The figures come from r35 to r39, with their records in
-`runs/r35_record.rst` to `runs/r39_record.rst`. r38 built every level from
+The figures come from r35 to r40, with their records in
+`runs/r35_record.rst` to `runs/r40_record.rst`. r38 built every level from
 an empty build folder on the current RTL, whose register port takes an
 acknowledge only while `reg_req` is high (commit `e13f1a0`, see below), and
-laid out the top on it with the flow of commit `7108b57`; r39 built the
-same flow again from an empty folder and repeated r38's figures as far as
-it went (the partitions' final databases and the top up to its fix's
-edits). A
-build of that flow reported from two other machines gave a top with worse
-figures (see Open, below). The bank, the
+laid out the top on it with the flow of commit `7108b57`; r39 and r40 built
+the same flow again from an empty folder and repeated r38 figure for figure
+to the top's final database (318,817 um of wire by the sign-off run's
+record item). A build of that flow reported from two other machines gave a
+top with worse figures (see Open, below). The bank, the
 decoder and revision B's bank are signed off on the current RTL (r37 and
 r38, the same figures as r35: their RTL did not change). The top of the
 current RTL is laid out (r38) but not signed off: its sign-off run fails on
 the slew of 12 pins and on the clock skew of one port register (see Open,
 below), and flat timing misses setup by 7.9 ps. Revision B's top is not
-built on it: its change script stops on the new netlist. The last signed-off
+built on it: its change script now runs on the new netlist (its edit step
+alone, r40), and the top has not been built. The last signed-off
 top is r36's, of commit `5ff4ab3` and the RTL of commit `8b6f20d`, before
 the register port's fix; its databases are not kept. Sign-off figures are
 from `signoff run` on its own extraction (SS and FF with 5% OCV, 32 ps of
@@ -200,25 +200,27 @@ Open:
   `g_skid[1].u_skid.entry[51]`), 11 pins over the 320 ps slew limit at SS
   (worst `clkbuf_2_0_0__08012_/A`, 628.5 ps), port skew 197.4 ps at SS
   (`u_register_port.access_write`), 124.4 ps of clock-pin slew at TT
-  (`u_register_port.read_data[0]`) and the record (setup and wire length
-  outside 2% of r38's figures). r39 (record `runs/r39_record.rst`) built
-  the same commit again from an empty folder on the project's build
-  machine: the partitions and the top up to its fix's edits repeat r38
-  figure for figure (-58.7 ps of setup after the global route's rounds,
-  -145.5 ps after the detailed route, 233 swaps, 173 changed nets in the
-  fix), so where the two builds part is not yet found; r39 did not reach
-  the end of the fix's whole route. Each failing item of the top is listed, with
-  r38's figure and the reported one, in `signoff/pending`, so the top's
-  verdict on such a build is SIGNOFF OPEN, not PASS. The long wires of the
-  clock gates' trees are already in the tree stage (`clknet_0__08029_`
-  reaches 150.2 um and reads 283.0 ps of slew at SS by the stage's
-  estimate); a trial that put repeaters on them (r39) took that slew away
-  but left the access registers later still (port registers within
-  103.8 ps of the mean before the global route's repair, against 61.6 ps)
-  and read -1,447.3 ps of setup after the global route's first repair
-  round, against the flow's -443.9 ps; it is not in the flow.
+  (`u_register_port.read_data[0]`), and 309,860 um of wire against r38's
+  318,817 um. On the project's build machine a clean build of the same
+  commit (r39, finished in r40) repeats r38 at every stage to the final
+  top, with the same wire length, and the tree's repair, whose mirroring
+  did not repeat in r34, gave one database in three runs. So the two
+  builds part for a cause outside the flow's files, which is not found;
+  the tools here are OpenROAD 26Q2, Yosys 0.69+post, OpenSTA 3.1.0 and
+  signoff 1.6d. The items that the other build fails and r38's passes
+  have no pending row, so such a build's run ends SIGNOFF FAIL. Both
+  builds share the cause of the worst of them: the clock gates' trees
+  reach from mid-die to the north edge over bank 1 (`clknet_0__08029_`,
+  150 um, 435.4 ps of slew at SS on the routed wires before the fix).
+  Three repairs on the routed top were tried in r40 (repeaters on the
+  long nets, repeaters at both ends of a bank crossing, SLVT clock buffers
+  for late port registers) and none gave a better top (record r40, rule in
+  `runs/r40_fix_trial.patch`); an earlier trial of repeaters in the tree
+  stage (r39) was worse at global route. None is in the flow.
 - The top of the current RTL is laid out (r38) but not signed off. Its
-  sign-off run (r38) fails two checks. Electrical: 12 pins over the
+  sign-off run (r38) fails two checks, and r40's run of the timing, clock,
+  electrical and record groups on the clean build of the same flow read
+  the same figures. Electrical: 12 pins over the
   Liberty's 320 ps of slew at SS, the worst two single-load data nets of
   85 um from wire buffers into the result merge's skid
   (`g_skid[0].u_skid.entry[0]`, 430.4 ps, and `entry[128]`, 368.9 ps),
@@ -243,7 +245,10 @@ Open:
   where it expects one (a term and two buffered copies of it; the script
   now takes the copy that a logic gate drives), and then on finding no
   input of the read gate before `read_data[1]` that a STATUS read passes
-  to D. Its last signed-off top is r34's.
+  to D, since that gate (an OAI21) takes the top registers' read mux
+  active low. The script now keeps that polarity, and on the top before
+  its fix its edit step runs to the end (35 changed nets, r40); it has not
+  been run on a final top. Its last signed-off top is r34's.
 - The top's port registers lie up to 96.4 ps from the mean at SS (r38),
   against the specification's 30 ps and the sign-off bar of 53.3 ps, which
   fails: one register is over the bar, `u_register_port.access_wdata[18]`,
